@@ -1,0 +1,126 @@
+Floorplan
+=========
+
+The block is a portrait rectangle with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros in two
+columns of four. The macros stand unrotated because their supply is met4 stripes inside a met4
+obstruction, which only the east-west met5 straps can reach. The logic fills a band between the
+columns, three channels between the macro rows and the strips along the edges. ``flow/floorplan.tcl``
+computes every position below from the netlist and the settings in ``flow/settings.tcl``, and
+``scripts/check_floorplan.py`` holds the placed design to it in CI.
+
+Outline
+-------
+
+Utilization is the standard-cell area after the scan swap, before taps, clock tree and repair, over
+the core area outside the macros. It is 48% and the core aspect ratio (height over width) is 1.6.
+The core area is therefore the macro area plus the cell area divided by 0.48. The core width and
+height are rounded up to whole sites (0.46 um) and rows (2.72 um), and the die adds a margin of
+10.12 um at the sides and 10.88 um at the top and bottom for the pins.
+
+=========================================== ================ ===================
+Quantity                                    Plan             Current netlist
+=========================================== ================ ===================
+Cell area after scan swap                   440,000 um2      364,941 um2
+Macro area (8 x 479.78 x 397.5 um)          1,525,700 um2    1,525,700 um2
+Core area                                   2,442,400 um2    2,285,994 um2
+Core width x height                         1,236 x 1,977 um 1,195.54 x 1,914.88 um
+Die width x height                                           1,215.78 x 1,936.64 um
+Utilization measured by the floorplan check                  47.79%
+=========================================== ================ ===================
+
+The current netlist has 28,669 cells from synthesis and 7,069 registers, all swapped to scan
+registers. The outline is fixed at RTL freeze by setting ``frozen_core_width`` and
+``frozen_core_height`` in ``flow/settings.tcl``. Until then it follows the netlist.
+
+Macro slots and channels
+------------------------
+
+The width left beside the two macro columns goes to two side strips (9.26% of it each) and the band
+between the columns. The height left beside the four macro rows goes to three channels and to a
+strip along the south and north edges of half a channel each. These shares give the plan's 25 um
+strips, 220 um band, 90 um channels and 45 um edge strips at the plan's cell area.
+
+================= ================ ==================
+Space             Plan             Current netlist
+================= ================ ==================
+Side strips       25 um            21.9 um
+Band              220 um           192.3 um
+Channels          90 um            81.2 um
+Edge strips       45 um            40.6 um
+================= ================ ==================
+
+Rows A and C stand in orientation R0 and rows B and D in MX. The macro's read port (``dout1``) is
+on its north edge in R0 and its write data (``din0``) on its south edge, so rows A and B read into
+channel ab, rows C and D read into channel cd, and rows B and C write from channel bc.
+
+========== ============================= =============================
+Row        West column                   East column
+========== ============================= =============================
+D (north)  coefficient bank 1, word 0    coefficient bank 1, word 1
+C          profile bank 1                coefficient bank 1, word 2
+B          profile bank 0                coefficient bank 0, word 2
+A (south)  coefficient bank 0, word 0    coefficient bank 0, word 1
+========== ============================= =============================
+
+The script finds the macros by their master and places each by a pattern on its instance name.
+Columns lie on the site grid. A macro's top edge lies 0.8 um above a multiple of 6.9 um, the
+global router's cell size, which is where columns of these macros have routed. Every macro has a
+keep-out of 5 um, and the cell rows are cut around it. Row pieces narrower than 14 um are dropped,
+because they could not hold a tap. Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed at a
+distance of 14 um.
+
+Soft placement blockages cover the six channel mouths, from the core edge to 60 um inside the
+macro columns, over the height of each channel. They keep logic out of the places that every route
+into a channel must cross. Taps and cells that legalization moves may still stand there.
+
+Pins
+----
+
+Pins are placed by name in a fixed order, buses with the most significant bit first. The side pins
+are on met3 and are centred on the mouth of channel bc. The north pins are on met2 and are centred
+over the band. Their pitch is 1.84 um, or less where the band is narrower than the row of pins
+(1.38 um in the current outline).
+
+======= ============================= ======================================================
+Edge    Order                         Pins
+======= ============================= ======================================================
+West    north to south, 2.72 um       ``fb_valid``, ``fb_index[8:0]``, ``fb_sample[13:0]``
+East    north to south, 1.36 um       ``eq_valid``, ``eq_index[8:0]``, ``eq_sample[13:0]``,
+                                      ``err_valid``, ``err_index[8:0]``, ``err_value[13:0]``,
+                                      ``tm_valid``, ``tm_index[8:0]``, ``tm_drop``
+North   west to east, up to 1.84 um   ``dsp_clk``, ``dsp_rst_n``, ``scan_mode``, ``scan_en``,
+                                      ``scan_in[7:0]``, ``scan_out[7:0]``, ``hclk``,
+                                      ``hresetn``, ``hsel``, ``htrans[1:0]``, ``hwrite``,
+                                      ``hsize[2:0]``, ``hready``, ``haddr[11:0]``,
+                                      ``hwdata[31:0]``, ``hrdata[31:0]``, ``hreadyout``,
+                                      ``hresp``, ``irq``
+======= ============================= ======================================================
+
+Power grid
+----------
+
+The supply nets are ``vccd1`` and ``vssd1``, which also join the macros' supply pins of the same
+names. Signals use met1 to met4 only.
+
+======= ================== ======== =========== ======== =================================
+Layer   Shape              Width    Pitch       Offset   Joins
+======= ================== ======== =========== ======== =================================
+met1    rails on the rows  0.48 um  row height           cells
+met4    straps north-south 1.6 um   55.2 um     27.6 um  met1 rails, met5 straps
+met5    straps east-west   3.2 um   50.0 um     25.0 um  met4 straps, macro supply stripes
+======= ================== ======== =========== ======== =================================
+
+The met5 straps run from the west edge of the die to the east edge, across the macros, at a pitch
+of 50 um, which is the chip's strap pitch that they continue. They are the block's supply pins.
+Each macro is crossed by about eight of them, and each crossing over the macro's met4 supply
+stripes gets a via. The met4 straps are cut around the macros and their keep-outs.
+
+Scan
+----
+
+After the floorplan every register becomes its scan twin with ``SCE`` on ``scan_en``. After the
+first global placement the registers are stitched into eight chains by location. Chains 0 to 6
+hold the ``dsp_clk`` registers in seven slices of equal count from west to east, and chain 7 holds
+the ``hclk`` registers. Each slice runs south in bands of 20 um along its western half and back
+north along its eastern half, so both ends of a chain lie near its pins on the north edge. No
+chain ends on a synchronizer's first stage. The chains are listed in ``build/flow/scan_chains.txt``.

@@ -1,0 +1,220 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_lef $cell_lib/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $cell_lib/lef/sky130_fd_sc_hd.lef
+read_lef $macro_dir/$macro_master.lef
+read_verilog $::env(SYNTH_DIR)/nlc.v
+link_design nlc
+load_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# only the macro of the run-time set may stand in the netlist
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne $macro_master} {
+        error "[$inst getName] is a [$master getName], which the macro set does not hold"
+    }
+}
+
+# cell area after the scan swap, before taps, tree and repair
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        continue
+    }
+    set twin [scan_twin $master]
+    if {$twin ne ""} {
+        set master $twin
+    }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+if {[llength $macros] != 8} {
+    error "expected 8 macros of $macro_master, found [llength $macros]"
+}
+
+set macro_master_object [$db findMaster $macro_master]
+set macro_width [microns [$macro_master_object getWidth]]
+set macro_height [microns [$macro_master_object getHeight]]
+set macro_area [expr {8 * $macro_width * $macro_height}]
+
+# outline from utilization and aspect ratio, on the site and row grid
+set site_width 0.46
+set row_height 2.72
+set core_area [expr {$macro_area + $cell_area / $utilization}]
+set core_width [expr {sqrt($core_area / $aspect_ratio)}]
+set core_height [expr {$core_width * $aspect_ratio}]
+if {$frozen_core_width > 0} {
+    set core_width $frozen_core_width
+    set core_height $frozen_core_height
+}
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_left $core_margin_x
+set core_bottom $core_margin_y
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+set die_width [expr {$core_right + $core_margin_x}]
+set die_height [expr {$core_top + $core_margin_y}]
+puts [format "floorplan: cell area after scan swap %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site unithd \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+
+# routing tracks of the cell library
+make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
+make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
+make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
+make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
+make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
+make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
+
+# two columns of four rows; the free width goes to two side strips and the band, the free
+# height to three channels and two edge strips of half a channel each
+set free_width [expr {$core_width - 2 * $macro_width}]
+set side_strip [expr {$free_width * $side_strip_share}]
+set band [expr {$free_width - 2 * $side_strip}]
+set free_height [expr {$core_height - 4 * $macro_height}]
+set edge_strip [expr {$free_height / 8.0}]
+set channel [expr {$free_height / 4.0}]
+if {$side_strip < $row_min_width + $macro_halo || $edge_strip < $row_min_width + $macro_halo} {
+    error "outline too small for the macro slots: side strip $side_strip um, edge strip $edge_strip um"
+}
+puts [format "floorplan: side strips %.1f um, band %.1f um, channels %.1f um, edge strips %.1f um" \
+    $side_strip $band $channel $edge_strip]
+
+set column_x(west) [expr {$core_left + round($side_strip / $site_width) * $site_width}]
+set column_x(east) [expr {$core_left + round(($core_width - $side_strip - $macro_width) / $site_width) * $site_width}]
+
+# a macro's top edge sits just above a grid line, where its read and write pins route best
+set row_index 0
+foreach row {A B C D} {
+    set bottom [expr {$core_bottom + $edge_strip + $row_index * ($macro_height + $channel)}]
+    set top_line [expr {round(($bottom + $macro_height - $macro_top_offset) / $macro_top_grid) * $macro_top_grid}]
+    set row_y($row) [expr {round(($top_line + $macro_top_offset - $macro_height) * 200) / 200.0}]
+    incr row_index
+}
+
+# rows A and C face their read edges north, B and D south, so A and B read into channel ab,
+# C and D into channel cd, and B and C write from channel bc
+array set row_orient {A R0 B MX C R0 D MX}
+set slots {
+    D west *coef_mem*bank1_word0*
+    D east *coef_mem*bank1_word1*
+    C west *profile_mem*bank1*
+    C east *coef_mem*bank1_word2*
+    B west *profile_mem*bank0*
+    B east *coef_mem*bank0_word2*
+    A west *coef_mem*bank0_word0*
+    A east *coef_mem*bank0_word1*
+}
+foreach {row column pattern} $slots {
+    set found {}
+    foreach inst $macros {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "slot $row $column: $pattern matches [llength $found] macros"
+    }
+    set inst [lindex $found 0]
+    $inst setOrient $row_orient($row)
+    $inst setLocation [dbu $column_x($column)] [dbu $row_y($row)]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: row %s %s %s at %.2f %.2f %s" $row $column [$inst getName] $column_x($column) $row_y($row) $row_orient($row)]
+}
+
+# channel and strip edges for the pins and blockages below
+set channel_bottom(ab) [expr {$row_y(A) + $macro_height}]
+set channel_bottom(bc) [expr {$row_y(B) + $macro_height}]
+set channel_bottom(cd) [expr {$row_y(C) + $macro_height}]
+set channel_top(ab) $row_y(B)
+set channel_top(bc) $row_y(C)
+set channel_top(cd) $row_y(D)
+
+# rows are cut around the macros, and pieces too short for a tap are dropped
+tapcell -distance $tap_distance -tapcell_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# logic is kept out of the channel mouths, where every route into a channel passes; the
+# blockages are soft, so taps and legalized cells may still stand there
+foreach name {ab bc cd} {
+    foreach side {west east} {
+        if {$side eq "west"} {
+            set x1 $core_left
+            set x2 [expr {$column_x(west) + $mouth_depth}]
+        } else {
+            set x1 [expr {$column_x(east) + $macro_width - $mouth_depth}]
+            set x2 $core_right
+        }
+        set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $channel_bottom($name)] [dbu $x2] [dbu $channel_top($name)]]
+        $blockage setSoft
+    }
+}
+
+# pin order along each edge, buses most significant bit first
+proc bus {name msb} {
+    set bits {}
+    for {set bit $msb} {$bit >= 0} {incr bit -1} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+proc place_edge {pins layer fixed_x fixed_y start step} {
+    set position $start
+    foreach pin $pins {
+        if {$fixed_x ne ""} {
+            place_pin -pin_name $pin -layer $layer -location [list $fixed_x $position] -force_to_die_boundary
+        } else {
+            place_pin -pin_name $pin -layer $layer -location [list $position $fixed_y] -force_to_die_boundary
+        }
+        set position [expr {$position + $step}]
+    }
+}
+
+# west: filter-bank samples at the mouth of channel bc, north to south
+set west_pins [concat fb_valid [bus fb_index 8] [bus fb_sample 13]]
+set west_span [expr {([llength $west_pins] - 1) * $side_pin_pitch}]
+set west_start [expr {($channel_bottom(bc) + $channel_top(bc) + $west_span) / 2.0}]
+place_edge $west_pins $side_pin_layer 0 "" $west_start -$side_pin_pitch
+
+# east: equalizer samples, equalizer error and mask stream at the mouth of channel bc, north to south
+set east_pins [concat eq_valid [bus eq_index 8] [bus eq_sample 13] \
+    err_valid [bus err_index 8] [bus err_value 13] tm_valid [bus tm_index 8] tm_drop]
+set east_span [expr {([llength $east_pins] - 1) * $east_pin_pitch}]
+set east_start [expr {($channel_bottom(bc) + $channel_top(bc) + $east_span) / 2.0}]
+place_edge $east_pins $side_pin_layer $die_width "" $east_start -$east_pin_pitch
+
+# north: clocks, resets, scan and the bus above the band, west to east
+set north_pins [concat dsp_clk dsp_rst_n scan_mode scan_en [bus scan_in 7] [bus scan_out 7] \
+    hclk hresetn hsel [bus htrans 1] hwrite [bus hsize 2] hready [bus haddr 11] [bus hwdata 31] \
+    [bus hrdata 31] hreadyout hresp irq]
+set band_left [expr {$column_x(west) + $macro_width + $macro_halo}]
+set band_right [expr {$column_x(east) - $macro_halo}]
+set north_pitch [expr {min($north_pin_pitch, floor(($band_right - $band_left) / [llength $north_pins] / 0.46) * 0.46)}]
+if {$north_pitch < 0.92} {
+    error "the band is too narrow for [llength $north_pins] north pins"
+}
+set north_span [expr {([llength $north_pins] - 1) * $north_pitch}]
+set band_middle [expr {($band_left + $band_right) / 2.0}]
+place_edge $north_pins $north_pin_layer "" $die_height [expr {$band_middle - $north_span / 2.0}] $north_pitch
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced] > 0} {
+    error "ports without a pin: $unplaced"
+}
+
+save_stage 1_floorplan

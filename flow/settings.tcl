@@ -1,0 +1,49 @@
+# outline
+set utilization 0.48
+set aspect_ratio 1.6
+set core_margin_x 10.12
+set core_margin_y 10.88
+set frozen_core_width 0
+set frozen_core_height 0
+
+# macro slots and channels
+set macro_master sky130_sram_1kbyte_1rw1r_32x256_8
+set side_strip_share 0.0926
+set macro_halo 5.0
+set macro_top_grid 6.9
+set macro_top_offset 0.8
+
+# channel mouths
+set mouth_depth 60.0
+
+# pins
+set side_pin_pitch 2.72
+set east_pin_pitch 1.36
+set north_pin_pitch 1.84
+set side_pin_layer met3
+set north_pin_layer met2
+
+# taps
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set row_min_width 14
+
+# power grid
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 55.2
+set strap4_offset 27.6
+set strap5_width 3.2
+set strap5_pitch 50.0
+set strap5_offset 25.0
+
+# placement
+set min_routing_layer met1
+set max_routing_layer met4
+set place_density 0.60
+set place_seed 1
+
+# scan
+set dsp_chains 7
+set hclk_chains 1
+set scan_band 20.0
