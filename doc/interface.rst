@@ -253,7 +253,8 @@ register's clock domain.
      - 0
      - reported drop state, bit i of DROPw for subcarrier 32w + i
 
-Unused bits read as zero and are ignored on writes. The reset of DETECT gives
+Unused bits read as zero and are ignored on writes. A refused table write
+leaves TABLE_CMD as it was. The reset of DETECT gives
 AVG_SHIFT 4, ON_RATIO 10.0, OFF_RATIO 4.0 and HIT_LIMIT 3. The reset of ADAPT
 gives STEP_SHIFT 20. CONTROL, DETECT and ADAPT read back the programmed
 values. The active copies follow the rule in the specification's Settings
@@ -276,7 +277,8 @@ completes when the command is done.
    * - coefficient read
      - TABLE_DATA0 to TABLE_DATA2 take the entry
    * - profile write
-     - the entry takes TABLE_DATA0, if the detector is idle, else ERROR
+     - the entry takes TABLE_DATA0 (all 32 bits as given), if the detector is
+       idle, else ERROR
    * - coefficient write
      - the entry takes TABLE_DATA0 to TABLE_DATA2 (bits above 12 TAPS as
        zero), if the adapter is idle, else ERROR
@@ -326,7 +328,7 @@ Requests that meet
        period, the running symbol keeps the old value
    * - static mask bit
      - bus write and a stream read of that bit
-     - the stream sees the new value from the dsp cycle of the write on
+     - the stream sees the new value from the dsp cycle after the write
    * - IRQ_STATUS bit
      - clearing write and a new event in one dsp cycle
      - the event wins and the bit stays set

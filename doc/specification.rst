@@ -289,7 +289,8 @@ A complete subband (all 16 slots filled) takes a decision for every entry:
      - over ? min(hit + 1, 15) : 0
      - not under
 
-A flag that rises sets the FLAG event. An incomplete subband writes back its
+A flag that rises sets the FLAG event in the cycle in which its entry is
+written. An incomplete subband writes back its
 entries with the new average and with hit count and flag unchanged. The ratios
 are unsigned with two fraction bits. ON_RATIO, OFF_RATIO and HIT_LIMIT are
 taken as active in cycle c+1.
@@ -379,7 +380,8 @@ The scalar settings (CONTROL, DETECT, ADAPT) are written by software into
 programmed registers and copied into the active settings that the data path
 uses. The copy is made in a cycle in which the input register holds a valid
 sample with index 0 (the first sample of a symbol), or in which the input
-register has held no valid sample for the last 40 cycles, so that no sample is
+register has held no valid sample for the last 40 cycles, this one included,
+so that no sample is
 in flight. A symbol therefore runs with one setting, and an idle block takes a
 new setting at once. Each stage uses the active setting of the cycle named
 below.
@@ -398,11 +400,11 @@ below.
    * - ADAPT_EN, STEP_SHIFT
      - cycle 26 of each sample
 
-The static mask is a table, not a setting: a bus write to MASK takes effect
-from the dsp cycle in which it is written.
+The static mask is a table, not a setting. A bus write to MASK takes effect
+from the dsp cycle after the one in which the register takes it.
 
-The detector is idle when DET_EN is inactive, the filling buffer is empty and
-the drain is free. The adapter is idle when ADAPT_EN is inactive and no update
+The detector is idle when DET_EN is inactive, no sample is on its way into the
+filling buffer, the filling buffer is empty and the drain is free. The adapter is idle when ADAPT_EN is inactive and no update
 is between its cycles 26 and 32. Both are reported in STATUS. A bus write to a
 table is accepted only while its updater is idle, and otherwise ends with an
 ERROR response and writes nothing.

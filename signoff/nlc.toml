@@ -1,0 +1,67 @@
+include = "signoff/nlc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/nlc.v"
+def = "build/flow/4_place.def"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nlc_func_clocks.sdc", "constraints/nlc_dsp_ports.sdc", "constraints/nlc_ahb_ports.sdc", "constraints/nlc_scan_ports.sdc", "constraints/nlc_crossings.sdc", "constraints/nlc_limits.sdc", "constraints/nlc_derates.sdc", "constraints/nlc_func_mode.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nlc_shift_clocks.sdc", "constraints/nlc_dsp_ports.sdc", "constraints/nlc_ahb_ports.sdc", "constraints/nlc_scan_ports.sdc", "constraints/nlc_crossings.sdc", "constraints/nlc_limits.sdc", "constraints/nlc_derates.sdc", "constraints/nlc_shift_mode.sdc"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the kit's 0.04 ns limit on address and mask pins is met by no standard cell at the slow corner, so the SDC's limit holds there"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan registers are swapped in after the floorplan and stitched after the first placement"
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["hresetn", "scan_en", "scan_mode", "scan_in"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["irq", "scan_out"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["fb_valid", "fb_index", "fb_sample"]
+modes = ["shift"]
+input_ns = [0.0, 5.8]
+
+[[timing.port]]
+name = ["err_valid", "err_index", "err_value"]
+modes = ["shift"]
+input_ns = [0.0, 6.4]
+
+[[timing.port]]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hready", "hwdata"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["eq_valid", "eq_index", "eq_sample", "tm_valid", "tm_index", "tm_drop"]
+modes = ["shift"]
+output_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = ["hreadyout", "hresp", "hrdata"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
