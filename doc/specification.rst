@@ -131,7 +131,10 @@ from the error on err\_ to the coefficient write is 5 cycles (limit 8).
 
 Samples are accepted only while the dsp logic is out of reset and the table
 clear has ended. A sample on fb\_ in any other cycle is ignored and gives no
-output, and so is an error on err\_.
+output, and so is an error on err\_. With dsp_rst_n rising in cycle R, the
+reset synchronizer releases the logic two edges later, the clear runs in
+cycles R+2 to R+257, and the first sample accepted is the one on fb\_ in
+cycle R+258.
 
 Drop decision
 ~~~~~~~~~~~~~
@@ -143,7 +146,7 @@ In cycle 3 of a valid sample ``p`` with index ``k`` the notch controller forms
    d(p) = (\mathit{flag}(k) \wedge \mathit{AUTO\_EN}) \vee \mathit{mask}(k)
 
 where flag(k) is the flag bit of profile entry k as read in cycle 1 and mask(k)
-is bit k of the static mask in that cycle. The controller keeps a reported
+is bit k of the static mask in cycle 3. The controller keeps a reported
 state and a known bit for each subcarrier. If the known bit is clear or d(p)
 differs from the reported state, it sends ``(k, d(p))`` on tm\_ in cycle 4,
 stores d(p) as the reported state and sets the known bit. A reset of the dsp
@@ -289,7 +292,7 @@ A complete subband (all 16 slots filled) takes a decision for every entry:
      - over ? min(hit + 1, 15) : 0
      - not under
 
-A flag that rises sets the FLAG event in the cycle in which its entry is
+A flag that rises raises the FLAG event when its entry is
 written. An incomplete subband writes back its
 entries with the new average and with hit count and flag unchanged. The ratios
 are unsigned with two fraction bits. ON_RATIO, OFF_RATIO and HIT_LIMIT are
@@ -383,8 +386,8 @@ sample with index 0 (the first sample of a symbol), or in which the input
 register has held no valid sample for the last 40 cycles, this one included,
 so that no sample is
 in flight. A symbol therefore runs with one setting, and an idle block takes a
-new setting at once. Each stage uses the active setting of the cycle named
-below.
+new setting at once. The copied values are active from the cycle after the
+copy. Each stage uses the active setting of the cycle named below.
 
 .. list-table::
    :header-rows: 1
@@ -404,8 +407,8 @@ The static mask is a table, not a setting. A bus write to MASK takes effect
 from the dsp cycle after the one in which the register takes it.
 
 The detector is idle when DET_EN is inactive, no sample is on its way into the
-filling buffer, the filling buffer is empty and the drain is free. The adapter is idle when ADAPT_EN is inactive and no update
-is between its cycles 26 and 32. Both are reported in STATUS. A bus write to a
+filling buffer, the filling buffer is empty and the drain is free. The adapter is idle when ADAPT_EN is inactive and no sample that issued a
+re-read is between its cycles 26 and 32. Both are reported in STATUS. A bus write to a
 table is accepted only while its updater is idle, and otherwise ends with an
 ERROR response and writes nothing.
 
@@ -440,7 +443,11 @@ then. The clear lasts 256 dsp_clk cycles (3.3 us), less than the wait
 served.
 
 The dsp events (FLAG, ALIGN, SKIP, OVERRUN) set sticky bits on dsp_clk, which
-reach the hclk status image through one synchronizer each. irq is the
+reach the hclk status image through one synchronizer each. FLAG is set in the
+cycle after the write of the flagged entry, ALIGN and SKIP in cycle 30 of the
+sample, and OVERRUN in the cycle after the close that discards a buffer. irq
+follows an event within 12 hclk cycles. A read of IRQ_STATUS returns the hclk
+image with no wait state, also while the dsp side is not ready. irq is the
 registered OR of the image and the enable. A write to IRQ_STATUS clears the
 sticky bits whose write data is 1 on the dsp side, where an event in the same
 cycle wins over the clear. The write completes 3 hclk cycles after the

@@ -47,3 +47,27 @@ set place_seed 1
 set dsp_chains 7
 set hclk_chains 1
 set scan_band 20.0
+
+# clock tree; the slew aim at the slow corner keeps clock pins under 150 ps at the typical one
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_max_skew 0.25
+set cts_max_slew 0.2
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_spread_limit 0.5
+set clock_slew_limit 0.150
+
+# timing repair
+set setup_margin 0.0
+set hold_margin 0.1
+
+# routing; met5 carries only the supply straps
+set route_layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
+set route_overflow_limit 0
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set route_time_limit 2400
+
+# fill
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -14,3 +14,6 @@ LAYOUT_LOG = -log
 
 # pictures and the density map come from OpenROAD itself, which reads DEF but not laypnr's database
 PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# the GDS merge runs in KLayout's Python module
+GDS_COMMAND = $(PYTHON_EXE)
