@@ -17,3 +17,16 @@ PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -
 
 # the GDS merge runs in KLayout's Python module
 GDS_COMMAND = $(PYTHON_EXE)
+
+# tools of the machine image, which no registry serves
+TOOLS_NEEDED := $(SYNTHESIS) $(PLACE_ROUTE) $(SIMULATOR) $(EQUIVALENCE) openroad verilator signoff
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(TOOLS_NEEDED); do \
+	    command -v $$tool > /dev/null 2>&1 || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+
+# equivalence of a layout database against the RTL, with the job of eqcheck_job.yaml
+EQUIVALENCE_WALL = 600
+EQUIVALENCE_COMMAND = sh tools/eqcheck.sh --threads $(THREADS) --wall $(EQUIVALENCE_WALL)
