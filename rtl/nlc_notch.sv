@@ -37,7 +37,6 @@ module nlc_notch (
   assign message = s3_valid && (!known[word][position] || (reported[word][position] != drop));
 
   // mask and state words
-  // the gates also open during reset, so that a reset already low at power-up still loads the reset value
   for (genvar w = 0; w < 16; w++) begin : g_word
     logic        mask_clk;
     logic        state_clk;
@@ -47,7 +46,7 @@ module nlc_notch (
 
     nlc_clock_gate u_mask_gate (
       .clk       (clk),
-      .enable    (!rst_n || (mask_write && (mask_word == 4'(w)))),
+      .enable    (mask_write && (mask_word == 4'(w))),
       .scan_en   (scan_en),
       .gated_clk (mask_clk)
     );
@@ -62,7 +61,7 @@ module nlc_notch (
 
     nlc_clock_gate u_state_gate (
       .clk       (clk),
-      .enable    (!rst_n || (message && (word == 4'(w)))),
+      .enable    (message && (word == 4'(w))),
       .scan_en   (scan_en),
       .gated_clk (state_clk)
     );

@@ -133,7 +133,7 @@ module nlc_regs #(
   // each gate also opens during reset, so that a reset already low at power-up still loads the reset value
   nlc_clock_gate u_control_gate (
     .clk       (clk),
-    .enable    (!rst_n || (register_write && (request_address == WORD_CONTROL))),
+    .enable    (register_write && (request_address == WORD_CONTROL)),
     .scan_en   (scan_en),
     .gated_clk (control_clk)
   );
@@ -148,7 +148,7 @@ module nlc_regs #(
 
   nlc_clock_gate u_detect_gate (
     .clk       (clk),
-    .enable    (!rst_n || (register_write && (request_address == WORD_DETECT))),
+    .enable    (register_write && (request_address == WORD_DETECT)),
     .scan_en   (scan_en),
     .gated_clk (detect_clk)
   );
@@ -163,7 +163,7 @@ module nlc_regs #(
 
   nlc_clock_gate u_adapt_gate (
     .clk       (clk),
-    .enable    (!rst_n || (register_write && (request_address == WORD_ADAPT))),
+    .enable    (register_write && (request_address == WORD_ADAPT)),
     .scan_en   (scan_en),
     .gated_clk (adapt_clk)
   );
@@ -191,7 +191,7 @@ module nlc_regs #(
 
   nlc_clock_gate u_active_gate (
     .clk       (clk),
-    .enable    (!rst_n || copy_settings),
+    .enable    (copy_settings),
     .scan_en   (scan_en),
     .gated_clk (active_clk)
   );
@@ -263,7 +263,7 @@ module nlc_regs #(
 
   nlc_clock_gate u_table_data_gate (
     .clk       (clk),
-    .enable    (!rst_n || table_data_enable),
+    .enable    (table_data_enable),
     .scan_en   (scan_en),
     .gated_clk (table_data_clk)
   );
