@@ -130,8 +130,6 @@ layout-report: $(FLOW_DIR)/8_finish.odb
 	REPORT_STAGE=8_finish REPORT_MODE=shift REPORT_SDC="$(SDC_SHIFT)" $(LAYOUT_COMMAND) $(LAYOUT_LOG) \
 	    $(FLOW_DIR)/layout_report_shift.log flow/layout_report.tcl > /dev/null || { tail -20 $(FLOW_DIR)/layout_report_shift.log; exit 1; }
 	@cat $(REPORT_DIR)/global_route.txt $(REPORT_DIR)/routed_func.txt $(REPORT_DIR)/routed_shift.txt
-	@echo "router_violations $$(grep -c '^ *violation type\|^violation type' $(REPORT_DIR)/route_drc.rpt || true)"
-	@grep -h "Found .* net violations\|violations" $(REPORT_DIR)/antenna.rpt | tail -2
 
 layout: cts route finish gds clock-report layout-report
 
@@ -174,3 +172,112 @@ ci-flow: ci-gate ci-gate-selftest check-floorplan check-floorplan-selftest repor
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
+
+# continuous integration: the README's test command
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# equivalence of the placed netlist, scan chains stitched, against the RTL
+
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+
+.PHONY: eqcheck eqcheck-selftest
+
+eqcheck: $(FLOW_DIR)/4_place.odb
+	$(EQUIVALENCE_COMMAND) --database $< --macro-dir $(MACRO_DIR) --out $(EQUIVALENCE_DIR)/placed $(RTL)
+
+# one gate of the placed netlist changes its function, so the check must find a difference
+eqcheck-selftest: $(FLOW_DIR)/4_place.odb
+	$(EQUIVALENCE_COMMAND) --database $< --macro-dir $(MACRO_DIR) --out $(EQUIVALENCE_DIR)/selftest \
+	    --edit tests/cases/eqcheck_gate_changed.sed --expect different $(RTL)
+
+# the project's own checks: scan shift through the placed chains, unknowns after reset, latency
+
+include tools/sim.mk
+
+CHECK_DIR := $(BUILD)/checks
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAM_MODEL := tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+CLOCK_GATE_MODEL := tests/models/sky130_fd_sc_hd__sdlclkp_4.sv
+SCAN_CASE := tests/cases/scan_chain_cut.case
+XPROP_CASE := tests/cases/xprop_hresp_reset_removed.patch
+LATENCY_CASE := tests/cases/latency_limits_below.mk
+LATENCY_OUTPUT_LIMIT ?= 12
+LATENCY_WRITE_LIMIT ?= 8
+LATENCY_DIR ?= $(CHECK_DIR)/latency
+
+# the chains are stitched at placement, and a later stage can be named instead
+SCAN_STAGE ?= 4_place
+SCAN_NETLIST := $(CHECK_DIR)/scan/nlc_$(SCAN_STAGE).v
+
+.PHONY: scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest latency-check latency-check-selftest own-checks
+
+$(SCAN_NETLIST): $(FLOW_DIR)/$(SCAN_STAGE).odb tests/scan/write_netlist.tcl
+	mkdir -p $(@D)
+	PLACED_DATABASE=$< PLACED_NETLIST=$@ $(NETLIST_COMMAND) $(@D)/write_netlist.log tests/scan/write_netlist.tcl > /dev/null \
+	    || { tail -20 $(@D)/write_netlist.log; rm -f $@; exit 1; }
+
+# trace the chains of netlist $(1), then shift a pattern through all of them, with logs in $(2)
+scan_run = rm -f $(2)/chains.f; python3 -B tests/scan/trace_chains.py --netlist $(1) --plusargs $(2)/chains.f > $(2)/trace.log; traced=$$?; \
+    cat $(2)/trace.log; \
+    $(SIM_COMMAND) $(CELL_MODELS) $(SRAM_MODEL) $(1) tests/scan/nlc_scan_tb.sv -f $(2)/chains.f \
+        --top nlc_scan_tb --seed 1 > $(2)/sim.log 2>&1; simulated=$$?; \
+    grep -h "^scan\|FATAL\|ERROR" $(2)/sim.log; \
+    test $$traced -eq 0 -a $$simulated -eq 0
+
+scan-sim: $(SCAN_NETLIST)
+	@$(call scan_run,$<,$(CHECK_DIR)/scan)
+
+# one register of a chain loses its scan data, so the simulation must fail on that chain
+scan-sim-selftest: $(SCAN_NETLIST)
+	mkdir -p $(CHECK_DIR)/scan_selftest
+	python3 -B tests/scan/cut_chain.py --netlist $< --case $(SCAN_CASE) --out $(CHECK_DIR)/scan_selftest/nlc_cut.v
+	@if $(call scan_run,$(CHECK_DIR)/scan_selftest/nlc_cut.v,$(CHECK_DIR)/scan_selftest); then \
+	    echo "scan-sim-selftest: the check passed a cut chain"; exit 1; fi
+	@chain=$$(awk '$$1 == "chain" {print $$2}' $(SCAN_CASE)); \
+	    grep -q "^scan FAIL chain $$chain:" $(CHECK_DIR)/scan_selftest/sim.log \
+	    || { echo "scan-sim-selftest: the simulation did not fail on chain $$chain"; exit 1; }
+	@echo "scan-sim-selftest: the simulation failed on the cut chain, as it must"
+
+# four-state simulation of the RTL under $(1) from an unknown state through each reset, with logs in $(2)
+xprop_run = $(SIM_COMMAND) $(addprefix $(1)/,$(DESIGN_FILES)) $(CLOCK_GATE_MODEL) $(SRAM_MODEL) tests/xprop/nlc_xprop_tb.sv \
+        --top nlc_xprop_tb --seed 1 > $(2)/sim.log 2>&1; simulated=$$?; \
+    grep -h "^xprop\|FATAL\|ERROR" $(2)/sim.log; \
+    test $$simulated -eq 0
+
+xprop-sim:
+	@mkdir -p $(CHECK_DIR)/xprop
+	@$(call xprop_run,.,$(CHECK_DIR)/xprop)
+
+# a copy of the RTL in which hresp has no reset value, so it must be seen unknown
+xprop-sim-selftest:
+	rm -rf $(CHECK_DIR)/xprop_selftest
+	mkdir -p $(CHECK_DIR)/xprop_selftest
+	cp -r rtl $(CHECK_DIR)/xprop_selftest/rtl
+	patch -s -p1 -d $(CHECK_DIR)/xprop_selftest < $(XPROP_CASE)
+	@if $(call xprop_run,$(CHECK_DIR)/xprop_selftest,$(CHECK_DIR)/xprop_selftest); then \
+	    echo "xprop-sim-selftest: the check passed an output without reset"; exit 1; fi
+	@grep -q "^xprop FAIL .* hresp unknown" $(CHECK_DIR)/xprop_selftest/sim.log \
+	    || { echo "xprop-sim-selftest: the simulation failed for another reason"; exit 1; }
+	@echo "xprop-sim-selftest: the simulation found hresp unknown, as it must"
+
+latency-check:
+	@mkdir -p $(LATENCY_DIR)
+	@$(SIM_COMMAND) $(DESIGN_FILES) $(CLOCK_GATE_MODEL) $(SRAM_MODEL) tests/latency/nlc_latency_tb.sv \
+	    +output_limit=$(LATENCY_OUTPUT_LIMIT) +write_limit=$(LATENCY_WRITE_LIMIT) --top nlc_latency_tb --seed 1 \
+	    > $(LATENCY_DIR)/sim.log 2>&1; simulated=$$?; \
+	    grep -h "^latency\|FATAL\|ERROR" $(LATENCY_DIR)/sim.log; \
+	    test $$simulated -eq 0
+
+# limits below the design's latencies must fail both measurements
+latency-check-selftest:
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(LATENCY_CASE) latency-check \
+	    LATENCY_DIR=$(CHECK_DIR)/latency_selftest; then \
+	    echo "latency-check-selftest: the check passed limits below the latency"; exit 1; fi
+	@grep -q "^latency FAIL input to output" $(CHECK_DIR)/latency_selftest/sim.log \
+	    && grep -q "^latency FAIL error to write" $(CHECK_DIR)/latency_selftest/sim.log \
+	    || { echo "latency-check-selftest: the check failed for another reason"; exit 1; }
+	@echo "latency-check-selftest: both latencies failed the lower limits, as they must"
+
+own-checks: scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest latency-check latency-check-selftest

@@ -124,3 +124,42 @@ hold the ``dsp_clk`` registers in seven slices of equal count from west to east,
 the ``hclk`` registers. Each slice runs south in bands of 20 um along its western half and back
 north along its eastern half, so both ends of a chain lie near its pins on the north edge. No
 chain ends on a synchronizer's first stage. The chains are listed in ``build/flow/scan_chains.txt``.
+
+Clock tree
+----------
+
+Each clock gets its own tree from its north pin, built from ``sky130_fd_sc_hd__clkbuf_4``, ``_8`` and
+``_16`` without inverters, with a root buffer of ``clkbuf_16``. The tree builder aims at a slew of
+0.2 ns at the slow corner, which keeps every register clock pin under 150 ps at the typical corner,
+and holds the skew to 0.25 ns.
+
+The SRAM clock pins (``clk0`` and ``clk1`` of every macro) are taken off ``dsp_clk`` before the tree is
+built, because the tree builder would otherwise give them an early tree of their own. Once the
+register tree stands, each pin gets a ``clkbuf_4`` of its own beside it. That buffer is fed from the
+net that feeds the nearest ungated register leaf, so the macro is clocked at the depth and latency of
+the registers around it. Clock gates stay early, as their own enable timing needs.
+
+After the tree the constraints are read again, so that the port delays count from the mean clock
+arrival at the registers. Setup is then repaired at the slow corner (``ss_100C_1v60``) and hold at
+the fast corner (``ff_n40C_1v95``) with a margin of 0.1 ns. The SRAM has only its typical view, which
+serves both corners under the 10% derate of the constraints.
+
+``scripts/clock_report.tcl`` measures the tree one corner at a time. It requires that every register
+of a clock lies within the tighter of 3% of the period and 500 ps of the clock's mean arrival
+(0.384 ns for ``dsp_clk`` and 0.5 ns for ``hclk``), that every SRAM clock pin lies within the same
+bound of the register mean, and that no clock pin has a slew above 150 ps at the typical corner.
+
+Routing
+-------
+
+Signals and clocks are routed on met1 to met4. Met5 carries only the supply straps. Antennas are
+repaired on the global routes with a margin of 30% below the kit's ratios, and the SRAM inputs count
+because the run-time copy of the macro's LEF gives each of them a gate area. Decap cells
+(``sky130_fd_sc_hd__decap_3`` to ``_12``) fill the rows before detailed routing, since decap cells
+added after it can break spacing to the wires. ``fill_1`` and ``fill_2`` close the gaps that no decap
+cell fits.
+
+Detailed routing starts only when the global route has no overflow. Over the macros met1 to met3 are
+blocked and met4 is free only in a margin of about 100 um on either side of each macro, so nearly all
+routing runs in the band, the channels and the strips, which are a third of the core. At 48%
+utilization the global route of the current netlist overflows, and detailed routing is not started.

@@ -65,3 +65,29 @@ output_ns = [0.0, 5.1]
 name = ["hreadyout", "hresp", "hrdata"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave answers NONSEQ and SEQ alike and IDLE and BUSY alike, so only htrans[1] decides"
+
+[[crossing]]
+scheme = "reset"
+from = ["dsp_rst_n"]
+modes = ["func"]
+reason = "asynchronous dsp reset, released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.acknowledge", "u_bridge.busy", "u_regs.clear_active", "u_regs.sticky"]
+reason = "request-channel handshake, not-ready level and interrupt sticky bits, one two-flop synchronizer each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.request_address", "u_bridge.request_wdata", "u_bridge.request_write"]
+reason = "hclk request fields, held from before the request rises until the acknowledge is seen, taken on the rise of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.answer_rdata_held", "u_bridge.answer_error_held"]
+reason = "dsp response fields, held from before the acknowledge rises until the next request, taken when the synchronized acknowledge is seen"

@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] corners.tcl]
+load_previous 6_global_route
+
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+
+set report_dir $::env(REPORT_DIR)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# decap cells go in before the wires, because added later they can break spacing to them; the
+# narrowest fill cells close the gaps that no decap cell fits
+filler_placement -prefix DECAP_ [concat $decap_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}]
+connect_supplies
+
+# the guides are made again from the placement that passed the overflow limit of the stage before
+global_route -allow_congestion -congestion_report_file $report_dir/congestion_detailed.rpt
+
+# a route that stops converging ends at the time limit with its violations reported
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -droute_time_limit $route_time_limit -output_drc $report_dir/route_drc.rpt
+
+check_antennas -report_file $report_dir/antenna.rpt
+save_stage 7_route
