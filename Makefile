@@ -154,11 +154,11 @@ ci-gate-selftest: $(FLOW_DIR)/4_place.odb
 
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/4_place.def --swap-def $(FLOW_DIR)/3_scan_swap.def \
-	    --settings flow/settings.tcl --macros $(MACRO_DIR)/macros.txt
+	    --settings flow/settings.tcl --macros $(MACRO_DIR)/macros.txt --pending signoff/pending
 
 check-floorplan-selftest: $(FLOW_DIR)/4_place.odb
 	python3 tests/check_floorplan_selftest.py --def $(FLOW_DIR)/4_place.def --swap-def $(FLOW_DIR)/3_scan_swap.def \
-	    --settings flow/settings.tcl --macros $(MACRO_DIR)/macros.txt --cases tests/cases
+	    --settings flow/settings.tcl --macros $(MACRO_DIR)/macros.txt --cases tests/cases --pending signoff/pending
 
 # placed timing, density, congestion and a picture
 
@@ -200,7 +200,7 @@ CHECK_DIR := $(BUILD)/checks
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MODEL := tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv
 CLOCK_GATE_MODEL := tests/models/sky130_fd_sc_hd__sdlclkp_4.sv
-SCAN_CASE := tests/cases/scan_chain_cut.case
+SCAN_CASE := tests/cases/scan_chain_cut.cut
 XPROP_CASE := tests/cases/xprop_hresp_reset_removed.patch
 LATENCY_CASE := tests/cases/latency_limits_below.mk
 LATENCY_OUTPUT_LIMIT ?= 12

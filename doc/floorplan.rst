@@ -12,20 +12,23 @@ Outline
 -------
 
 Utilization is the standard-cell area after the scan swap, before taps, clock tree and repair, over
-the core area outside the macros. It is 48% and the core aspect ratio (height over width) is 1.6.
-The core area is therefore the macro area plus the cell area divided by 0.48. The core width and
-height are rounded up to whole sites (0.46 um) and rows (2.72 um), and the die adds a margin of
-10.12 um at the sides and 10.88 um at the top and bottom for the pins.
+the core area outside the macros. The specification asks for 48%, at which the global route of the
+current netlist overflows (see Routing at the specification's utilization below). The outline is
+therefore set at 38%, the densest step at which the global route has no overflow, and the floorplan
+check reports the miss against 48%. The core aspect ratio (height over width) is 1.6. The core area
+is the macro area plus the cell area divided by 0.38. The core width and height are rounded up to
+whole sites (0.46 um) and rows (2.72 um), and the die adds a margin of 10.12 um at the sides and
+10.88 um at the top and bottom for the pins.
 
 =========================================== ================ ===================
-Quantity                                    Plan             Current netlist
+Quantity                                    Plan (48%)       Current netlist (38%)
 =========================================== ================ ===================
-Cell area after scan swap                   440,000 um2      364,941 um2
+Cell area after scan swap                   440,000 um2      357,021 um2
 Macro area (8 x 479.78 x 397.5 um)          1,525,700 um2    1,525,700 um2
-Core area                                   2,442,400 um2    2,285,994 um2
-Core width x height                         1,236 x 1,977 um 1,195.54 x 1,914.88 um
-Die width x height                                           1,215.78 x 1,936.64 um
-Utilization measured by the floorplan check                  47.79%
+Core area                                   2,442,400 um2    2,468,584 um2
+Core width x height                         1,236 x 1,977 um 1,241.54 x 1,988.32 um
+Die width x height                                           1,261.78 x 2,010.08 um
+Utilization measured by the floorplan check                  37.87%
 =========================================== ================ ===================
 
 The current netlist has 28,669 cells from synthesis and 7,069 registers, all swapped to scan
@@ -43,10 +46,10 @@ strips, 220 um band, 90 um channels and 45 um edge strips at the plan's cell are
 ================= ================ ==================
 Space             Plan             Current netlist
 ================= ================ ==================
-Side strips       25 um            21.9 um
-Band              220 um           192.3 um
-Channels          90 um            81.2 um
-Edge strips       45 um            40.6 um
+Side strips       25 um            26.1 um
+Band              220 um           229.8 um
+Channels          90 um            99.6 um
+Edge strips       45 um            49.8 um
 ================= ================ ==================
 
 Rows A and C stand in orientation R0 and rows B and D in MX. The macro's read port (``dout1``) is
@@ -78,8 +81,8 @@ Pins
 
 Pins are placed by name in a fixed order, buses with the most significant bit first. The side pins
 are on met3 and are centred on the mouth of channel bc. The north pins are on met2 and are centred
-over the band. Their pitch is 1.84 um, or less where the band is narrower than the row of pins
-(1.38 um in the current outline).
+over the band. Their pitch is 1.84 um, or less where the band is narrower than the row of pins. The
+current outline gives the full 1.84 um.
 
 ======= ============================= ======================================================
 Edge    Order                         Pins
@@ -137,12 +140,22 @@ The SRAM clock pins (``clk0`` and ``clk1`` of every macro) are taken off ``dsp_c
 built, because the tree builder would otherwise give them an early tree of their own. Once the
 register tree stands, each pin gets a ``clkbuf_4`` of its own beside it. That buffer is fed from the
 net that feeds the nearest ungated register leaf, so the macro is clocked at the depth and latency of
-the registers around it. Clock gates stay early, as their own enable timing needs.
+the registers around it.
+
+A clock gate (``sky130_fd_sc_hd__sdlclkp``) is clocked ahead of its registers by the delay of the
+tree behind it. A gate whose registers are spread over the band was clocked about 1.4 ns before
+them, which its enable path loses, and at 36% utilization such an enable missed setup by 0.395 ns
+after routing. The tree builder therefore copies each gate once for each cluster of its registers
+and places the copy beside them, which makes the 58 gates of synthesis 193. The copies shorten the
+trees behind the gates, but the worst gate is still clocked 1.5 ns before the register that launches
+its enable, and that enable meets setup by 0.445 ns after routing because repair has shortened its
+path.
 
 After the tree the constraints are read again, so that the port delays count from the mean clock
-arrival at the registers. Setup is then repaired at the slow corner (``ss_100C_1v60``) and hold at
-the fast corner (``ff_n40C_1v95``) with a margin of 0.1 ns. The SRAM has only its typical view, which
-serves both corners under the 10% derate of the constraints.
+arrival at the registers. Setup is then repaired at the slow corner (``ss_100C_1v60``) with a margin
+of 0.2 ns, which routing uses up in part, and hold at the fast corner (``ff_n40C_1v95``) with a
+margin of 0.1 ns. The SRAM has only its typical view, which serves both corners under the 10% derate
+of the constraints.
 
 ``scripts/clock_report.tcl`` measures the tree one corner at a time. It requires that every register
 of a clock lies within the tighter of 3% of the period and 500 ps of the clock's mean arrival
@@ -161,5 +174,85 @@ cell fits.
 
 Detailed routing starts only when the global route has no overflow. Over the macros met1 to met3 are
 blocked and met4 is free only in a margin of about 100 um on either side of each macro, so nearly all
-routing runs in the band, the channels and the strips, which are a third of the core. At 48%
-utilization the global route of the current netlist overflows, and detailed routing is not started.
+routing runs in the band, the channels and the strips, which are a third of the core.
+
+Every stage estimates wire parasitics with the rules that the router's extraction derives from the
+technology LEF, because the single-layer values of met2 and met4 gave 25 to 50% less capacitance
+than extraction of the routed design. Under the single-layer values the routed design read a setup
+slack of +0.449 ns, and extraction of the same routes read -3.604 ns on 463 endpoints, 201 of them
+clock gate enables. After detailed routing, setup, hold and slew are repaired on the extracted
+routes, and each round is routed and extracted again. The routed results below come from the same
+extraction. Sign-off extracts with its own rules, so they are estimates. The SRAM figures rest on
+its typical view only.
+
+=============================================== ==================== ====================
+Result after routing (extracted, ``func`` mode)  ``dsp_clk``          ``hclk``
+=============================================== ==================== ====================
+Setup slack at ``ss_100C_1v60``                  +0.338 ns            +3.938 ns
+Hold slack at ``ff_n40C_1v95``                   +0.102 ns            +0.119 ns
+=============================================== ==================== ====================
+
+========================================== ===========================================
+Quantity                                   Routed design at 38%
+========================================== ===========================================
+Cells, without taps, decap and fill        42,349
+Cell area, without taps, decap and fill    469,834 um2 (49.8% of the core outside the macros)
+Wire length                                2.76 m
+Router violations                          0
+Antenna violations                         0
+Slew violations                            12, on gated clock nets, at most 0.57 ns against 0.5 ns
+========================================== ===========================================
+
+In ``shift`` mode the setup slack is +20.397 ns for ``dsp_clk`` and +33.038 ns for ``hclk``, and the
+hold slacks equal those of ``func`` mode. The twelve slew violations lie on the upper levels of the
+trees behind two gates of the notch state table (``g_word[2]`` and ``g_word[3]``), which stand at
+the top of the band and in the north edge strip.
+
+Routing at the specification's utilization
+------------------------------------------
+
+At 48% the global route ends with an overflow of 4,745 tracks. The shortage is spread over the
+whole block rather than held in one place. A quarter of the die, which is most of the area outside
+the macros, asks for more than the router can fill. A separate global route of the same placement
+ended with 4,620, spread evenly over met1 to met4 (1,005, 1,323, 1,321 and 971). On the congestion
+map the band is over capacity over nearly its whole height, and so are the middle of every channel
+and both side strips. More than half of the overflow (2,689) lies on gcells that cover the edges and
+the met4 margins of the macros, where the router pushes routes that find no room between them.
+
+================ ========== ========================================================
+Region           Overflow   Cells in the region (largest groups of named registers)
+================ ========== ========================================================
+Macro edges      2,689      none
+West strip       499        detector, input
+North strip      462        notch table, bus bridge, bus interface
+Channel cd       454        detector, notch table
+Channel bc       445        coefficient and profile tables, input, adapter
+East strip       190        notch table, adapter, canceller
+South strip      6          adapter, input
+================ ========== ========================================================
+
+Three changes were tried at 48%, each against one cause that the congestion map suggested. None
+reduced the overflow.
+
+================ ============================================================== =========
+Change           What was placed or set, and the cause it addressed             Overflow
+================ ============================================================== =========
+None             Reference run                                                  4,745
+Notch region     A region at the top of the band for the notch table, bus       102,898
+                 bridge, bus interface and settings, against notch registers
+                 spread along the north strip and over channel cd
+Padding          Routability-driven placement with a density cap of 0.70 and    5,373
+                 one site of padding on each side of every cell, against cells
+                 packed into the band and channels
+Mirrored column  The west column mirrored, so that its port 0 address pins face 5,963
+                 the band rather than the narrow west strip
+================ ============================================================== =========
+
+The region held the notch's registers together, but its logic connects to the whole data path, and
+the placed wire grew from 2.22 m to 3.10 m. Padding cut the overflow of the west strip from 499 to
+282 and raised that of channel cd to 585 and of the east strip to 345. Mirroring cut the west strip
+to 361 and raised the north strip to 638 and channel cd to 612. No change lowered the total, because
+the demand exceeds the room everywhere outside the macros, and the outline must grow. At 40% the
+global route overflows by 1,932 tracks (9 with the single-layer estimates of the earlier flow, which
+left fewer repair buffers). At 38% it has no overflow, and detailed routing closes with no
+violation.

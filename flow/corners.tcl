@@ -31,6 +31,14 @@ proc load_constraints {} {
 
     set_wire_rc -signal -layer met2
     set_wire_rc -clock -layer met4
+
+    # estimates follow the rules that the router's extraction derives from the layers, because the
+    # single-layer values above gave 25 to 50% less capacitance than extraction of the routed design
+    set rules $::flow_dir/extraction.rules
+    if {![file exists $rules]} {
+        write_extraction_rules $rules
+    }
+    set_extraction_rules_file $rules
 }
 
 proc save_stage {stage} {

@@ -25,7 +25,12 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_file
+
+# when the last route stores no congestion markers, the router writes the markers of an earlier
+# route into the report and says so (GRT-1279), so that report is not read then
+file delete $congestion_file
+tee -variable route_messages [list global_route -end_incremental -congestion_report_file $congestion_file]
+set earlier_markers [regexp {GRT-1279} $route_messages]
 
 # antennas on the global routes; the SRAM view states the gate area of its inputs
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
@@ -35,7 +40,10 @@ connect_supplies
 # overflow, read from the router's report gcell by gcell
 set overflow 0
 set entries 0
-if {[file exists $congestion_file]} {
+if {!$earlier_markers && ![file exists $congestion_file] && [regexp {GRT-0115} $route_messages]} {
+    error "global route: the route ended with congestion but wrote no report"
+}
+if {!$earlier_markers && [file exists $congestion_file]} {
     set handle [open $congestion_file]
     set text [read $handle]
     close $handle

@@ -11,13 +11,12 @@ set_propagated_clock [all_clocks]
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met4
 
-# wires are estimated from global routes made again on the routed placement
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+# parasitics of the routed metal, by the rules that the router's extraction works out from the layers
+set rules $::flow_dir/extraction.rules
+if {![file exists $rules]} {
+    write_extraction_rules $rules
 }
-global_route -allow_congestion
-estimate_parasitics -global_routing
+extract_parasitics -ext_model_file $rules -for_timing
 
 set summary [open $report_dir/routed_$mode.txt w]
 foreach clock {dsp_clk hclk} {

@@ -23,5 +23,11 @@ global_route -allow_congestion -congestion_report_file $report_dir/congestion_de
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -droute_time_limit $route_time_limit -output_drc $report_dir/route_drc.rpt
 
+# timing and limits repaired on the extracted routes; each round is routed and extracted again
+set rules $::flow_dir/extraction.rules
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -droute_time_limit $route_time_limit -output_drc $report_dir/route_drc.rpt]
+
 check_antennas -report_file $report_dir/antenna.rpt
 save_stage 7_route

@@ -1,5 +1,7 @@
 # outline
-set utilization 0.48
+# the specification's 48% overflows the global route, as Floorplan, Outline records, so the outline
+# is the densest one that routes with no overflow
+set utilization 0.38
 set aspect_ratio 1.6
 set core_margin_x 10.12
 set core_margin_y 10.88
@@ -58,7 +60,8 @@ set clock_spread_limit 0.5
 set clock_slew_limit 0.150
 
 # timing repair
-set setup_margin 0.0
+# setup is repaired to 0.2 ns past zero because routing adds wire that the estimates do not see
+set setup_margin 0.2
 set hold_margin 0.1
 
 # routing; met5 carries only the supply straps

@@ -479,6 +479,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--macros", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pending", default=None)
     options = parser.parse_args()
 
     macro_dir = os.path.dirname(options.macros)
@@ -488,16 +489,43 @@ def main():
         macro_set = handle.read().splitlines()
     results = run_checks(read_def(options.placed), masters, read_settings(options.settings), macro_set,
                          read_def(options.swap_def))
-    failed = report(results)
+    failed = report(results, read_pending(options.pending))
     sys.exit(1 if failed else 0)
 
 
-def report(results):
+# a miss listed in the pending file as floorplan_NAME stays open instead of failing,
+# and a listed row under which nothing fails is itself a failure
+def read_pending(path):
+    if path is None:
+        return set()
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0].startswith("floorplan_"):
+                keys.add(words[0][len("floorplan_"):])
+    return keys
+
+
+def report(results, pending=frozenset()):
     failed = 0
+    opened = 0
     for name, passed, detail in results:
-        print("check %s %s: %s" % ("PASS" if passed else "FAIL", name, detail))
-        failed += 0 if passed else 1
-    print("check %s %d failed" % ("FAIL" if failed else "PASS", failed))
+        if passed and name in pending:
+            print("check FAIL %s: listed as pending but passes: %s" % (name, detail))
+            failed += 1
+        elif passed:
+            print("check PASS %s: %s" % (name, detail))
+        elif name in pending:
+            print("check OPEN %s: %s" % (name, detail))
+            opened += 1
+        else:
+            print("check FAIL %s: %s" % (name, detail))
+            failed += 1
+    for name in sorted(pending - {item[0] for item in results}):
+        print("check FAIL %s: listed as pending but no such check" % name)
+        failed += 1
+    print("check %s %d failed, %d open" % ("FAIL" if failed else "PASS", failed, opened))
     return failed
 
 

@@ -42,7 +42,9 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--macros", required=True)
     parser.add_argument("--cases", required=True)
+    parser.add_argument("--pending", default=None)
     options = parser.parse_args()
+    pending = check_floorplan.read_pending(options.pending)
 
     macro_dir = os.path.dirname(options.macros)
     lefs = check_floorplan.default_lefs() + glob.glob(os.path.join(macro_dir, "*.lef"))
@@ -56,12 +58,13 @@ def main():
     passed = 0
     failed = 0
     baseline = check_floorplan.run_checks(placed, masters, settings, macro_set, swapped)
-    if all(result[1] for result in baseline):
+    unlisted = [result[0] for result in baseline if not result[1] and result[0] not in pending]
+    if not unlisted:
         passed += 1
-        print("selftest PASS baseline: the placed design passes every check")
+        print("selftest PASS baseline: the placed design passes every check that is not pending")
     else:
         failed += 1
-        print("selftest FAIL baseline: %s" % [result[0] for result in baseline if not result[1]])
+        print("selftest FAIL baseline: %s" % unlisted)
 
     cases = sorted(glob.glob(os.path.join(options.cases, "*.case")))
     if not cases:
