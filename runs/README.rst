@@ -1,0 +1,155 @@
+Runs
+====
+
+One row for each run that reached a decision. Slacks are in ns, setup at
+ss_100C_1v60 and hold at ff_n40C_1v95 in func mode, on the parasitics of the
+stage reached: ideal clocks and placement estimates for placement runs, the
+router's extraction with rules from the technology LEF for routed runs from
+R26 on. Figures that rest on the SRAM's typical-only view are estimates.
+Overflow is the global router's total. Area is standard-cell area with taps.
+The layout runs R1 to R34 are listed in full in the flow's own
+``build/flow/reports/runs.txt`` of each run, and the records below give the
+reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Change
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - P1
+     - ddeedba
+     - TAPS = 8, 48% outline
+     - placement
+     - +0.265
+     - 0
+     - +0.156
+     - 7,388
+     -
+     - 405,431
+   * - P2
+     - a311bcc
+     - TAPS = 7
+     - placement
+     - +0.506
+     - 0
+     - +0.155
+     -
+     -
+     -
+   * - P3
+     - a311bcc
+     - TAPS = 6
+     - placement
+     - -0.342
+     -
+     - +0.167
+     -
+     -
+     -
+   * - R12
+     - ddeedba
+     - clock tree at 48%
+     - global route
+     - +0.555
+     - 0
+     - +0.102
+     - 4,306
+     -
+     -
+   * - R18
+     - ddeedba
+     - 48% reference for the attempts
+     - global route
+     - +0.465
+     - 0
+     - +0.105
+     - 4,745
+     -
+     -
+   * - R19
+     - ddeedba
+     - region for notch, bridge, AHB and registers
+     - global route
+     - +0.367
+     - 0
+     - +0.063
+     - 102,898
+     -
+     -
+   * - R20
+     - ddeedba
+     - routability-driven placement, density 0.70, padding
+     - global route
+     - +0.591
+     - 0
+     - +0.107
+     - 5,373
+     -
+     -
+   * - R21
+     - ddeedba
+     - west column mirrored
+     - global route
+     - +0.607
+     - 0
+     - +0.100
+     - 5,963
+     -
+     -
+   * - R9
+     - ddeedba
+     - 36% outline, single-layer estimates
+     - routed, GDS
+     - -0.395
+     - -1.029
+     - +0.103
+     - 1
+     - 0
+     - 424,154
+   * - R29
+     - d4dd8dc
+     - 40% outline
+     - global route
+     - +0.350
+     - 0
+     - +0.101
+     - 1,932
+     -
+     -
+   * - R25
+     - ddeedba
+     - R24 (38%) timed on extraction
+     - routed
+     - -3.604
+     -
+     - +0.001
+     - 0
+     - 0
+     -
+   * - R33
+     - d4dd8dc
+     - 38% outline, gate copies, extraction-rule estimates
+     - routed, GDS
+     - +0.338
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 469,834
+
+Records
+-------
+
+.. toctree::
+
+   taps
+   placement_48
+   route_48
