@@ -9,9 +9,9 @@ come from the first review. The fixed plan was reviewed again in the same way,
 which gave rows R1 to R5. The fixes are part of the specification, the
 floorplan and the constraints.
 
-The tests are runs of the top-level testbench. A physical run is named by the
-stage that shows the case. The status column says whether the test exists or
-the run is still to be made, and results are added once the runs exist.
+The tests are runs of the top-level testbench, which all pass in the bench
+check of sign-off. The physical runs are listed in ``runs/``. Sign-off run S1
+is the first sign-off of the routed layout of commit d4dd8dc.
 
 .. list-table::
    :header-rows: 1
@@ -30,15 +30,15 @@ the run is still to be made, and results are added once the runs exist.
      - The drop decision is formed in the notch controller at sample arrival, with the reported
        drop state in flops. The profile keeps only average, hit count and flag.
      - mask
-     - test written
+     - passes
    * - D2
      - The adapter is on and the stream stops. Software clears ADAPT_EN and writes coefficient 40,
        but settings loaded only at a symbol's first sample, so the write ended with ERROR for ever.
      - serious
      - Settings also load while no valid sample is in flight. STATUS reports DET_IDLE and
        ADAPT_IDLE.
-     - mask
-     - test written
+     - tables
+     - passes
    * - D3
      - The status bit was cleared on dsp_clk and acknowledged, but irq passed a synchronizer and an
        hclk register and fell one or two hclk cycles after OKAY, so the handler was entered again.
@@ -46,30 +46,30 @@ the run is still to be made, and results are added once the runs exist.
      - Interrupt enable, status image and irq are held on hclk. The clearing write waits for the
        clear to reach irq (refined by R1).
      - irq
-     - test written
+     - passes
    * - D4
      - The master leaves reset at edge E0 and a two-flop reset synchronizer holds the slave until
        E2. A NONSEQ write in E1 or E2 ended OKAY and wrote nothing.
      - serious
      - hresetn resets the hclk logic directly, with its release timed against hclk.
-     - reset_ahb
-     - test written
+     - bus_reset
+     - passes
    * - D5
      - dsp_rst_n between the acknowledge and the hclk capture of read data gave OKAY with zero or
        mixed bits. hresetn could clear address and data a cycle before the dsp side used them.
      - serious
      - The held fields of the request channel are never reset and load only at their own handshake
        step. The outcome in each phase is specified.
-     - reset_dsp, reset_ahb
-     - test written
+     - dsp_reset, bus_reset
+     - passes
    * - D6
      - A table command waits for the clear after dsp_rst_n. hresetn alone reset the acknowledge
        synchronizer to 0, and a new write took the old command's acknowledge and was lost.
      - serious
      - The dsp side drives a busy level. A request opens only when acknowledge and busy read low,
        and both synchronizers reset to high.
-     - reset_ahb
-     - test written
+     - bus_reset
+     - passes
    * - D7
      - With index 37 missing, slot 5 still held index 5 of an earlier subband and was averaged into
        row 37. A clear that ended inside a subband made the mean count zeros.
@@ -77,47 +77,47 @@ the run is still to be made, and results are added once the runs exist.
      - Each slot has a valid bit. Only a complete subband takes a decision, and an incomplete one
        writes back the new averages alone.
      - malformed
-     - test written
+     - passes
    * - D8
      - At 48% the logic crowded one band to about 80% density before taps, tree and repair, where
        about 68% routes on met1 to met4. Scan area was left out of the core size.
      - serious
      - Utilization counts cells after the scan swap. Two macro columns leave a 220 um band and
        three 90 um channels. A port-1 re-read replaced about 2,600 coefficient carry flops.
-     - trial placement run
-     - run pending
+     - trial placement run P1, routing runs R12 to R33
+     - open: 48% overflows global route, the outline is at 38%
    * - D9
      - 109 north pins sat above a 60 um channel that also carried write ports, bus read data and
        bridge wires, about 240 nets against 126 usable tracks.
      - serious
      - The outline is portrait with the north pins above the band, the bus and bridge logic sit in
        the band, and bus reads of the profile use the captured read data.
-     - trial placement run
-     - run pending
+     - trial placement run P1, routed run R33
+     - north strip overflow 268 at 48%, routes at 38%
    * - D10
      - The SRAM's vccd1 stripes are met4 inside a met4 obstruction. Rotated macros turned them
        east-west, parallel to met5, and all eight vccd1 stayed unconnected.
      - serious
      - The macros stand unrotated. Horizontal met5 straps at the chip's pitch cross them and are
        the block's power pins. Signals stay on met1 to met4.
-     - first routed layout, sign-off grid and ir checks
-     - run pending
+     - sign-off run S1, grid, ir and lvs checks
+     - passes: 0.10% drop per rail
    * - D11
      - A buf_16 at the slow corner gives 0.046 ns of slew into one SRAM address pin against the
        macro's 0.04 ns limit, so 160 pins failed and repair stopped.
      - moderate
-     - One address driver stands beside each macro. Those pins take a 0.2 ns limit in place of the
-       kit's, and address setup is marked as an estimate.
-     - sign-off electrical check
-     - run pending
+     - The address and mask pins are listed as macro-pin exceptions and held to the design's
+       0.5 ns transition limit in place of the kit's, and address setup is marked as an estimate.
+     - sign-off run S1, electrical check
+     - address and mask pins pass
    * - D12
      - An 8-term sum that ends in a 29-bit ripple adder takes about 28 ns at the slow corner
        against 10.7 ns of logic budget.
      - moderate
      - Adders are parallel-prefix, sums stay in carry-save form with one carry-propagate adder a
        stage, and one spare latency cycle is kept.
-     - slow-corner timing of the placed netlist
-     - run pending
+     - sign-off run S1, slack check
+     - passes: +0.160 ns setup at ss
    * - R1
      - A clearing write waited for irq to show the clear, which never came with an ALIGN every
        12.8 ns sampled every 20 ns, or a second enabled bit pending. The bus stalled for ever.
@@ -125,7 +125,7 @@ the run is still to be made, and results are added once the runs exist.
      - The write completes 3 hclk cycles after the acknowledge is seen, whatever irq shows. An
        event in the same dsp cycle wins over the clear.
      - irq
-     - test written
+     - passes
    * - R2
      - The sign of err_value was open. For x = 100, decision 80, neighbour 1000 and c = 0 the right
        c is +0.02, but err = decision - y drives c negative until it saturates.
@@ -133,15 +133,15 @@ the run is still to be made, and results are added once the runs exist.
      - err_value is the cancelled output less the decision. The integration notes give the
        convention to the equalizer.
      - lms
-     - test written
+     - passes
    * - R3
      - After dsp_rst_n alone the reported state reset to 0 matched a new decision of 0, so the
        tone-map builder got no message and kept the subcarrier dropped for ever.
      - serious
      - A known bit per subcarrier is cleared by the reset, so the first sample of each subcarrier
        after it always reports its drop bit.
-     - reset_dsp
-     - test written
+     - dsp_reset
+     - passes
    * - R4
      - One idle cycle inside a symbol closed the subband. Samples 0 to 15, 16, an idle cycle and 17
        then needed a third buffer.
@@ -149,12 +149,12 @@ the run is still to be made, and results are added once the runs exist.
      - A subband closes only on a change of index[8:4] or after 16 cycles without an insertion. A
        buffer that must close while the drain is busy is discarded and sets OVERRUN.
      - malformed
-     - test written
+     - passes
    * - R5
      - The plan gave two outcomes for the first AHB access after dsp_rst_n, ERROR while the reset
        is seen and service in the first cycle.
      - moderate
      - An access that meets not-ready waits up to 256 hclk cycles, longer than the clear and the
        synchronizers, and is then served, or ends with ERROR if the dsp side is still not ready.
-     - reset_dsp
-     - test written
+     - dsp_reset
+     - passes

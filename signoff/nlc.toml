@@ -1,9 +1,10 @@
-include = "signoff/nlc.limits.toml"
+include = ["signoff/nlc.limits.toml", "signoff/nlc_power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/nlc.v"
-def = "build/flow/4_place.def"
+def = "build/flow/8_finish.def"
+gds = "build/flow/nlc.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -91,3 +92,12 @@ reason = "hclk request fields, held from before the request rises until the ackn
 scheme = "qualified"
 from = ["u_bridge.answer_rdata_held", "u_bridge.answer_error_held"]
 reason = "dsp response fields, held from before the acknowledge rises until the next request, taken when the synchronized acknowledge is seen"
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
+[[retimed]]
+registers = ["u_detector.on_product"]
+reason = "synthesis drops the two low bits of the on-threshold product, which no comparison reads because 4A' is a multiple of 4"
