@@ -66,7 +66,7 @@ $(FLOW_DIR)/4_place.sha: $(FLOW_DIR)/3_scan_swap.odb
 $(eval $(call layout_stage,1_floorplan,$(SYNTH_DIR)/nlc.v flow/floorplan.tcl,flow/floorplan.tcl))
 $(eval $(call layout_stage,2_pdn,$(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl,flow/pdn.tcl))
 $(eval $(call layout_stage,3_scan_swap,$(FLOW_DIR)/2_pdn.odb flow/scan_swap.tcl,flow/scan_swap.tcl))
-$(eval $(call layout_stage,4_place,$(FLOW_DIR)/3_scan_swap.odb flow/place.tcl flow/scan_stitch.tcl,flow/place.tcl))
+$(eval $(call layout_stage,4_place,$(FLOW_DIR)/3_scan_swap.odb flow/place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl,flow/place.tcl))
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -85,19 +85,19 @@ $(FLOW_DIR)/8_finish.sha: $(FLOW_DIR)/7_route.odb
 $(eval $(call layout_stage,5_cts,$(FLOW_DIR)/4_place.odb flow/cts.tcl $(ROUTE_COMMON),flow/cts.tcl))
 $(eval $(call layout_stage,6_global_route,$(FLOW_DIR)/5_cts.odb flow/global_route.tcl $(ROUTE_COMMON),flow/global_route.tcl))
 $(eval $(call layout_stage,7_route,$(FLOW_DIR)/6_global_route.odb flow/route.tcl $(ROUTE_COMMON),flow/route.tcl))
-$(eval $(call layout_stage,8_finish,$(FLOW_DIR)/7_route.odb flow/finish.tcl $(ROUTE_COMMON),flow/finish.tcl))
+$(eval $(call layout_stage,8_finish,$(FLOW_DIR)/7_route.odb flow/finish.tcl flow/port_buffers.tcl $(ROUTE_COMMON),flow/finish.tcl))
 
 cts: $(FLOW_DIR)/5_cts.odb
 global-route: $(FLOW_DIR)/6_global_route.odb
 route: $(FLOW_DIR)/7_route.odb
 finish: $(FLOW_DIR)/8_finish.odb
 
-# skew, insertion delay and clock-pin slew of the tree, one corner a session
+# skew, insertion delay and slew of the routed tree on extracted wires, one corner a session
 CLOCK_CORNERS := ss tt ff
-clock-report: $(FLOW_DIR)/5_cts.odb
+clock-report: $(FLOW_DIR)/8_finish.odb
 	mkdir -p $(REPORT_DIR)
 	@failed=0; for corner in $(CLOCK_CORNERS); do \
-	    CLOCK_CORNER=$$corner CLOCK_DATABASE=$(FLOW_DIR)/5_cts.odb CLOCK_REPORT=$(REPORT_DIR)/clock_$$corner.txt \
+	    CLOCK_CORNER=$$corner CLOCK_DATABASE=$(FLOW_DIR)/8_finish.odb CLOCK_REPORT=$(REPORT_DIR)/clock_$$corner.txt \
 	        $(LAYOUT_COMMAND) $(LAYOUT_LOG) $(FLOW_DIR)/clock_$$corner.log scripts/clock_report.tcl > /dev/null || failed=1; \
 	    grep -h "^clock" $(REPORT_DIR)/clock_$$corner.txt || { tail -5 $(FLOW_DIR)/clock_$$corner.log; failed=1; }; \
 	done; exit $$failed
@@ -190,7 +190,7 @@ eqcheck: $(FLOW_DIR)/4_place.odb
 # one gate of the placed netlist changes its function, so the check must find a difference
 eqcheck-selftest: $(FLOW_DIR)/4_place.odb
 	$(EQUIVALENCE_COMMAND) --database $< --macro-dir $(MACRO_DIR) --out $(EQUIVALENCE_DIR)/selftest \
-	    --edit tests/cases/eqcheck_gate_changed.sed --expect different $(RTL)
+	    --edit tests/cases/eqcheck_output_tied.sed --expect different $(RTL)
 
 # the project's own checks: scan shift through the placed chains, unknowns after reset, latency
 
@@ -281,3 +281,102 @@ latency-check-selftest:
 	@echo "latency-check-selftest: both latencies failed the lower limits, as they must"
 
 own-checks: scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest latency-check latency-check-selftest
+
+# hand-off views, each from the routed database
+
+VIEWS_DIR := $(BUILD)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_COMMON := $(FLOW_DIR)/8_finish.odb flow/views.tcl flow/corners.tcl flow/settings.tcl $(MACRO_VIEWS) tools/tools.mk
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,nlc.gds nlc.lef nlc.v nlc_power.v $(foreach mode,$(VIEW_MODES),nlc_$(mode).sdc) \
+              $(foreach corner,$(VIEW_CORNERS),nlc_$(corner).lib nlc_$(corner).spef))
+VIEWS_SELFTEST_DIR := $(CHECK_DIR)/views_selftest
+
+.PHONY: views views-check views-check-selftest
+
+# one session a view, named by $(1), on the constraints $(2)
+view_run = mkdir -p $(VIEWS_DIR)/sessions && VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC="$(2)" $(LAYOUT_COMMAND) \
+    $(LAYOUT_LOG) $(VIEWS_DIR)/sessions/$(1).log flow/views.tcl > /dev/null \
+    || { tail -20 $(VIEWS_DIR)/sessions/$(1).log; exit 1; }
+
+$(VIEWS_DIR)/nlc.gds: $(FLOW_DIR)/nlc.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/nlc.lef $(VIEWS_DIR)/nlc.v $(VIEWS_DIR)/nlc_power.v &: $(VIEW_COMMON)
+	$(call view_run,abstract,)
+
+$(VIEWS_DIR)/nlc_func.sdc: $(VIEW_COMMON) $(SDC_FUNC)
+	$(call view_run,func,$(SDC_FUNC))
+
+$(VIEWS_DIR)/nlc_shift.sdc: $(VIEW_COMMON) $(SDC_SHIFT)
+	$(call view_run,shift,$(SDC_SHIFT))
+
+# the timing views are of the functional mode, one corner a session
+define view_corner
+$(VIEWS_DIR)/nlc_$(2).lib $(VIEWS_DIR)/nlc_$(2).spef &: $(VIEW_COMMON) $(SDC_FUNC)
+	$$(call view_run,$(1),$(SDC_FUNC))
+endef
+$(eval $(call view_corner,ss,ss_100C_1v60))
+$(eval $(call view_corner,tt,tt_025C_1v80))
+$(eval $(call view_corner,ff,ff_n40C_1v95))
+
+# every view present and not empty, the LEF's pins as placed and equal to the netlist's ports
+views_check = $(GDS_COMMAND) scripts/check_views.py --views $(1) --def $(FLOW_DIR)/8_finish.def \
+    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
+
+views: $(VIEW_FILES)
+	$(call views_check,$(VIEWS_DIR))
+
+views-check:
+	$(call views_check,$(VIEWS_DIR))
+
+# a LEF in which one pin has another name must fail the comparison with the netlist
+views-check-selftest: $(VIEW_FILES)
+	rm -rf $(VIEWS_SELFTEST_DIR)
+	mkdir -p $(VIEWS_SELFTEST_DIR)
+	for file in $(notdir $(filter-out %.lef,$(VIEW_FILES))); do ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEWS_SELFTEST_DIR)/$$file; done
+	sed -f tests/cases/views_pin_renamed.sed $(VIEWS_DIR)/nlc.lef > $(VIEWS_SELFTEST_DIR)/nlc.lef
+	@if $(call views_check,$(VIEWS_SELFTEST_DIR)) > $(VIEWS_SELFTEST_DIR)/check.log 2>&1; then \
+	    echo "views-check-selftest: the check passed a LEF with a renamed pin"; exit 1; fi
+	@grep "^views FAIL" $(VIEWS_SELFTEST_DIR)/check.log
+	@grep -q "^views FAIL lef_ports: .*missing hresp.*not in the netlist hresp_renamed" $(VIEWS_SELFTEST_DIR)/check.log \
+	    || { echo "views-check-selftest: the check failed for another reason"; exit 1; }
+	@echo "views-check-selftest: the check failed on the renamed pin, as it must"
+
+# the whole sign-off from a clean build: layout, views, feed points, the sign-off command and the
+# project's own checks, each failure listed in $(SIGNOFF_FAILED) and summed up on the last line
+
+SIGNOFF_RUN := signoff run
+SIGNOFF_CONFIG := signoff/nlc.toml
+SIGNOFF_JOBS := 12
+SIGNOFF_LOG := $(BUILD)/signoff_run.log
+SIGNOFF_STATUS := $(BUILD)/signoff_status
+SIGNOFF_FAILED := $(BUILD)/signoff_failed
+SIGNOFF_CHECKS := check-floorplan check-floorplan-selftest clock-report clock-report-selftest scan-sim scan-sim-selftest \
+                  xprop-sim xprop-sim-selftest latency-check latency-check-selftest views-check-selftest
+
+.PHONY: signoff
+
+# make runs the lines that call $(MAKE) even under -n, so those lines hold only the call and the
+# record of its failure
+signoff:
+	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(MACRO_DIR) $(VIEWS_DIR) $(CHECK_DIR)
+	rm -f $(SIGNOFF_LOG) $(SIGNOFF_STATUS) $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k layout || echo layout >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory views || echo views >> $(SIGNOFF_FAILED)
+	@test -s $(FLOW_DIR)/8_finish.def -a -s $(FLOW_DIR)/nlc.gds \
+	    || { echo "signoff: FAIL, no routed layout to judge (failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED)))"; exit 1; }
+	python3 scripts/power_sources.py --def $(FLOW_DIR)/8_finish.def --out signoff/nlc_power.toml \
+	    || echo feed-points >> $(SIGNOFF_FAILED)
+	git diff --exit-code HEAD -- signoff/nlc_power.toml || echo feed-points-changed >> $(SIGNOFF_FAILED)
+	{ $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS); } 2>&1 | tee $(SIGNOFF_LOG)
+	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || echo sign-off >> $(SIGNOFF_FAILED)
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
+	@verdict=$$(tail -1 $(SIGNOFF_LOG) | grep -o "^SIGNOFF [A-Z]*"); \
+	    test -n "$$verdict" || echo sign-off-verdict-missing >> $(SIGNOFF_FAILED); \
+	    if test -s $(SIGNOFF_FAILED); then \
+	        echo "signoff: FAIL, verdict $${verdict:-missing}, failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; \
+	    else \
+	        echo "signoff: $$verdict, feed points unchanged, views and own checks passed"; \
+	    fi

@@ -128,13 +128,28 @@ the ``hclk`` registers. Each slice runs south in bands of 20 um along its wester
 north along its eastern half, so both ends of a chain lie near its pins on the north edge. No
 chain ends on a synchronizer's first stage. The chains are listed in ``build/flow/scan_chains.txt``.
 
+Port buffers
+------------
+
+After the chains are stitched every input and output port gets a ``sky130_fd_sc_hd__buf_4`` of its
+own, so that no port meets logic directly. The clock ports are left out because each of them starts
+its own tree. An input that the buffering step leaves out gets its buffer from ``insert_buffer``.
+The placement stage and the finish stage both check that every load of an input port and the driver
+of every output port is a cell with one input and one output (a buffer, inverter or delay cell), and
+stop otherwise. Antenna diodes on a port net are not counted.
+
 Clock tree
 ----------
 
 Each clock gets its own tree from its north pin, built from ``sky130_fd_sc_hd__clkbuf_4``, ``_8`` and
 ``_16`` without inverters, with a root buffer of ``clkbuf_16``. The tree builder aims at a slew of
-0.2 ns at the slow corner, which keeps every register clock pin under 150 ps at the typical corner,
-and holds the skew to 0.25 ns.
+0.17 ns at the slow corner, limits register clock pins to 0.19 ns there, and holds the skew to
+0.25 ns. Tree cells stand at most 300 um apart. The trees behind the clock gates of the notch state
+table drive registers spread over about 600 by 450 um, and without that spacing their upper nets
+reached 0.61 ns of slew at the slow corner once routed, against the constraints' 0.5 ns. The
+spacing deepens the tree to 14 to 16 levels and raises the insertion delay to about 5.2 ns at the
+slow corner. Clock nets are routed on met3 and met4 only, whose resistance the estimates of the
+tree assume.
 
 The SRAM clock pins (``clk0`` and ``clk1`` of every macro) are taken off ``dsp_clk`` before the tree is
 built, because the tree builder would otherwise give them an early tree of their own. Once the
@@ -157,17 +172,34 @@ of 0.2 ns, which routing uses up in part, and hold at the fast corner (``ff_n40C
 margin of 0.1 ns. The SRAM has only its typical view, which serves both corners under the 10% derate
 of the constraints.
 
-``scripts/clock_report.tcl`` measures the tree one corner at a time. It requires that every register
-of a clock lies within the tighter of 3% of the period and 500 ps of the clock's mean arrival
-(0.384 ns for ``dsp_clk`` and 0.5 ns for ``hclk``), that every SRAM clock pin lies within the same
-bound of the register mean, and that no clock pin has a slew above 150 ps at the typical corner.
+``scripts/clock_report.tcl`` measures the routed tree on extracted wires, one corner at a time. It
+requires that every register of a clock lies within the tighter of 3% of the period and 500 ps of
+the clock's mean arrival (0.384 ns for ``dsp_clk`` and 0.5 ns for ``hclk``), that every SRAM clock
+pin lies within the same bound of the register mean, that no clock pin has a slew above 145 ps at
+the typical corner, and that no pin on a clock net breaks the constraints' slew limit. The 145 ps
+bound keeps 5 ps below the specification's 150 ps, because sign-off's extraction read clock-pin slew
+about 1% above the router's (150.28 ps against 149 ps on the same layout). Given a placed design
+without a tree, the report fails.
 
 Routing
 -------
 
-Signals and clocks are routed on met1 to met4. Met5 carries only the supply straps. Antennas are
-repaired on the global routes with a margin of 30% below the kit's ratios, and the SRAM inputs count
-because the run-time copy of the macro's LEF gives each of them a gate area. Decap cells
+Signals are routed on met1 to met4 and clocks on met3 and met4. Met5 carries only the supply
+straps. Antennas are repaired on the global routes with a margin of 30% below the kit's ratios, and
+the SRAM inputs count because the run-time copy of the macro's LEF gives each of them a gate area.
+After detailed routing and the repair on extracted routes, the antenna rules are checked again, and
+up to four rounds of repair and detailed routing follow until no net breaks them. The finish stage
+checks once more and stops on any violation.
+
+The kit's cell LEF gives the pin of ``sky130_fd_sc_hd__diode_2`` a gate area of 0.4347 um2 besides
+its diffusion area. Read so, each diode added by repair counts as a gate on its net and lowers the
+net's antenna ratio, and the flow's check passed eight nets that sign-off, whose view of the cells
+gives the diode no gate area, failed on met4 (for example a ratio of 11,203 against 2,948 at the
+reset synchronizer). The floorplan stage therefore reads a run-time copy of the cell LEF under
+``build/flow`` in which the diode has its diffusion area only. On the layout that sign-off failed,
+the flow's check with that copy finds the same eight nets.
+
+Decap cells
 (``sky130_fd_sc_hd__decap_3`` to ``_12``) fill the rows before detailed routing, since decap cells
 added after it can break spacing to the wires. ``fill_1`` and ``fill_2`` close the gaps that no decap
 cell fits.
@@ -181,32 +213,41 @@ technology LEF, because the single-layer values of met2 and met4 gave 25 to 50% 
 than extraction of the routed design. Under the single-layer values the routed design read a setup
 slack of +0.449 ns, and extraction of the same routes read -3.604 ns on 463 endpoints, 201 of them
 clock gate enables. After detailed routing, setup, hold and slew are repaired on the extracted
-routes, and each round is routed and extracted again. The routed results below come from the same
+routes, and each round is routed and extracted again. Slew and load are repaired 20% and 10% inside
+their limits on the global routes. On detailed routes the repair works to 0.42 ns on data pins and
+0.2 ns on clock pins at the slow corner, because sign-off's extraction read 0.546 ns on a net of
+893 um where the router's read 0.474 ns. The routed results below come from the same
 extraction. Sign-off extracts with its own rules, so they are estimates. The SRAM figures rest on
 its typical view only.
 
 =============================================== ==================== ====================
 Result after routing (extracted, ``func`` mode)  ``dsp_clk``          ``hclk``
 =============================================== ==================== ====================
-Setup slack at ``ss_100C_1v60``                  +0.338 ns            +3.938 ns
-Hold slack at ``ff_n40C_1v95``                   +0.102 ns            +0.119 ns
+Setup slack at ``ss_100C_1v60``                  +0.195 ns            +3.813 ns
+Hold slack at ``ff_n40C_1v95``                   +0.067 ns            +0.101 ns
 =============================================== ==================== ====================
 
 ========================================== ===========================================
 Quantity                                   Routed design at 38%
 ========================================== ===========================================
-Cells, without taps, decap and fill        42,349
-Cell area, without taps, decap and fill    469,834 um2 (49.8% of the core outside the macros)
-Wire length                                2.76 m
+Cells, without taps, decap and fill        43,639
+Cell area, without taps, decap and fill    478,003 um2 (50.7% of the core outside the macros)
+Wire length                                2.78 m
 Router violations                          0
 Antenna violations                         0
-Slew violations                            12, on gated clock nets, at most 0.57 ns against 0.5 ns
+Slew violations                            0
+Worst clock-pin slew at ``tt_025C_1v80``   142 ps
 ========================================== ===========================================
 
-In ``shift`` mode the setup slack is +20.397 ns for ``dsp_clk`` and +33.038 ns for ``hclk``, and the
-hold slacks equal those of ``func`` mode. The twelve slew violations lie on the upper levels of the
-trees behind two gates of the notch state table (``g_word[2]`` and ``g_word[3]``), which stand at
-the top of the band and in the north edge strip.
+In ``shift`` mode the setup slack is +18.477 ns for ``dsp_clk`` and +32.913 ns for ``hclk``, and the
+hold slacks equal those of ``func`` mode.
+
+The placement, routing, antenna, electrical, clock and slack checks of sign-off pass on this layout.
+Its own extraction reads a worst setup slack of +0.010 ns, on the path from ``scan_in[6]`` to the
+first register of its chain in ``func`` mode, and +0.172 ns between registers of ``dsp_clk``. The
+scan input paths lost most, because the deeper clock tree adds about 1 ns of insertion delay at the
+typical corner (a mean of 3.13 ns against 2.14 ns), on which the constraints' 5% derates act. Its
+worst hold slack is +0.087 ns and its worst clock-pin slew at the typical corner 141.3 ps.
 
 Routing at the specification's utilization
 ------------------------------------------

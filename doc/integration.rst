@@ -9,19 +9,40 @@ Ports and registers are given in :doc:`interface`.
 Views
 -----
 
-``make views`` builds every hand-off view from a clean checkout into
-build/views/.
+``make views`` builds every hand-off view into build/views/ from the final
+routed database, and then checks that each view is present and not empty,
+that the pins of the LEF abstract and of the Liberty cell equal the ports of
+the netlist, and that every LEF pin lies where the floorplan placed it.
 
-=======  ====================================================================
-View     Content
-=======  ====================================================================
-GDS      layout of the routed block
-netlist  routed gate-level Verilog netlist
-SDC      one set per mode (func and shift), with the port budgets below
-LEF      abstract with the pins, met1 to met4 obstructions and met5 power pins
-Liberty  timing model of the block at ss_100C_1v60 and at ff_n40C_1v95
-SPEF     extracted parasitics of the routed block
-=======  ====================================================================
+=========================  ===================================================================
+File                       Content
+=========================  ===================================================================
+nlc.gds                    layout of the routed block, with its pin shapes drawn on datatype 20
+                           as well as on the pin datatype 16, so that the top's wires reach them
+nlc.lef                    abstract with the pins as placed, the met5 straps as the vccd1 and
+                           vssd1 pins, and obstructions over the whole block on every layer
+nlc.v                      routed gate-level netlist
+nlc_power.v                routed gate-level netlist with the vccd1 and vssd1 ports and the
+                           cells' supply pins
+nlc_func.sdc               constraints of the functional mode
+nlc_shift.sdc              constraints of the scan shift mode
+nlc_ss_100C_1v60.lib       timing model of the functional mode at ss, 1.60 V, 100 C
+nlc_tt_025C_1v80.lib       timing model of the functional mode at tt, 1.80 V, 25 C
+nlc_ff_n40C_1v95.lib       timing model of the functional mode at ff, 1.95 V, -40 C
+nlc_ss_100C_1v60.spef      parasitics extracted with the kit's maximum wire rules
+nlc_tt_025C_1v80.spef      parasitics extracted with the kit's nominal wire rules
+nlc_ff_n40C_1v95.spef      parasitics extracted with the kit's minimum wire rules
+=========================  ===================================================================
+
+The constraints are written after the clock tree is built. Their port delays
+therefore refer to the register clock pin nearest the mean arrival of the
+port's clock, which gives the budgets in the table below.
+
+Each timing model is written with its own corner alone and from that corner's
+extracted parasitics. The port drivers of the constraints are left out, so
+that no arc counts the driving cell twice. The top must give the block's ports
+its own drivers and loads. The models hold the functional mode only, with
+scan_en and scan_mode low, and the scan shift paths are not in them.
 
 The SRAM has a typical Liberty view only, so every timing arc of the block
 that passes through a macro is an estimate.

@@ -1,7 +1,27 @@
 source [file join [file dirname [info script]] load.tcl]
 
 read_lef $cell_lib/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $cell_lib/lef/sky130_fd_sc_hd.lef
+# the kit's cell LEF gives the diode's pin a gate area besides its diffusion, so a diode lowers the
+# antenna ratio it is meant to drain and the check passes nets that sign-off fails; the run-time copy
+# leaves the diode with its diffusion area alone, as sign-off's view of the cells does
+set handle [open $cell_lib/lef/sky130_fd_sc_hd.lef]
+set cell_lef_text [read $handle]
+close $handle
+set diode_start [string first "MACRO sky130_fd_sc_hd__diode_2" $cell_lef_text]
+set diode_end [string first "END sky130_fd_sc_hd__diode_2" $cell_lef_text $diode_start]
+if {$diode_start < 0 || $diode_end < 0} {
+    error "floorplan: no diode_2 in the cell LEF"
+}
+set diode_text [string range $cell_lef_text $diode_start $diode_end]
+set diode_fixed [regsub -all -line {^\s*ANTENNAGATEAREA .*\n} $diode_text ""]
+if {$diode_fixed eq $diode_text} {
+    error "floorplan: the diode of the cell LEF has no gate area to remove"
+}
+set cell_lef $flow_dir/sky130_fd_sc_hd.lef
+set handle [open $cell_lef w]
+puts -nonewline $handle [string replace $cell_lef_text $diode_start $diode_end $diode_fixed]
+close $handle
+read_lef $cell_lef
 read_lef $macro_dir/$macro_master.lef
 read_verilog $::env(SYNTH_DIR)/nlc.v
 link_design nlc

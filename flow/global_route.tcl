@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 
 # capacity held back on each layer for what detailed routing needs beside the global routes
 foreach {layer adjustment} $route_layer_adjustments {
@@ -21,7 +21,7 @@ global_route -allow_congestion -congestion_report_file $congestion_file
 # timing on the global routes, repaired as an incremental route
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -10,6 +10,12 @@ save_stage 4_1_global_place
 source [file join [file dirname [info script]] scan_stitch.tcl]
 save_stage 4_2_scan_stitch
 
+# a buffer at every port, so that no port meets logic directly
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_ports -inputs -outputs
+buffer_inputs_by_hand $port_buffer
+check_port_buffers place
+
 estimate_parasitics -placement
 repair_design
 

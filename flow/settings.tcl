@@ -5,8 +5,9 @@ set utilization 0.38
 set aspect_ratio 1.6
 set core_margin_x 10.12
 set core_margin_y 10.88
-set frozen_core_width 0
-set frozen_core_height 0
+# fixed at RTL freeze, commit 76fb6f1
+set frozen_core_width 1241.54
+set frozen_core_height 1988.32
 
 # macro slots and channels
 set macro_master sky130_sram_1kbyte_1rw1r_32x256_8
@@ -44,31 +45,50 @@ set min_routing_layer met1
 set max_routing_layer met4
 set place_density 0.60
 set place_seed 1
+set port_buffer sky130_fd_sc_hd__buf_4
 
 # scan
 set dsp_chains 7
 set hclk_chains 1
 set scan_band 20.0
 
-# clock tree; the slew aim at the slow corner keeps clock pins under 150 ps at the typical one
+# clock tree; the slew aim and the limit at register pins are at the slow corner, and keep clock pins
+# under 150 ps at the typical one after routing, which adds about a fifth to the estimate
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_max_skew 0.25
-set cts_max_slew 0.2
+set cts_max_slew 0.17
+set cts_max_sink_slew 0.19
+set cts_buffer_distance 300
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_spread_limit 0.5
-set clock_slew_limit 0.150
+# sign-off's extraction reads clock-pin slew about 1% above the router's, so the clock report holds
+# the specification's 150 ps less 5 ps
+set clock_slew_limit 0.145
 
 # timing repair
 # setup is repaired to 0.2 ns past zero because routing adds wire that the estimates do not see
 set setup_margin 0.2
 set hold_margin 0.1
+# slew and load are repaired inside their limits, because sign-off's extraction reads up to 0.54 ns
+# where the router's reads 0.5, and 4% more load on long nets
+set slew_margin 20
+set cap_margin 10
+# on routed wires sign-off read 0.546 ns on a net of 893 um where the router's extraction read
+# 0.474 ns, so repair after routing works to a limit 16% inside the constraints' 0.5 ns
+set routed_max_transition 0.42
+# clock pins at 0.2 ns at the slow corner read about 135 ps at the typical one
+set routed_clock_transition 0.2
 
 # routing; met5 carries only the supply straps
 set route_layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
+# clock nets stay on met3 and met4, whose resistance the tree's estimates assume; on met1 and met2
+# the long upper nets of the gated trees broke the slew limit once routed
+set clock_min_routing_layer met3
 set route_overflow_limit 0
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
+set antenna_rounds 4
 set route_time_limit 2400
 
 # fill

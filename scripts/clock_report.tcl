@@ -5,7 +5,20 @@ read_db $::env(CLOCK_DATABASE)
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# a routed database is judged on its extracted wires, a placed one on estimates
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $::flow_dir/extraction.rules -for_timing
+} else {
+    estimate_parasitics -placement
+}
 
 set corner $::env(CLOCK_CORNER)
 set report [open $::env(CLOCK_REPORT) w]
@@ -111,6 +124,25 @@ foreach clock {dsp_clk hclk} {
             [format "worst clock-pin slew %.0f ps at %s, bound %.0f ps" [expr {$worst_slew * 1000}] $slew_pin [expr {$clock_slew_limit * 1000}]]
     }
 }
+
+# every pin of the clock nets, gates and tree buffers included, within the constraints' slew limit
+tee -variable slew_text {report_check_types -max_slew -violators}
+set over {}
+foreach line [split $slew_text "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> name limit slew slack]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        continue
+    }
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend over [format "%s %.3f ns" $name $slew]
+    }
+}
+verdict tree_slew [expr {[llength $over] == 0}] \
+    "[llength $over] clock-net pins over the slew limit[expr {[llength $over] ? ": [join [lrange $over 0 4] {, }]" : ""}]"
 
 puts $report "clock [expr {$failures ? "FAIL" : "PASS"}] $corner, $failures failed"
 close $report

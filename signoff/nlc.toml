@@ -35,8 +35,12 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = ["hresetn", "scan_en", "scan_mode", "scan_in"]
+name = ["hresetn", "scan_in"]
 input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_en", "scan_mode"]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["irq", "scan_out"]

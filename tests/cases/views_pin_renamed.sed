@@ -1,0 +1,2 @@
+s/^  PIN hresp$/  PIN hresp_renamed/
+s/^  END hresp$/  END hresp_renamed/
