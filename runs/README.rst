@@ -6,7 +6,9 @@ ss_100C_1v60 and hold at ff_n40C_1v95 in func mode, on the parasitics of the
 stage reached: ideal clocks and placement estimates for placement runs, the
 router's extraction with rules from the technology LEF for routed runs from
 R26 on. Figures that rest on the SRAM's typical-only view are estimates.
-Overflow is the global router's total. Area is standard-cell area with taps.
+Overflow is the global router's total. DRC counts the router's markers, and
+for sign-off runs (S) the kit deck's. Area is standard-cell area with taps.
+Sign-off runs give sign-off's own slack on its extraction.
 The layout runs R1 to R34 are listed in full in the flow's own
 ``build/flow/reports/runs.txt`` of each run, and the records below give the
 reasons.
@@ -144,6 +146,46 @@ reasons.
      - 0
      - 0
      - 469,834
+   * - R41
+     - working tree
+     - tree cells 300 um apart, clocks on met3 and met4
+     - routed, GDS
+     - +0.162
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 477,159
+   * - R44
+     - c500372
+     - R41 with routed repair to 0.2 ns at clock pins
+     - routed, GDS
+     - +0.195
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 478,003
+   * - S1
+     - d4dd8dc
+     - whole sign-off of R33
+     - sign-off
+     - +0.160
+     - 0
+     - +0.084
+     - 0
+     - 11
+     - 469,834
+   * - S2
+     - c500372
+     - whole sign-off of R44 (rebuilt at the frozen outline)
+     - sign-off
+     - +0.010
+     - 0
+     - +0.087
+     - 0
+     - 13
+     - 478,003
 
 Records
 -------
@@ -153,3 +195,4 @@ Records
    taps
    placement_48
    route_48
+   layout_fix
