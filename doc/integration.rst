@@ -162,5 +162,8 @@ capture  0        1
 =======  =======  =========
 
 Capture pulses use the functional clocks. With scan_mode high both resets come
-straight from their ports. The scan_in and scan_out ports have 10 ns each way
+straight from their ports. Sign-off times func and shift only, so capture with
+scan_mode high, and with it the reset paths from the ports, is not timed as a
+mode of its own. Capture at the functional periods rests on the func timing of
+the same paths. The scan_in and scan_out ports have 10 ns each way
 against the clock of their chain, and scan_en and scan_mode have 4 ns.
