@@ -24,7 +24,7 @@ export FLOW_SDC := $(SDC_FLOW)
 
 .PHONY: setup synth floorplan pdn scan-swap place check-floorplan check-floorplan-selftest \
         ci-gate ci-gate-selftest report ci-flow clean-flow FORCE \
-        cts global-route route finish gds layout clock-report clock-report-selftest layout-report
+        cts global-route route finish eco gds layout clock-report clock-report-selftest layout-report
 
 # macro views
 
@@ -92,12 +92,18 @@ global-route: $(FLOW_DIR)/6_global_route.odb
 route: $(FLOW_DIR)/7_route.odb
 finish: $(FLOW_DIR)/8_finish.odb
 
+# cell swaps on the routed database, with only the nets on them routed again
+$(FLOW_DIR)/9_eco.sha: $(LAYOUT_COMMON) $(ROUTE_COMMON) $(FLOW_DIR)/8_finish.odb
+$(eval $(call layout_stage,9_eco,$(FLOW_DIR)/8_finish.odb flow/eco.tcl flow/port_buffers.tcl $(ROUTE_COMMON),flow/eco.tcl))
+
+eco: $(FLOW_DIR)/9_eco.odb
+
 # skew, insertion delay and slew of the routed tree on extracted wires, one corner a session
 CLOCK_CORNERS := ss tt ff
-clock-report: $(FLOW_DIR)/8_finish.odb
+clock-report: $(FLOW_DIR)/9_eco.odb
 	mkdir -p $(REPORT_DIR)
 	@failed=0; for corner in $(CLOCK_CORNERS); do \
-	    CLOCK_CORNER=$$corner CLOCK_DATABASE=$(FLOW_DIR)/8_finish.odb CLOCK_REPORT=$(REPORT_DIR)/clock_$$corner.txt \
+	    CLOCK_CORNER=$$corner CLOCK_DATABASE=$(FLOW_DIR)/9_eco.odb CLOCK_REPORT=$(REPORT_DIR)/clock_$$corner.txt \
 	        $(LAYOUT_COMMAND) $(LAYOUT_LOG) $(FLOW_DIR)/clock_$$corner.log scripts/clock_report.tcl > /dev/null || failed=1; \
 	    grep -h "^clock" $(REPORT_DIR)/clock_$$corner.txt || { tail -5 $(FLOW_DIR)/clock_$$corner.log; failed=1; }; \
 	done; exit $$failed
@@ -115,23 +121,23 @@ clock-report-selftest: $(FLOW_DIR)/4_place.odb
 # GDS from the routed DEF, the cells' and the SRAM's layouts, and a picture of it
 gds: $(FLOW_DIR)/nlc.gds
 
-$(FLOW_DIR)/nlc.gds: $(FLOW_DIR)/8_finish.odb scripts/merge_gds.py $(MACRO_VIEWS)
-	$(GDS_COMMAND) scripts/merge_gds.py --def $(FLOW_DIR)/8_finish.def --macro-dir $(MACRO_DIR) \
+$(FLOW_DIR)/nlc.gds: $(FLOW_DIR)/9_eco.odb scripts/merge_gds.py flow/picture_routed.tcl $(MACRO_VIEWS)
+	$(GDS_COMMAND) scripts/merge_gds.py --def $(FLOW_DIR)/9_eco.def --macro-dir $(MACRO_DIR) \
 	    --out $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	mkdir -p $(REPORT_DIR)
 	$(PICTURE_COMMAND) flow/picture_routed.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
 
 # routed timing at both corners, overflow, router violations, wire length, area and utilization
-layout-report: $(FLOW_DIR)/8_finish.odb
+layout-report: $(FLOW_DIR)/9_eco.odb
 	mkdir -p $(REPORT_DIR)
-	REPORT_STAGE=8_finish REPORT_MODE=func REPORT_SDC="$(SDC_FUNC)" $(LAYOUT_COMMAND) $(LAYOUT_LOG) \
+	REPORT_STAGE=9_eco REPORT_MODE=func REPORT_SDC="$(SDC_FUNC)" $(LAYOUT_COMMAND) $(LAYOUT_LOG) \
 	    $(FLOW_DIR)/layout_report_func.log flow/layout_report.tcl > /dev/null || { tail -20 $(FLOW_DIR)/layout_report_func.log; exit 1; }
-	REPORT_STAGE=8_finish REPORT_MODE=shift REPORT_SDC="$(SDC_SHIFT)" $(LAYOUT_COMMAND) $(LAYOUT_LOG) \
+	REPORT_STAGE=9_eco REPORT_MODE=shift REPORT_SDC="$(SDC_SHIFT)" $(LAYOUT_COMMAND) $(LAYOUT_LOG) \
 	    $(FLOW_DIR)/layout_report_shift.log flow/layout_report.tcl > /dev/null || { tail -20 $(FLOW_DIR)/layout_report_shift.log; exit 1; }
 	@cat $(REPORT_DIR)/global_route.txt $(REPORT_DIR)/routed_func.txt $(REPORT_DIR)/routed_shift.txt
 
-layout: cts route finish gds clock-report layout-report
+layout: cts route finish eco gds clock-report layout-report
 
 # gates after placement
 
@@ -287,7 +293,7 @@ own-checks: scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest latency-chec
 VIEWS_DIR := $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_COMMON := $(FLOW_DIR)/8_finish.odb flow/views.tcl flow/corners.tcl flow/settings.tcl $(MACRO_VIEWS) tools/tools.mk
+VIEW_COMMON := $(FLOW_DIR)/9_eco.odb flow/views.tcl flow/corners.tcl flow/settings.tcl $(MACRO_VIEWS) tools/tools.mk
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,nlc.gds nlc.lef nlc.v nlc_power.v $(foreach mode,$(VIEW_MODES),nlc_$(mode).sdc) \
               $(foreach corner,$(VIEW_CORNERS),nlc_$(corner).lib nlc_$(corner).spef))
 VIEWS_SELFTEST_DIR := $(CHECK_DIR)/views_selftest
@@ -322,7 +328,7 @@ $(eval $(call view_corner,tt,tt_025C_1v80))
 $(eval $(call view_corner,ff,ff_n40C_1v95))
 
 # every view present and not empty, the LEF's pins as placed and equal to the netlist's ports
-views_check = $(GDS_COMMAND) scripts/check_views.py --views $(1) --def $(FLOW_DIR)/8_finish.def \
+views_check = $(GDS_COMMAND) scripts/check_views.py --views $(1) --def $(FLOW_DIR)/9_eco.def \
     --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
 
 views: $(VIEW_FILES)
@@ -365,9 +371,9 @@ signoff:
 	rm -f $(SIGNOFF_LOG) $(SIGNOFF_STATUS) $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k layout || echo layout >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory views || echo views >> $(SIGNOFF_FAILED)
-	@test -s $(FLOW_DIR)/8_finish.def -a -s $(FLOW_DIR)/nlc.gds \
+	@test -s $(FLOW_DIR)/9_eco.def -a -s $(FLOW_DIR)/nlc.gds \
 	    || { echo "signoff: FAIL, no routed layout to judge (failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED)))"; exit 1; }
-	python3 scripts/power_sources.py --def $(FLOW_DIR)/8_finish.def --out signoff/nlc_power.toml \
+	python3 scripts/power_sources.py --def $(FLOW_DIR)/9_eco.def --out signoff/nlc_power.toml \
 	    || echo feed-points >> $(SIGNOFF_FAILED)
 	git diff --exit-code HEAD -- signoff/nlc_power.toml || echo feed-points-changed >> $(SIGNOFF_FAILED)
 	{ $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS); } 2>&1 | tee $(SIGNOFF_LOG)

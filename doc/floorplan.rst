@@ -249,6 +249,16 @@ scan input paths lost most, because the deeper clock tree adds about 1 ns of ins
 typical corner (a mean of 3.13 ns against 2.14 ns), on which the constraints' 5% derates act. Its
 worst hold slack is +0.087 ns and its worst clock-pin slew at the typical corner 141.3 ps.
 
+A last stage after the finish stage swaps every ``sky130_fd_sc_hd__and2_0`` for
+``sky130_fd_sc_hd__and2_1`` on the routed database. The n-implant cut of ``and2_0`` has an arm
+0.16 um inside its edge, and beside a decap, buffer or ``o21ai`` cell whose cut rises at the shared
+edge it leaves a slot narrower than the kit's 0.27 um spacing (rule npc.2). The two cells have the
+same outline and pins, so no cell moves and the fill is kept. Only the nets on the swapped cells are
+routed again, and the stage stops on any router or antenna violation or on negative setup or hold
+slack after extraction. Synthesis and repair still use ``and2_0``, because leaving it out changed the
+placement enough that the global route overflowed. The GDS, the reports, the views and sign-off read
+this stage's database.
+
 Routing at the specification's utilization
 ------------------------------------------
 

@@ -9,7 +9,7 @@ if {$view in {ss tt ff}} {
     set timing_corners {ss}
 }
 source [file join [file dirname [info script]] corners.tcl]
-read_db $flow_dir/8_finish.odb
+read_db $flow_dir/9_eco.odb
 
 set design [[ord::get_db_block] getName]
 
