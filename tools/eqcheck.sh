@@ -8,6 +8,8 @@ threads=4
 wall=600
 edit=""
 expect=equivalent
+job=""
+golden_database=""
 
 fail() {
     echo "equivalence FAIL: $*"
@@ -23,16 +25,19 @@ while [ $# -gt 0 ]; do
         --wall) wall=$2; shift 2 ;;
         --edit) edit=$2; shift 2 ;;
         --expect) expect=$2; shift 2 ;;
+        --job) job=$2; shift 2 ;;
+        --golden-database) golden_database=$2; shift 2 ;;
         -*) fail "unknown option $1" ;;
         *) break ;;
     esac
 done
 tools=$(dirname "$0")
 macro=sky130_sram_1kbyte_1rw1r_32x256_8
+job=${job:-$tools/eqcheck_job.yaml}
 
 [ $# -gt 0 ] || fail "no RTL given"
 [ -n "$database" ] && [ -n "$macro_dir" ] && [ -n "$out" ] || fail "--database, --macro-dir and --out are required"
-for input in "$database" "$macro_dir/$macro.v" "$tools/eqcheck_job.yaml" ${edit:+"$edit"}; do
+for input in "$database" "$macro_dir/$macro.v" "$job" ${edit:+"$edit"} ${golden_database:+"$golden_database"}; do
     [ -e "$input" ] || fail "missing input $input"
 done
 case $expect in
@@ -49,20 +54,23 @@ cell_liberty=$(realpath -e "${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/lib/s
     || fail "no slow cell Liberty under ${PDK_ROOT:-an unset PDK_ROOT}"
 start=$(date +%s)
 
-# netlist of the placed database, without power pins
-printf 'write_verilog %s\n' "$root/in/placed.v" \
-    | laypnr -no_init -no_splash -exit -threads "$threads" -db "$(realpath "$database")" \
-        -log "$root/export.log" /dev/stdin > /dev/null \
-    || fail "laypnr could not write the netlist of $database (see $root/export.log)"
-[ -s "$root/in/placed.v" ] || fail "laypnr wrote no netlist"
+# netlist of a database without power pins, its scan outputs kept as wires so that the chain ends still load their nets
+export_netlist() {
+    printf 'write_verilog %s\n' "$root/in/$2_written.v" \
+        | laypnr -no_init -no_splash -exit -threads "$threads" -db "$(realpath "$1")" \
+            -log "$root/export_$2.log" /dev/stdin > /dev/null \
+        || fail "laypnr could not write the netlist of $1 (see $root/export_$2.log)"
+    [ -s "$root/in/$2_written.v" ] || fail "laypnr wrote no netlist of $1"
 
-# scan outputs off a copy, kept as wires so that the chain ends still load their nets
-sed -e '/^    scan_out,$/d' -e 's/^ output \[7:0\] scan_out;$/ wire [7:0] scan_out;/' \
-    "$root/in/placed.v" > "$root/in/net.v"
-if grep -q 'output .*scan_out' "$root/in/net.v" || grep -q '^ *scan_out[,)]' "$root/in/net.v" \
-    || ! grep -q '^ wire \[7:0\] scan_out;$' "$root/in/net.v"; then
-    fail "the scan outputs were not taken off the netlist; its port list has another form"
-fi
+    sed -e '/^    scan_out,$/d' -e 's/^ output \[7:0\] scan_out;$/ wire [7:0] scan_out;/' \
+        "$root/in/$2_written.v" > "$root/in/$2.v"
+    if grep -q 'output .*scan_out' "$root/in/$2.v" || grep -q '^ *scan_out[,)]' "$root/in/$2.v" \
+        || ! grep -q '^ wire \[7:0\] scan_out;$' "$root/in/$2.v"; then
+        fail "the scan outputs were not taken off the netlist of $1; its port list has another form"
+    fi
+}
+
+export_netlist "$database" net
 
 if [ -n "$edit" ]; then
     sed -f "$edit" "$root/in/net.v" > "$root/in/edited.v" || fail "sed could not apply $edit"
@@ -79,8 +87,15 @@ gatesyn ref --top nlc --lib "$cell_liberty" --blackbox "$macro" --remove-port sc
     || { tail -20 "$root/ref.log"; fail "gatesyn could not write the reference"; }
 grep -q "^box $macro$" "$root/in/ref.findings" || fail "the reference has no box $macro"
 
+# a netlist as the golden side, which still takes the box of the reference
+golden="the RTL"
+if [ -n "$golden_database" ]; then
+    export_netlist "$golden_database" golden
+    golden="the netlist of $golden_database"
+fi
+
 sed -e "s|@CELL_LIBERTY@|$cell_liberty|" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
-    "$tools/eqcheck_job.yaml" > "$root/job.yaml"
+    "$job" > "$root/job.yaml"
 
 (cd "$root" && eqcheck --config job.yaml > run.log 2>&1)
 status=$?
@@ -88,8 +103,8 @@ seconds=$(($(date +%s) - start))
 grep -h "Verdict:" "$root/run.log" | sed 's/^.*\[eqcheck\] //'
 
 case $status in
-    0) verdict=equivalent; reason="the netlist is equivalent to the RTL" ;;
-    1) verdict=different; reason="the netlist differs from the RTL (see $root/eqcheck.log)" ;;
+    0) verdict=equivalent; reason="the netlist is equivalent to $golden" ;;
+    1) verdict=different; reason="the netlist differs from $golden (see $root/eqcheck.log)" ;;
     2) verdict=open; reason="no answer within $wall s or undecided, which is no pass" ;;
     3) verdict=refused; reason="eqcheck refused the netlist" ;;
     4) verdict=refused; reason="eqcheck refused the job, a library or the reference" ;;
@@ -99,9 +114,17 @@ esac
 
 grep -h "Found difference for" "$root/eqcheck.log" 2>/dev/null | head -3 | sed 's/^.*\[eqcheck\] //'
 
+# a difference found beside unpaired copies of clock gates ends as exit 2 with its points in the report
+if [ "$expect" = different ] && [ "$status" -eq 2 ] && python3 -c \
+    'import json, sys; sys.exit(0 if json.load(open(sys.argv[1]))["diagnosis"]["failing"] else 1)' \
+    "$root/report.json" 2> /dev/null; then
+    verdict=different
+    echo "eqcheck found points that differ but left the verdict open (exit 2)"
+fi
+
 if [ "$expect" = different ]; then
     [ "$verdict" = different ] || fail "the changed netlist was not found different: exit $status, $reason, $seconds s"
-    echo "equivalence self-test PASS: the changed netlist was found different (exit 1), $seconds s"
+    echo "equivalence self-test PASS: the changed netlist was found different (exit $status), $seconds s"
     exit 0
 fi
 [ "$verdict" = equivalent ] || { tail -5 "$root/run.log"; fail "exit $status, $reason, $seconds s"; }

@@ -30,3 +30,6 @@ tools-present:
 # equivalence of a layout database against the RTL, with the job of eqcheck_job.yaml
 EQUIVALENCE_WALL = 600
 EQUIVALENCE_COMMAND = sh tools/eqcheck.sh --threads $(THREADS) --wall $(EQUIVALENCE_WALL)
+
+# a layout netlist against the placed one, register by register, with the tree builder's copies of clock gates
+EQUIVALENCE_LAYOUT_COMMAND = $(EQUIVALENCE_COMMAND) --job tools/eqcheck_job_layout.yaml
