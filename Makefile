@@ -198,6 +198,22 @@ eqcheck-selftest: $(FLOW_DIR)/4_place.odb
 	$(EQUIVALENCE_COMMAND) --database $< --macro-dir $(MACRO_DIR) --out $(EQUIVALENCE_DIR)/selftest \
 	    --edit tests/cases/eqcheck_output_tied.sed --expect different $(RTL)
 
+# the routed netlist is proved against the placed one, which is proved against the RTL
+
+EQUIVALENCE_STAGE ?= 8_finish
+
+.PHONY: eqcheck-final eqcheck-final-selftest
+
+eqcheck-final: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb
+	$(EQUIVALENCE_COMMAND) --database $(FLOW_DIR)/4_place.odb --macro-dir $(MACRO_DIR) --out $(EQUIVALENCE_DIR)/final/placed $(RTL)
+	$(EQUIVALENCE_LAYOUT_COMMAND) --golden-database $(FLOW_DIR)/4_place.odb --database $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb \
+	    --macro-dir $(MACRO_DIR) --out $(EQUIVALENCE_DIR)/final/routed $(RTL)
+
+eqcheck-final-selftest: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb
+	$(EQUIVALENCE_LAYOUT_COMMAND) --golden-database $(FLOW_DIR)/4_place.odb --database $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb \
+	    --macro-dir $(MACRO_DIR) --out $(EQUIVALENCE_DIR)/final/selftest \
+	    --edit tests/cases/eqcheck_output_tied.sed --expect different $(RTL)
+
 # the project's own checks: scan shift through the placed chains, unknowns after reset, latency
 
 include tools/sim.mk

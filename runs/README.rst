@@ -186,6 +186,26 @@ reasons.
      - 0
      - 13
      - 478,003
+   * - E1
+     - ca7c87f
+     - 9_eco: and2_0 swapped to and2_1, 351 nets rerouted
+     - routed, GDS
+     - +0.195
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 478,003
+   * - S3
+     - ca7c87f
+     - sign-off drc, routing, antenna, slack, electrical of E1
+     - sign-off, part
+     - +0.009
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 478,003
 
 Records
 -------
@@ -196,3 +216,4 @@ Records
    placement_48
    route_48
    layout_fix
+   eco
