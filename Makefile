@@ -200,7 +200,7 @@ eqcheck-selftest: $(FLOW_DIR)/4_place.odb
 
 # the routed netlist is proved against the placed one, which is proved against the RTL
 
-EQUIVALENCE_STAGE ?= 8_finish
+EQUIVALENCE_STAGE ?= 9_eco
 
 .PHONY: eqcheck-final eqcheck-final-selftest
 
@@ -376,7 +376,8 @@ SIGNOFF_LOG := $(BUILD)/signoff_run.log
 SIGNOFF_STATUS := $(BUILD)/signoff_status
 SIGNOFF_FAILED := $(BUILD)/signoff_failed
 SIGNOFF_CHECKS := check-floorplan check-floorplan-selftest clock-report clock-report-selftest scan-sim scan-sim-selftest \
-                  xprop-sim xprop-sim-selftest latency-check latency-check-selftest views-check-selftest
+                  xprop-sim xprop-sim-selftest latency-check latency-check-selftest views-check-selftest \
+                  eqcheck eqcheck-final eqcheck-final-selftest
 
 .PHONY: signoff
 
