@@ -17,58 +17,65 @@ own timing is already flat.
 
 <img src="doc/images/nlc_routed.png" width="240" alt="routed layout of nlc">
 
-**Status: not signed off.** The block is routed to GDS with no router or LVS
-error, and meets setup and hold at both corners, but the whole sign-off run
-still fails on the items listed under "Open" below, and the outline is at 38%
-utilization against the specification's 48%.
+**Status: not signed off.** The routed block passes every check of the
+sign-off command in run S4 but the rtl pairing check (cleared since by two
+listed entries, see below), and meets every timing target at both corners in
+both modes. It misses the specification's 48% starting utilization: the
+outline is at 38%, the densest that routes on met1 to met4. That miss stays
+open in `signoff/pending`.
 
 ## Targets
 
-Figures name the run that made them. S1 is the first whole sign-off run of
-the routed layout (commit d4dd8dc). Runs are listed in [runs/](runs/README.rst).
+Figures name the run that made them; runs are listed in
+[runs/](runs/README.rst). S4 is the whole sign-off of the routed ECO layout
+of commit ca7c87f.
 
 | Item | Target | Measured | Run | Status |
 |---|---|---|---|---|
-| dsp_clk setup, ss_100C_1v60, 12.8 ns | slack >= 0 | +0.160 ns | S1 | met |
-| hold, ff_n40C_1v95 | slack >= 0 | +0.084 ns | S1 | met |
-| shift mode (20 MHz) setup / hold | slack >= 0 | +20.22 / +0.084 ns | S1 | met |
-| Latency, input to cancelled output | <= 12 cycles | 11 | bench, latency-check | met |
+| Setup at ss_100C_1v60, dsp_clk 78.125 MHz and hclk 50 MHz | slack >= 0 | +0.009 ns (func), +18.37 ns (shift) | S4 | met |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.087 ns (func and shift) | S4 | met |
+| Latency, input to cancelled output | <= 12 cycles | 11 | S4 bench, latency-check | met |
 | Latency, error to coefficient write | <= 8 cycles | 5 | latency-check | met |
-| Throughput | 1 subcarrier a cycle | 100% | bench workload | met |
-| Port budgets (fb_ 5.8, eq_ 5.1, err_ 6.4, tm_ 5.1, AHB 10 ns) | as written | sdc check passes | S1 | met |
-| Static IR drop, 4 mW per SRAM | <= 3% per rail | 0.10% vccd1, 0.10% vssd1 | S1 | met |
-| Signal layers | met1 to met4 | met1 to met4 | S1 routing | met |
-| Starting utilization | 48% | 37.87% | R33 | open |
-| Aspect ratio, height over width | 1.6 | 1.601 | R33 | met |
-| Cells (planned 35,000, ceiling 70,000) | nearest 35,000 by TAPS | 35,137 placed at 48% (P1), 42,349 routed with tree and repair (S1) | P1, S1 | met |
-| 512x32 instances | none | none | floorplan check, S1 macros | met |
-| DRC | clean | 11 npc.2 markers | S1 | open |
-| LVS | clean | clean | S1 | met |
-| Antenna | clean | 8 nets | S1 | open |
-| Power, workload | reported | 88.9 mW (56.1 mW in the SRAMs, an estimate) | S1 | |
+| Throughput | one subcarrier a cycle | 100% | S4 bench workload | met |
+| Port budgets (fb_ 5.8, eq_ 5.1, err_ 6.4, tm_ 5.1, AHB 10 ns) | as written | sdc and slack pass | S4 | met |
+| Static IR drop, 4 mW per SRAM | <= 3% per rail | 0.10% vccd1, 0.10% vssd1 | S4 | met |
+| Signal layers | met1 to met4 | met1 to met4 | S4 routing | met |
+| Starting utilization | 48% | 37.87% | R33, check-floorplan | open |
+| Aspect ratio, height over width | 1.6 | 1.601 | check-floorplan | met |
+| Cells (about 35,000, ceiling 70,000) | nearest 35,000 by TAPS | 35,137 placed at 48% with TAPS = 8 (P1); 43,639 routed with tree and repair (S4) | P1, S4 | met |
+| 512x32 instances | none | none | check-floorplan, S4 macros | met |
+| DRC, LVS, antenna | clean | clean | S4 | met |
+| Power, workload | reported | 90.4 mW, 56.1 mW of it in the SRAMs (an estimate) | S4 | |
+
+The SRAM has a typical Liberty view only, so every figure through a macro
+(its paths, its power and the IR drop) is an estimate.
 
 ## Closed and open
 
 Closed: the specification and register map, the RTL at TAPS = 8, the reference
 model and the twelve-run testbench (bench, 100% line and branch coverage,
-mutants 29 of 30 and 18 of 20), placement, clock tree, routing with zero
-router violations, GDS, equivalence of the placed netlist against the RTL,
-crossings, LVS, power grid and IR drop, and setup and hold in both modes at
-both corners.
+mutants 29 of 30 and 18 of 20), gate-level simulation, placement, clock tree,
+routing, the ECO stage, GDS, LVS, DRC, antennas, the power grid and IR drop,
+crossings, equivalence of the placed and the routed netlist against the RTL
+(the project's own proof), setup and hold in both modes at every corner, and
+the hand-off views.
 
-Open, with their figures in `signoff/pending` and [runs/](runs/README.rst):
+Open:
 
-- Utilization. At 48% the global route overflows by 4,306 to 4,745 after
-  three structural attempts, because the macros leave a third of the core for
-  all signal routing on met1 to met4. The outline is at 38%, the densest that
-  routes.
-- Antenna (8 nets), DRC (11 npc.2 markers next to tie cells), clock-pin slew
-  (168.6 ps at tt against 150 ps, 22 pins; 0.61 ns at ss against 0.5 ns on the
-  first tree level behind two clock gates), and 23 ports without a buffer.
-- The rtl check of sign-off pairs the detector's threshold registers with
-  the RTL only in part, because synthesis drops two unread bits. The placed
-  netlist is proved equal to the RTL by the project's own equivalence step.
-- Gate-level simulation has not yet been run by sign-off.
+- Utilization, listed in `signoff/pending`. At 48% the global route overflows
+  by 4,306 to 4,745 after three structural attempts, because the macros leave
+  a third of the core for all signal routing on met1 to met4
+  ([runs/route_48.rst](runs/route_48.rst)).
+- The sign-off command's rtl check pairs the sixteen flip-flops of the
+  one-bit array `drain_flag` crosswise and lacks the two product bits that
+  synthesis drops. Both are listed under `[[retimed]]` in
+  `signoff/nlc.toml`, with the routed-netlist proof of `make eqcheck-final`
+  behind them. Run S4 predates those entries, and the clean run of
+  `make signoff` that follows them is recorded in [runs/](runs/README.rst).
+- The setup margin is thin (+9 ps at ss) on the scan_in[6] port path, which
+  the func mode still times, under a 5.9 ns clock tree. Register to register,
+  dsp_clk has +0.17 ns.
+- Capture with scan_mode high is not timed as a mode of its own.
 
 ## RTL freeze
 
@@ -88,9 +95,10 @@ The project needs the machine's `signoff` command and the tools named in
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its gates and the floorplan check, equivalence of the placed netlist, sign-off's early run on the placed DEF, and the scan, four-state and latency checks |
-| `make layout` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS into `build/flow/` |
+| `make layout` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill, the ECO stage and GDS into `build/flow/` |
 | `make signoff` | everything from a clean build to GDS, then the whole sign-off run and the project's own checks |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/views/` |
+| `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC by mode) into `build/views/` |
+| `make eqcheck-final` | proves the routed netlist equal to the RTL, through the placed netlist |
 
 `build/` is a work folder and is never committed. The documents are in
 [doc/](doc/index.rst): the specification, the interface, the floorplan, the
