@@ -206,6 +206,26 @@ reasons.
      - 0
      - 0
      - 478,003
+   * - S4
+     - ca7c87f
+     - whole sign-off of E1
+     - sign-off: rtl fails (pairing)
+     - +0.009
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 478,003
+   * - S5
+     - d9288a2
+     - make signoff from a clean build
+     - SIGNOFF PASS
+     - +0.009
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 478,003
 
 Records
 -------
@@ -217,3 +237,4 @@ Records
    route_48
    layout_fix
    eco
+   signoff_s5

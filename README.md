@@ -17,35 +17,36 @@ own timing is already flat.
 
 <img src="doc/images/nlc_routed.png" width="240" alt="routed layout of nlc">
 
-**Status: not signed off.** The routed block passes every check of the
-sign-off command in run S4 but the rtl pairing check (cleared since by two
-listed entries, see below), and meets every timing target at both corners in
-both modes. It misses the specification's 48% starting utilization: the
-outline is at 38%, the densest that routes on met1 to met4. That miss stays
-open in `signoff/pending`.
+**Status: the sign-off command gives SIGNOFF PASS (run S5, `make signoff`
+from a clean build of commit d9288a2), and the project's own checks pass,
+but the block is not signed off against every target of the specification:
+its outline is at 38% utilization against the specification's 48%, the
+densest that routes on met1 to met4. That miss stays open in
+`signoff/pending`.**
 
 ## Targets
 
 Figures name the run that made them; runs are listed in
-[runs/](runs/README.rst). S4 is the whole sign-off of the routed ECO layout
-of commit ca7c87f.
+[runs/](runs/README.rst). S5 is `make signoff` on commit d9288a2, which
+rebuilt every stage from a clean folder, ran the whole sign-off and the
+project's own checks ([runs/signoff_s5.rst](runs/signoff_s5.rst)).
 
 | Item | Target | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup at ss_100C_1v60, dsp_clk 78.125 MHz and hclk 50 MHz | slack >= 0 | +0.009 ns (func), +18.37 ns (shift) | S4 | met |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.087 ns (func and shift) | S4 | met |
-| Latency, input to cancelled output | <= 12 cycles | 11 | S4 bench, latency-check | met |
+| Setup at ss_100C_1v60, dsp_clk 78.125 MHz and hclk 50 MHz | slack >= 0 | +0.009 ns (func), +18.37 ns (shift) | S5 | met |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.087 ns (func and shift) | S5 | met |
+| Latency, input to cancelled output | <= 12 cycles | 11 | S5 bench, latency-check | met |
 | Latency, error to coefficient write | <= 8 cycles | 5 | latency-check | met |
-| Throughput | one subcarrier a cycle | 100% | S4 bench workload | met |
-| Port budgets (fb_ 5.8, eq_ 5.1, err_ 6.4, tm_ 5.1, AHB 10 ns) | as written | sdc and slack pass | S4 | met |
-| Static IR drop, 4 mW per SRAM | <= 3% per rail | 0.10% vccd1, 0.10% vssd1 | S4 | met |
-| Signal layers | met1 to met4 | met1 to met4 | S4 routing | met |
+| Throughput | one subcarrier a cycle | 100% | S5 bench workload | met |
+| Port budgets (fb_ 5.8, eq_ 5.1, err_ 6.4, tm_ 5.1, AHB 10 ns) | as written | sdc and slack pass | S5 | met |
+| Static IR drop, 4 mW per SRAM | <= 3% per rail | 0.10% vccd1, 0.10% vssd1 | S5 | met |
+| Signal layers | met1 to met4 | met1 to met4 | S5 routing | met |
 | Starting utilization | 48% | 37.87% | R33, check-floorplan | open |
 | Aspect ratio, height over width | 1.6 | 1.601 | check-floorplan | met |
-| Cells (about 35,000, ceiling 70,000) | nearest 35,000 by TAPS | 35,137 placed at 48% with TAPS = 8 (P1); 43,639 routed with tree and repair (S4) | P1, S4 | met |
-| 512x32 instances | none | none | check-floorplan, S4 macros | met |
-| DRC, LVS, antenna | clean | clean | S4 | met |
-| Power, workload | reported | 90.4 mW, 56.1 mW of it in the SRAMs (an estimate) | S4 | |
+| Cells (about 35,000, ceiling 70,000) | nearest 35,000 by TAPS | 35,137 placed at 48% with TAPS = 8 (P1); 43,639 routed with tree and repair (S5) | P1, S5 | met |
+| 512x32 instances | none | none | check-floorplan, S5 macros | met |
+| DRC, LVS, antenna | clean | clean | S5 | met |
+| Power, workload | reported | 90.4 mW, 56.1 mW of it in the SRAMs (an estimate) | S5 | |
 
 The SRAM has a typical Liberty view only, so every figure through a macro
 (its paths, its power and the IR drop) is an estimate.
@@ -68,10 +69,10 @@ Open:
   ([runs/route_48.rst](runs/route_48.rst)).
 - The sign-off command's rtl check pairs the sixteen flip-flops of the
   one-bit array `drain_flag` crosswise and lacks the two product bits that
-  synthesis drops. Both are listed under `[[retimed]]` in
-  `signoff/nlc.toml`, with the routed-netlist proof of `make eqcheck-final`
-  behind them. Run S4 predates those entries, and the clean run of
-  `make signoff` that follows them is recorded in [runs/](runs/README.rst).
+  synthesis drops. Both are listed under `[[retimed]]` in `signoff/nlc.toml`,
+  so their next state rests on the check's random runs; the routed netlist,
+  those flip-flops included, is proved equal to the RTL by
+  `make eqcheck-final`.
 - The setup margin is thin (+9 ps at ss) on the scan_in[6] port path, which
   the func mode still times, under a 5.9 ns clock tree. Register to register,
   dsp_clk has +0.17 ns.
