@@ -31,9 +31,9 @@ Die width x height                                           1,261.78 x 2,010.08
 Utilization measured by the floorplan check                  37.87%
 =========================================== ================ ===================
 
-The current netlist has 28,669 cells from synthesis and 7,069 registers, all swapped to scan
-registers. The outline is fixed at RTL freeze by setting ``frozen_core_width`` and
-``frozen_core_height`` in ``flow/settings.tcl``. Until then it follows the netlist.
+The netlist has 27,359 cells from synthesis and 6,959 registers, all swapped to scan registers.
+The outline was fixed at RTL freeze (commit 76fb6f1) by setting ``frozen_core_width`` and
+``frozen_core_height`` in ``flow/settings.tcl`` to the values above.
 
 Macro slots and channels
 ------------------------

@@ -83,7 +83,7 @@ Open:
 The RTL is frozen at commit 76fb6f1, the last change to `rtl/`. From there on
 an RTL change needs a reason from a report, a review or a failing test, named
 in its commit message. At freeze the standard-cell area after the scan swap is
-357,068 um2. At the specification's 48% utilization and 1.6:1 portrait aspect
+357,021 um2. At the specification's 48% utilization and 1.6:1 portrait aspect
 that gives a core of 1,191 x 1,907 um (die 1,211.6 x 1,928.5 um), which does
 not route. The frozen outline is the 38% one: core 1,241.54 x 1,988.32 um,
 die 1,261.78 x 2,010.08 um.
