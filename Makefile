@@ -139,6 +139,17 @@ layout-report: $(FLOW_DIR)/9_eco.odb
 
 layout: cts route finish eco gds clock-report layout-report
 
+# routing demand by net class and by region against track supply, on the global routes
+MEASURE_DIR := $(REPORT_DIR)/route_measure
+
+.PHONY: route-measure
+route-measure: $(FLOW_DIR)/6_global_route.odb
+	MEASURE_STAGE=6_global_route MEASURE_DIR=$(MEASURE_DIR) $(LAYOUT_COMMAND) $(LAYOUT_LOG) $(FLOW_DIR)/route_measure.log \
+	    flow/route_measure.tcl > /dev/null || { tail -20 $(FLOW_DIR)/route_measure.log; exit 1; }
+	python3 scripts/route_measure.py --dir $(MEASURE_DIR) --congestion $(REPORT_DIR)/congestion_route.rpt \
+	    --picture $(MEASURE_DIR)/congestion.png > $(MEASURE_DIR)/summary.txt
+	@cat $(MEASURE_DIR)/summary.txt
+
 # gates after placement
 
 ci-gate: $(FLOW_DIR)/4_place.odb
