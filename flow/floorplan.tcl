@@ -95,46 +95,60 @@ make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
 make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
 make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
 
-# two columns of four rows; the free width goes to two side strips and the band, the free
-# height to three channels and two edge strips of half a channel each
-set free_width [expr {$core_width - 2 * $macro_width}]
-set side_strip [expr {$free_width * $side_strip_share}]
-set band [expr {$free_width - 2 * $side_strip}]
+# two columns of four rows; the side strips are narrower than a tap row, so they carry only the routes
+# to the macros' outer pins, and the rest of the free width is the band. The free height is shared out
+# between the channels and the edge strips by the weights of the settings
+set side_strip $side_strip_width
 set free_height [expr {$core_height - 4 * $macro_height}]
-set edge_strip [expr {$free_height / 8.0}]
-set channel [expr {$free_height / 4.0}]
-if {$side_strip < $row_min_width + $macro_halo || $edge_strip < $row_min_width + $macro_halo} {
-    error "outline too small for the macro slots: side strip $side_strip um, edge strip $edge_strip um"
+set weight_sum 0.0
+foreach {space weight} $height_weights {
+    set weight_sum [expr {$weight_sum + $weight}]
 }
-puts [format "floorplan: side strips %.1f um, band %.1f um, channels %.1f um, edge strips %.1f um" \
-    $side_strip $band $channel $edge_strip]
+foreach {space weight} $height_weights {
+    set space_height($space) [expr {$free_height * $weight / $weight_sum}]
+}
+foreach space {south north} {
+    if {$space_height($space) < $row_min_width + $macro_halo} {
+        error "outline too small for the macro slots: $space strip $space_height($space) um"
+    }
+}
 
-set column_x(west) [expr {$core_left + round($side_strip / $site_width) * $site_width}]
-set column_x(east) [expr {$core_left + round(($core_width - $side_strip - $macro_width) / $site_width) * $site_width}]
+# the outer edges stand just inside a grid line, where the address pins facing the strips route
+set west_line [expr {ceil(($core_left + $side_strip + $macro_side_offset) / $macro_top_grid) * $macro_top_grid}]
+set column_x(west) [expr {round(($west_line - $macro_side_offset) / $site_width) * $site_width}]
+set east_line [expr {floor(($core_right - $side_strip - $macro_side_offset) / $macro_top_grid) * $macro_top_grid}]
+set column_x(east) [expr {round(($east_line + $macro_side_offset - $macro_width) / $site_width) * $site_width}]
+set band [expr {$column_x(east) - $column_x(west) - $macro_width}]
 
 # a macro's top edge sits just above a grid line, where its read and write pins route best
-set row_index 0
-foreach row {A B C D} {
-    set bottom [expr {$core_bottom + $edge_strip + $row_index * ($macro_height + $channel)}]
+set bottom [expr {$core_bottom + $space_height(south)}]
+foreach row {A B C D} space {ab bc cd north} {
     set top_line [expr {round(($bottom + $macro_height - $macro_top_offset) / $macro_top_grid) * $macro_top_grid}]
     set row_y($row) [expr {round(($top_line + $macro_top_offset - $macro_height) * 200) / 200.0}]
-    incr row_index
+    set bottom [expr {$bottom + $macro_height + $space_height($space)}]
 }
+puts [format "floorplan: side strips %.2f and %.2f um, band %.2f um, channels %.2f %.2f %.2f um, edge strips %.2f %.2f um" \
+    [expr {$column_x(west) - $core_left}] [expr {$core_right - $column_x(east) - $macro_width}] $band \
+    [expr {$row_y(B) - $row_y(A) - $macro_height}] [expr {$row_y(C) - $row_y(B) - $macro_height}] \
+    [expr {$row_y(D) - $row_y(C) - $macro_height}] [expr {$row_y(A) - $core_bottom}] \
+    [expr {$core_top - $row_y(D) - $macro_height}]]
 
-# rows A and C face their read edges north, B and D south, so A and B read into channel ab,
-# C and D into channel cd, and B and C write from channel bc
-array set row_orient {A R0 B MX C R0 D MX}
+# R0 faces a macro's read edge (dout1) north and its write edge (din0) south, MX the reverse. The
+# two banks of each coefficient word face each other across one read channel, so that the bank
+# multiplexers stay beside them. The profile banks face their write edges into channel cd instead,
+# because the detector's write-back is its longest path and a bank writing from the north strip
+# missed it by 0.6 ns
 set slots {
-    D west *coef_mem*bank1_word0*
-    D east *coef_mem*bank1_word1*
-    C west *profile_mem*bank1*
-    C east *coef_mem*bank1_word2*
-    B west *profile_mem*bank0*
-    B east *coef_mem*bank0_word2*
-    A west *coef_mem*bank0_word0*
-    A east *coef_mem*bank0_word1*
+    D west *profile_mem*bank1*      R0
+    D east *coef_mem*bank1_word2*   MX
+    C west *profile_mem*bank0*      MX
+    C east *coef_mem*bank0_word2*   R0
+    B west *coef_mem*bank1_word0*   MX
+    B east *coef_mem*bank1_word1*   MX
+    A west *coef_mem*bank0_word0*   R0
+    A east *coef_mem*bank0_word1*   R0
 }
-foreach {row column pattern} $slots {
+foreach {row column pattern orient} $slots {
     set found {}
     foreach inst $macros {
         if {[string match $pattern [$inst getName]]} {
@@ -145,10 +159,10 @@ foreach {row column pattern} $slots {
         error "slot $row $column: $pattern matches [llength $found] macros"
     }
     set inst [lindex $found 0]
-    $inst setOrient $row_orient($row)
+    $inst setOrient $orient
     $inst setLocation [dbu $column_x($column)] [dbu $row_y($row)]
     $inst setPlacementStatus FIRM
-    puts [format "floorplan: row %s %s %s at %.2f %.2f %s" $row $column [$inst getName] $column_x($column) $row_y($row) $row_orient($row)]
+    puts [format "floorplan: row %s %s %s at %.2f %.2f %s" $row $column [$inst getName] $column_x($column) $row_y($row) $orient]
 }
 
 # channel and strip edges for the pins and blockages below
@@ -163,21 +177,29 @@ set channel_top(cd) $row_y(D)
 tapcell -distance $tap_distance -tapcell_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
-# logic is kept out of the channel mouths, where every route into a channel passes; the
-# blockages are soft, so taps and legalized cells may still stand there
+# logic is kept out of the channel mouths, where every route into a channel passes. The blockages
+# are soft, so taps and legalized cells may still stand there, and the band-side ones also limit the
+# density that global placement gives those mouths
 foreach name {ab bc cd} {
-    foreach side {west east} {
-        if {$side eq "west"} {
-            set x1 $core_left
-            set x2 [expr {$column_x(west) + $mouth_depth}]
-        } else {
-            set x1 [expr {$column_x(east) + $macro_width - $mouth_depth}]
-            set x2 $core_right
-        }
-        set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $channel_bottom($name)] [dbu $x2] [dbu $channel_top($name)]]
+    set bottom [dbu $channel_bottom($name)]
+    set top [dbu $channel_top($name)]
+    set outer_west [odb::dbBlockage_create $block [dbu $core_left] $bottom [dbu [expr {$column_x(west) + $mouth_depth}]] $top]
+    set outer_east [odb::dbBlockage_create $block [dbu [expr {$column_x(east) + $macro_width - $mouth_depth}]] $bottom [dbu $core_right] $top]
+    foreach blockage [list $outer_west $outer_east] {
         $blockage setSoft
     }
+    set band_west [odb::dbBlockage_create $block [dbu [expr {$column_x(west) + $macro_width - $band_mouth_depth}]] $bottom \
+        [dbu [expr {$column_x(west) + $macro_width}]] $top]
+    set band_east [odb::dbBlockage_create $block [dbu $column_x(east)] $bottom \
+        [dbu [expr {$column_x(east) + $band_mouth_depth}]] $top]
+    foreach blockage [list $band_west $band_east] {
+        $blockage setSoft
+        $blockage setMaxDensity $band_mouth_density
+    }
 }
+
+set band_left [expr {$column_x(west) + $macro_width + $macro_halo}]
+set band_right [expr {$column_x(east) - $macro_halo}]
 
 # pin order along each edge, buses most significant bit first
 proc bus {name msb} {
@@ -217,8 +239,6 @@ place_edge $east_pins $side_pin_layer $die_width "" $east_start -$east_pin_pitch
 set north_pins [concat dsp_clk dsp_rst_n scan_mode scan_en [bus scan_in 7] [bus scan_out 7] \
     hclk hresetn hsel [bus htrans 1] hwrite [bus hsize 2] hready [bus haddr 11] [bus hwdata 31] \
     [bus hrdata 31] hreadyout hresp irq]
-set band_left [expr {$column_x(west) + $macro_width + $macro_halo}]
-set band_right [expr {$column_x(east) - $macro_halo}]
 set north_pitch [expr {min($north_pin_pitch, floor(($band_right - $band_left) / [llength $north_pins] / 0.46) * 0.46)}]
 if {$north_pitch < 0.92} {
     error "the band is too narrow for [llength $north_pins] north pins"

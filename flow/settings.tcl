@@ -1,23 +1,27 @@
 # outline
-# the specification's 48% overflows the global route, as Floorplan, Outline records, so the outline
-# is the densest one that routes with no overflow
-set utilization 0.38
+# the specification's 48%, fixed at RTL freeze (commit 76fb6f1) from 357,021 um2 of cells after the
+# scan swap
+set utilization 0.48
 set aspect_ratio 1.6
 set core_margin_x 10.12
 set core_margin_y 10.88
-# fixed at RTL freeze, commit 76fb6f1
-set frozen_core_width 1241.54
-set frozen_core_height 1988.32
+set frozen_core_width 1191.4
+set frozen_core_height 1906.72
 
 # macro slots and channels
 set macro_master sky130_sram_1kbyte_1rw1r_32x256_8
-set side_strip_share 0.0926
+set side_strip_width 9.0
 set macro_halo 5.0
+# free height of the south strip, channels ab, bc and cd, and the north strip, by share
+set height_weights {south 0.4 ab 0.8 bc 1.2 cd 1.0 north 0.6}
 set macro_top_grid 6.9
 set macro_top_offset 0.8
+set macro_side_offset 0.92
 
 # channel mouths
 set mouth_depth 60.0
+set band_mouth_depth 150.0
+set band_mouth_density 30
 
 # pins
 set side_pin_pitch 2.72
@@ -34,7 +38,7 @@ set row_min_width 14
 # power grid
 set rail_width 0.48
 set strap4_width 1.6
-set strap4_pitch 55.2
+set strap4_pitch 165.6
 set strap4_offset 27.6
 set strap5_width 3.2
 set strap5_pitch 50.0

@@ -19,16 +19,15 @@ DSP_CHAINS = 7
 HCLK_CHAINS = 1
 
 SLOTS = [
-    ("D", "west", "*coef_mem*bank1_word0*"),
-    ("D", "east", "*coef_mem*bank1_word1*"),
-    ("C", "west", "*profile_mem*bank1*"),
-    ("C", "east", "*coef_mem*bank1_word2*"),
-    ("B", "west", "*profile_mem*bank0*"),
-    ("B", "east", "*coef_mem*bank0_word2*"),
-    ("A", "west", "*coef_mem*bank0_word0*"),
-    ("A", "east", "*coef_mem*bank0_word1*"),
+    ("D", "west", "*profile_mem*bank1*", "N"),
+    ("D", "east", "*coef_mem*bank1_word2*", "FS"),
+    ("C", "west", "*profile_mem*bank0*", "FS"),
+    ("C", "east", "*coef_mem*bank0_word2*", "N"),
+    ("B", "west", "*coef_mem*bank1_word0*", "FS"),
+    ("B", "east", "*coef_mem*bank1_word1*", "FS"),
+    ("A", "west", "*coef_mem*bank0_word0*", "N"),
+    ("A", "east", "*coef_mem*bank0_word1*", "N"),
 ]
-ROW_ORIENT = {"A": "N", "B": "FS", "C": "N", "D": "FS"}
 PIN_SIDES = [("fb_", "west"), ("eq_", "east"), ("err_", "east"), ("tm_", "east")]
 
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__se?df")
@@ -312,7 +311,7 @@ def run_checks(design, masters, settings, macro_set, swap_design):
     if len(row_bottoms) != 4 or len(column_lefts) != 2:
         slot_faults.append("macros stand in %d rows and %d columns" % (len(row_bottoms), len(column_lefts)))
     else:
-        for row, column, pattern in SLOTS:
+        for row, column, pattern, orient in SLOTS:
             bottom = row_bottoms["ABCD".index(row)]
             left = column_lefts[0 if column == "west" else 1]
             found = [name for name in macros if fnmatch.fnmatch(name, pattern)]
@@ -322,10 +321,10 @@ def run_checks(design, masters, settings, macro_set, swap_design):
             name = found[0]
             if (round(boxes[name][1], 3), round(boxes[name][0], 3)) != (bottom, left):
                 slot_faults.append("%s is not in row %s %s" % (name, row, column))
-            if design["components"][name]["orient"] != ROW_ORIENT[row]:
-                slot_faults.append("%s stands %s, row %s needs %s" % (name, design["components"][name]["orient"],
-                                                                      row, ROW_ORIENT[row]))
-    verdict("macro_slots", not slot_faults, "; ".join(slot_faults) or "every macro in its slot, rows A and C N, B and D FS")
+            if design["components"][name]["orient"] != orient:
+                slot_faults.append("%s stands %s, its slot needs %s" % (name, design["components"][name]["orient"],
+                                                                        orient))
+    verdict("macro_slots", not slot_faults, "; ".join(slot_faults) or "every macro in its slot and orientation")
     if len(row_bottoms) != 4 or len(column_lefts) != 2:
         return results
 
