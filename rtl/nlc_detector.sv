@@ -46,7 +46,7 @@ module nlc_detector (
   logic [15:0] fill_valid;
   logic [25:0] fill_average [16];
   logic [3:0]  fill_hit [16];
-  logic        fill_flag [16];
+  logic        fill_flag [15:0];
   logic [4:0]  fill_subband;
   logic [29:0] fill_sum;
   logic [25:0] pending_add;
@@ -61,14 +61,16 @@ module nlc_detector (
   logic [15:0] drain_valid;
   logic [25:0] drain_average [16];
   logic [3:0]  drain_hit [16];
-  logic        drain_flag [16];
+  // the one-bit arrays run from 15 down to 0, so that read as a vector their bit k is element k
+  logic        drain_flag [15:0];
   logic [4:0]  drain_subband;
   logic [29:0] drain_sum;
   logic        drain_clk;
   logic        drain_threshold;
   logic        drain_writing;
   logic [2:0]  drain_pair;
-  logic [33:0] on_product;
+  logic [33:0] on_full_product;
+  logic [33:2] on_product;
   logic [33:0] off_product;
   logic [3:0]  drain_hit_limit;
   logic [25:0] mean;
@@ -225,10 +227,12 @@ module nlc_detector (
 
   // cycle c+1: thresholds
   assign mean = drain_sum[29:4];
+  assign on_full_product = mean * on_ratio;
 
+  // four times an average exceeds the product exactly when the average exceeds its bits 33:2, so bits 1:0 are not kept
   always_ff @(posedge clk) begin
     if (drain_threshold) begin
-      on_product <= mean * on_ratio;
+      on_product <= on_full_product[33:2];
       off_product <= mean * off_ratio;
       drain_hit_limit <= hit_limit;
     end
@@ -253,7 +257,7 @@ module nlc_detector (
     assign hit = drain_hit[drain_slot];
     assign flag = drain_flag[drain_slot];
     assign scaled = {average, 2'b00};
-    assign over = 34'(scaled) > on_product;
+    assign over = 32'(average) > on_product;
     assign under = 34'(scaled) < off_product;
 
     always_comb begin

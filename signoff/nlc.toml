@@ -101,11 +101,3 @@ reason = "dsp response fields, held from before the acknowledge rises until the 
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-
-[[retimed]]
-registers = ["u_detector.on_product[0]", "u_detector.on_product[1]"]
-reason = "synthesis drops the two low bits of the on-threshold product, because the comparison with four times the average never reads them"
-
-[[retimed]]
-registers = ["u_detector.drain_flag"]
-reason = "the check reads the one-bit array drain_flag as a vector whose bit k holds element 15-k, while synthesis names each flip-flop after its element, so pairing by name crosses them. The flip-flops are unchanged, and the equivalence proof of the routed netlist covers them"
