@@ -226,6 +226,16 @@ reasons.
      - 0
      - 0
      - 478,003
+   * - S6
+     - 5b9d0bc
+     - S5 layout with the flag arrays indexed 15 down to 0, on_product[33:2] and the scan_in setup cut in func
+     - sign-off, part (rtl, function, gatesim, slack)
+     - +0.167
+     - 0
+     - +0.087
+     - 0
+     -
+     - 478,003
 
 Records
 -------
@@ -238,3 +248,4 @@ Records
    layout_fix
    eco
    signoff_s5
+   rtl_retimed

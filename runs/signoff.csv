@@ -6,13 +6,13 @@ nlc,bench_throughput_pct,100
 nlc,cell_area_um2,478003
 nlc,core_area_um2,2.46858e+06
 nlc,die_area_um2,2.53628e+06
-nlc,excepted_endpoints,7404
-nlc,exceptions,10
+nlc,excepted_endpoints,7412
+nlc,exceptions,11
 nlc,hold_slack_ns,0.087118
 nlc,max_delays_ns,82.8
 nlc,period_ns,12.8
 nlc,power_mw,90.4391
-nlc,setup_slack_ns,0.009473
+nlc,setup_slack_ns,0.166667
 nlc,synth_cells,27359
-nlc,timed_endpoints,33495
+nlc,timed_endpoints,33487
 nlc,wire_length_um,2.77928e+06

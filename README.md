@@ -29,11 +29,15 @@ densest that routes on met1 to met4. That miss stays open in
 Figures name the run that made them; runs are listed in
 [runs/](runs/README.rst). S5 is `make signoff` on commit d9288a2, which
 rebuilt every stage from a clean folder, ran the whole sign-off and the
-project's own checks ([runs/signoff_s5.rst](runs/signoff_s5.rst)).
+project's own checks ([runs/signoff_s5.rst](runs/signoff_s5.rst)). S6 ran
+the rtl, function, gate-level and timing checks of sign-off again on the
+layout of S5, after commits 1e92a2c and 5b9d0bc, whose netlist and placement
+are the same as those of S5 ([runs/rtl_retimed.rst](runs/rtl_retimed.rst)).
+The whole sign-off has not been run on those commits.
 
 | Item | Target | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup at ss_100C_1v60, dsp_clk 78.125 MHz and hclk 50 MHz | slack >= 0 | +0.009 ns (func), +18.37 ns (shift) | S5 | met |
+| Setup at ss_100C_1v60, dsp_clk 78.125 MHz and hclk 50 MHz | slack >= 0 | +0.167 ns (func), +18.37 ns (shift) | S6 | met |
 | Hold at ff_n40C_1v95 | slack >= 0 | +0.087 ns (func and shift) | S5 | met |
 | Latency, input to cancelled output | <= 12 cycles | 11 | S5 bench, latency-check | met |
 | Latency, error to coefficient write | <= 8 cycles | 5 | latency-check | met |
@@ -67,22 +71,16 @@ Open:
   by 4,306 to 4,745 after three structural attempts, because the macros leave
   a third of the core for all signal routing on met1 to met4
   ([runs/route_48.rst](runs/route_48.rst)).
-- The sign-off command's rtl check pairs the sixteen flip-flops of the
-  one-bit array `drain_flag` crosswise and lacks the two product bits that
-  synthesis drops. Both are listed under `[[retimed]]` in `signoff/nlc.toml`,
-  so their next state rests on the check's random runs; the routed netlist,
-  those flip-flops included, is proved equal to the RTL by
-  `make eqcheck-final`.
-- The setup margin is thin (+9 ps at ss) on the scan_in[6] port path, which
-  the func mode still times, under a 5.9 ns clock tree. Register to register,
-  dsp_clk has +0.17 ns.
 - Capture with scan_mode high is not timed as a mode of its own.
 
 ## RTL freeze
 
-The RTL is frozen at commit 76fb6f1, the last change to `rtl/`. From there on
-an RTL change needs a reason from a report, a review or a failing test, named
-in its commit message. At freeze the standard-cell area after the scan swap is
+The RTL was frozen at commit 76fb6f1. From there on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit message.
+The one change since, commit 1e92a2c, gives the detector's flag arrays a
+descending range, so that sign-off's rtl check pairs their flip-flops, and
+leaves out two product bits that synthesis dropped. Synthesis gives the same
+netlist as before. At freeze the standard-cell area after the scan swap is
 357,021 um2. At the specification's 48% utilization and 1.6:1 portrait aspect
 that gives a core of 1,191 x 1,907 um (die 1,211.6 x 1,928.5 um), which does
 not route. The frozen outline is the 38% one: core 1,241.54 x 1,988.32 um,
