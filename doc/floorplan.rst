@@ -84,20 +84,20 @@ are on met3 and are centred on the mouth of channel bc. The north pins are on me
 over the band. Their pitch is 1.84 um, or less where the band is narrower than the row of pins. The
 current outline gives the full 1.84 um.
 
-======= ============================= ======================================================
-Edge    Order                         Pins
-======= ============================= ======================================================
-West    north to south, 2.72 um       ``fb_valid``, ``fb_index[8:0]``, ``fb_sample[13:0]``
-East    north to south, 1.36 um       ``eq_valid``, ``eq_index[8:0]``, ``eq_sample[13:0]``,
-                                      ``err_valid``, ``err_index[8:0]``, ``err_value[13:0]``,
-                                      ``tm_valid``, ``tm_index[8:0]``, ``tm_drop``
-North   west to east, up to 1.84 um   ``dsp_clk``, ``dsp_rst_n``, ``scan_mode``, ``scan_en``,
-                                      ``scan_in[7:0]``, ``scan_out[7:0]``, ``hclk``,
-                                      ``hresetn``, ``hsel``, ``htrans[1:0]``, ``hwrite``,
-                                      ``hsize[2:0]``, ``hready``, ``haddr[11:0]``,
-                                      ``hwdata[31:0]``, ``hrdata[31:0]``, ``hreadyout``,
-                                      ``hresp``, ``irq``
-======= ============================= ======================================================
+======= ====== ============================= ======================================================
+Edge    Layer  Order                         Pins
+======= ====== ============================= ======================================================
+West    met3   north to south, 2.72 um       ``fb_valid``, ``fb_index[8:0]``, ``fb_sample[13:0]``
+East    met3   north to south, 1.36 um       ``eq_valid``, ``eq_index[8:0]``, ``eq_sample[13:0]``,
+                                             ``err_valid``, ``err_index[8:0]``, ``err_value[13:0]``,
+                                             ``tm_valid``, ``tm_index[8:0]``, ``tm_drop``
+North   met2   west to east, up to 1.84 um   ``dsp_clk``, ``dsp_rst_n``, ``scan_mode``, ``scan_en``,
+                                             ``scan_in[7:0]``, ``scan_out[7:0]``, ``hclk``,
+                                             ``hresetn``, ``hsel``, ``htrans[1:0]``, ``hwrite``,
+                                             ``hsize[2:0]``, ``hready``, ``haddr[11:0]``,
+                                             ``hwdata[31:0]``, ``hrdata[31:0]``, ``hreadyout``,
+                                             ``hresp``, ``irq``
+======= ====== ============================= ======================================================
 
 Power grid
 ----------

@@ -8,6 +8,203 @@ cycle table are in :doc:`specification`.
 Ports
 -----
 
+The ports are listed by interface, in the order that the pins of the LEF
+abstract follow. Buses are listed most significant bit first. The stream ports
+use neither a ready signal nor back pressure.
+
+Filter bank
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - fb_valid
+     - in
+     - 1
+     - dsp_clk
+     - sample valid
+   * - fb_index[8:0]
+     - in
+     - 9
+     - dsp_clk
+     - subcarrier index
+   * - fb_sample[13:0]
+     - in
+     - 14
+     - dsp_clk
+     - signed sample
+
+Equalizer
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - eq_valid
+     - out
+     - 1
+     - dsp_clk
+     - cancelled sample valid, 11 cycles after fb_valid
+   * - eq_index[8:0]
+     - out
+     - 9
+     - dsp_clk
+     - subcarrier index, zero when eq_valid is low
+   * - eq_sample[13:0]
+     - out
+     - 14
+     - dsp_clk
+     - signed cancelled sample, zero when eq_valid is low
+
+Equalizer error
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - err_valid
+     - in
+     - 1
+     - dsp_clk
+     - decision error valid, 16 cycles after the output
+   * - err_index[8:0]
+     - in
+     - 9
+     - dsp_clk
+     - subcarrier of the error
+   * - err_value[13:0]
+     - in
+     - 14
+     - dsp_clk
+     - signed error, cancelled output less decision
+
+Mask stream
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - tm_valid
+     - out
+     - 1
+     - dsp_clk
+     - drop change message valid
+   * - tm_index[8:0]
+     - out
+     - 9
+     - dsp_clk
+     - subcarrier, zero when tm_valid is low
+   * - tm_drop
+     - out
+     - 1
+     - dsp_clk
+     - 1 dropped, 0 kept, zero when tm_valid is low
+
+AHB
+~~~
+
+The slave follows AHB-Lite. hburst, hprot and hmastlock are not ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - hsel
+     - in
+     - 1
+     - hclk
+     - slave select
+   * - haddr[11:0]
+     - in
+     - 12
+     - hclk
+     - byte address
+   * - htrans[1:0]
+     - in
+     - 2
+     - hclk
+     - transfer type
+   * - hwrite
+     - in
+     - 1
+     - hclk
+     - write transfer
+   * - hsize[2:0]
+     - in
+     - 3
+     - hclk
+     - transfer size
+   * - hready
+     - in
+     - 1
+     - hclk
+     - the previous transfer has ended
+   * - hwdata[31:0]
+     - in
+     - 32
+     - hclk
+     - write data
+   * - hreadyout
+     - out
+     - 1
+     - hclk
+     - the transfer has ended
+   * - hresp
+     - out
+     - 1
+     - hclk
+     - transfer response, 1 for ERROR
+   * - hrdata[31:0]
+     - out
+     - 32
+     - hclk
+     - read data, zero except in the last cycle of a
+       read that ends OKAY
+
+Interrupt
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - irq
+     - out
+     - 1
+     - hclk
+     - interrupt, registered
+
+Clocks
+~~~~~~
+
 .. list-table::
    :header-rows: 1
 
@@ -21,97 +218,45 @@ Ports
      - 1
      -
      - data-path clock, 12.8 ns
-   * - dsp_rst_n
-     - in
-     - 1
-     - async
-     - dsp reset, active low
    * - hclk
      - in
      - 1
      -
      - AHB clock, 20 ns
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - dsp_rst_n
+     - in
+     - 1
+     - async
+     - dsp reset, active low
    * - hresetn
      - in
      - 1
      - hclk
      - AHB reset, active low, released on an hclk edge
-   * - fb_valid
-     - in
-     - 1
-     - dsp_clk
-     - sample valid
-   * - fb_index
-     - in
-     - 9
-     - dsp_clk
-     - subcarrier index
-   * - fb_sample
-     - in
-     - 14
-     - dsp_clk
-     - signed sample
-   * - eq_valid
-     - out
-     - 1
-     - dsp_clk
-     - cancelled sample valid, 11 cycles after fb_valid
-   * - eq_index
-     - out
-     - 9
-     - dsp_clk
-     - subcarrier index, zero when eq_valid is low
-   * - eq_sample
-     - out
-     - 14
-     - dsp_clk
-     - signed cancelled sample, zero when eq_valid is low
-   * - err_valid
-     - in
-     - 1
-     - dsp_clk
-     - decision error valid, 16 cycles after the output
-   * - err_index
-     - in
-     - 9
-     - dsp_clk
-     - subcarrier of the error
-   * - err_value
-     - in
-     - 14
-     - dsp_clk
-     - signed error, cancelled output less decision
-   * - tm_valid
-     - out
-     - 1
-     - dsp_clk
-     - drop change message valid
-   * - tm_index
-     - out
-     - 9
-     - dsp_clk
-     - subcarrier, zero when tm_valid is low
-   * - tm_drop
-     - out
-     - 1
-     - dsp_clk
-     - 1 dropped, 0 kept, zero when tm_valid is low
-   * - hsel, haddr[11:0], htrans[1:0], hwrite, hsize[2:0], hready, hwdata[31:0]
-     - in
-     -
-     - hclk
-     - AHB-Lite slave inputs (hburst, hprot and hmastlock are not ports)
-   * - hreadyout, hresp, hrdata[31:0]
-     - out
-     -
-     - hclk
-     - AHB-Lite slave outputs; hrdata is zero except in the last cycle of a
-       read that ends OKAY
-   * - irq
-     - out
-     - 1
-     - hclk
-     - interrupt, registered
+
+Scan
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
    * - scan_en
      - in
      - 1
@@ -132,8 +277,6 @@ Ports
      - 8
      -
      - chain outputs, low until the chains are stitched
-
-The stream ports use neither a ready signal nor back pressure.
 
 Bus transfers
 -------------
