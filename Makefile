@@ -306,12 +306,17 @@ own-checks: scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest latency-chec
 
 # hand-off views, each from the routed database
 
+include tools/views.mk
+
 VIEWS_DIR := $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_COMMON := $(FLOW_DIR)/9_eco.odb flow/views.tcl flow/corners.tcl flow/settings.tcl $(MACRO_VIEWS) tools/tools.mk
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,nlc.gds nlc.lef nlc.v nlc_power.v $(foreach mode,$(VIEW_MODES),nlc_$(mode).sdc) \
               $(foreach corner,$(VIEW_CORNERS),nlc_$(corner).lib nlc_$(corner).spef))
+VIEW_CHECK_DIR := $(VIEWS_DIR)/check
+VIEW_REPORTS := $(addprefix $(VIEW_CHECK_DIR)/,router.txt $(foreach mode,$(VIEW_MODES),sdc_$(mode).txt) \
+                $(foreach corner,$(VIEW_CORNERS),flat_$(corner).txt model_$(corner).txt))
 VIEWS_SELFTEST_DIR := $(CHECK_DIR)/views_selftest
 
 .PHONY: views views-check views-check-selftest
@@ -325,8 +330,12 @@ $(VIEWS_DIR)/nlc.gds: $(FLOW_DIR)/nlc.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/nlc.lef $(VIEWS_DIR)/nlc.v $(VIEWS_DIR)/nlc_power.v &: $(VIEW_COMMON)
+$(VIEWS_DIR)/sessions/abstract/nlc.lef $(VIEWS_DIR)/nlc.v $(VIEWS_DIR)/nlc_power.v &: $(VIEW_COMMON)
 	$(call view_run,abstract,)
+
+# the pins in the order of the interface's port tables, then the supplies
+$(VIEWS_DIR)/nlc.lef: $(VIEWS_DIR)/sessions/abstract/nlc.lef doc/interface.rst scripts/order_lef.py scripts/pin_tables.py
+	python3 scripts/order_lef.py --lef $< --interface doc/interface.rst --out $@
 
 $(VIEWS_DIR)/nlc_func.sdc: $(VIEW_COMMON) $(SDC_FUNC)
 	$(call view_run,func,$(SDC_FUNC))
@@ -343,28 +352,81 @@ $(eval $(call view_corner,ss,ss_100C_1v60))
 $(eval $(call view_corner,tt,tt_025C_1v80))
 $(eval $(call view_corner,ff,ff_n40C_1v95))
 
-# every view present and not empty, the LEF's pins as placed and equal to the netlist's ports
+# each view read back as the top reads it, with reports in $(1)/check: the abstract and the netlist by
+# the router, the constraints and the timing models by static timing
+view_read_abstract = mkdir -p $(1)/check && VIEWS_DIR=$(1) VIEW_REPORT=$(1)/check/router.txt $(LAYOUT_COMMAND) \
+    $(LAYOUT_LOG) $(1)/check/router.log scripts/read_abstract.tcl > /dev/null \
+    || { tail -20 $(1)/check/router.log; exit 1; }
+
+# static timing of kind $(2) (flat, model or constraints) at corner $(3) under the constraints $(4),
+# reported as $(5)
+view_timing = mkdir -p $(1)/check && VIEWS_DIR=$(1) VIEW_TIMING=$(2) VIEW_CORNER=$(3) VIEW_SDC="$(4)" \
+    VIEW_REPORT=$(1)/check/$(5).txt $(TIMING_COMMAND) scripts/view_timing.tcl > $(1)/check/$(5).log 2>&1 \
+    || { tail -20 $(1)/check/$(5).log; exit 1; }
+
+$(VIEW_CHECK_DIR)/router.txt: $(VIEWS_DIR)/nlc.lef $(VIEWS_DIR)/nlc.v $(MACRO_VIEWS) scripts/read_abstract.tcl tools/tools.mk tools/views.mk
+	$(call view_read_abstract,$(VIEWS_DIR))
+
+# each mode's SDC on the routed netlist with the slow corner's parasitics
+define view_check_mode
+$(VIEW_CHECK_DIR)/sdc_$(1).txt: $(VIEWS_DIR)/nlc_$(1).sdc $(VIEWS_DIR)/nlc.v $(VIEWS_DIR)/nlc_ss_100C_1v60.spef \
+        scripts/view_timing.tcl tools/views.mk
+	$$(call view_timing,$(VIEWS_DIR),constraints,ss_100C_1v60,$(VIEWS_DIR)/nlc_$(1).sdc,sdc_$(1))
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_check_mode,$(mode))))
+
+# flat timing of the routed netlist and timing of the model in a wrapper, under the constraints that
+# wrote the model
+define view_check_corner
+$(VIEW_CHECK_DIR)/flat_$(1).txt: $(VIEWS_DIR)/nlc.v $(VIEWS_DIR)/nlc_$(1).spef $(SDC_FUNC) scripts/view_timing.tcl tools/views.mk
+	$$(call view_timing,$(VIEWS_DIR),flat,$(1),$(SDC_FUNC),flat_$(1))
+
+$(VIEW_CHECK_DIR)/model_$(1).txt: $(VIEWS_DIR)/nlc.v $(VIEWS_DIR)/nlc_$(1).lib $(SDC_FUNC) scripts/view_timing.tcl tools/views.mk
+	$$(call view_timing,$(VIEWS_DIR),model,$(1),$(SDC_FUNC),model_$(1))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check_corner,$(corner))))
+
+# every view present, the LEF's pins in the interface's order and on the floorplan's edges and layers,
+# nothing of the block's signals above met4, each view read back, and the models against flat timing
 views_check = $(GDS_COMMAND) scripts/check_views.py --views $(1) --def $(FLOW_DIR)/9_eco.def \
-    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
+    --interface doc/interface.rst --floorplan doc/floorplan.rst --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_REPORTS)
 	$(call views_check,$(VIEWS_DIR))
 
-views-check:
+views-check: $(VIEW_REPORTS)
 	$(call views_check,$(VIEWS_DIR))
 
-# a LEF in which one pin has another name must fail the comparison with the netlist
-views-check-selftest: $(VIEW_FILES)
-	rm -rf $(VIEWS_SELFTEST_DIR)
-	mkdir -p $(VIEWS_SELFTEST_DIR)
-	for file in $(notdir $(filter-out %.lef,$(VIEW_FILES))); do ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEWS_SELFTEST_DIR)/$$file; done
-	sed -f tests/cases/views_pin_renamed.sed $(VIEWS_DIR)/nlc.lef > $(VIEWS_SELFTEST_DIR)/nlc.lef
-	@if $(call views_check,$(VIEWS_SELFTEST_DIR)) > $(VIEWS_SELFTEST_DIR)/check.log 2>&1; then \
-	    echo "views-check-selftest: the check passed a LEF with a renamed pin"; exit 1; fi
-	@grep "^views FAIL" $(VIEWS_SELFTEST_DIR)/check.log
-	@grep -q "^views FAIL lef_ports: .*missing hresp.*not in the netlist hresp_renamed" $(VIEWS_SELFTEST_DIR)/check.log \
-	    || { echo "views-check-selftest: the check failed for another reason"; exit 1; }
-	@echo "views-check-selftest: the check failed on the renamed pin, as it must"
+# a copy of the views in $(1) with $(2) edited by the sed script $(3), which must change it; the other
+# views and the reports are links to the real ones
+view_case = rm -rf $(1) && mkdir -p $(1)/check \
+    && for file in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(VIEWS_DIR))/$$file $(1)/$$file; done \
+    && for file in $(notdir $(VIEW_REPORTS)); do ln -s $(abspath $(VIEW_CHECK_DIR))/$$file $(1)/check/$$file; done \
+    && rm $(1)/$(2) && sed -f $(3) $(VIEWS_DIR)/$(2) > $(1)/$(2) \
+    && { ! cmp -s $(VIEWS_DIR)/$(2) $(1)/$(2) || { echo "views-check-selftest: $(3) changes nothing"; exit 1; }; }
+
+# the check of the views in $(1) must fail, on a line that matches $(2)
+view_case_fails = if $(call views_check,$(1)) > $(1)/check.log 2>&1; then \
+        echo "views-check-selftest: the check passed the views of $(1)"; exit 1; fi; \
+    grep "^views FAIL" $(1)/check.log; \
+    grep -q "$(2)" $(1)/check.log || { echo "views-check-selftest: $(1) failed for another reason"; exit 1; }
+
+# a LEF with a renamed pin, a LEF with one pin moved down the list, and a slow model whose
+# clock-to-output arc of eq_valid is far from flat timing; each case reads back the view it edits
+views-check-selftest: $(VIEW_FILES) $(VIEW_REPORTS)
+	@$(call view_case,$(VIEWS_SELFTEST_DIR)/pin_renamed,nlc.lef,tests/cases/views_pin_renamed.sed)
+	@rm $(VIEWS_SELFTEST_DIR)/pin_renamed/check/router.txt
+	@$(call view_read_abstract,$(VIEWS_SELFTEST_DIR)/pin_renamed)
+	@$(call view_case_fails,$(VIEWS_SELFTEST_DIR)/pin_renamed,^views FAIL lef_ports: .*missing hresp.*not in the netlist hresp_renamed)
+	@$(call view_case,$(VIEWS_SELFTEST_DIR)/pin_reordered,nlc.lef,tests/cases/views_pin_reordered.sed)
+	@rm $(VIEWS_SELFTEST_DIR)/pin_reordered/check/router.txt
+	@$(call view_read_abstract,$(VIEWS_SELFTEST_DIR)/pin_reordered)
+	@$(call view_case_fails,$(VIEWS_SELFTEST_DIR)/pin_reordered,^views FAIL lef_order: pin 1 is fb_index\[8\] where)
+	@$(call view_case,$(VIEWS_SELFTEST_DIR)/arc_slowed,nlc_ss_100C_1v60.lib,tests/cases/views_arc_slowed.sed)
+	@rm $(VIEWS_SELFTEST_DIR)/arc_slowed/check/model_ss_100C_1v60.txt
+	@$(call view_timing,$(VIEWS_SELFTEST_DIR)/arc_slowed,model,ss_100C_1v60,$(SDC_FUNC),model_ss_100C_1v60)
+	@$(call view_case_fails,$(VIEWS_SELFTEST_DIR)/arc_slowed,^views FAIL model_timing_ss_100C_1v60: .*eq_valid setup)
+	@echo "views-check-selftest: the check failed on the renamed pin, the reordered pins and the slow arc, as it must"
 
 # the whole sign-off from a clean build: layout, views, feed points, the sign-off command and the
 # project's own checks, each failure listed in $(SIGNOFF_FAILED) and summed up on the last line
