@@ -319,7 +319,7 @@ VIEW_REPORTS := $(addprefix $(VIEW_CHECK_DIR)/,router.txt $(foreach mode,$(VIEW_
                 $(foreach corner,$(VIEW_CORNERS),flat_$(corner).txt model_$(corner).txt))
 VIEWS_SELFTEST_DIR := $(CHECK_DIR)/views_selftest
 
-.PHONY: views views-check views-check-selftest
+.PHONY: views views-check views-check-selftest views-commit
 
 # one session a view, named by $(1), on the constraints $(2)
 view_run = mkdir -p $(VIEWS_DIR)/sessions && VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC="$(2)" $(LAYOUT_COMMAND) \
@@ -427,6 +427,23 @@ views-check-selftest: $(VIEW_FILES) $(VIEW_REPORTS)
 	@$(call view_timing,$(VIEWS_SELFTEST_DIR)/arc_slowed,model,ss_100C_1v60,$(SDC_FUNC),model_ss_100C_1v60)
 	@$(call view_case_fails,$(VIEWS_SELFTEST_DIR)/arc_slowed,^views FAIL model_timing_ss_100C_1v60: .*eq_valid setup)
 	@echo "views-check-selftest: the check failed on the renamed pin, the reordered pins and the slow arc, as it must"
+
+# the delivered LEF and timing models into views/, and the layout's tables into the integration notes,
+# from the views of the routed database; VIEWS_RUN names the run that built it
+VIEWS_RUN ?=
+VIEWS_COMMIT ?= $(shell git rev-parse --short HEAD)
+ifneq ($(filter views-commit,$(MAKECMDGOALS)),)
+ifeq ($(VIEWS_RUN),)
+$(error views-commit: name the run that built the layout, as in make views-commit VIEWS_RUN=S6)
+endif
+endif
+
+views-commit: views clock-report
+	mkdir -p views
+	cp $(VIEWS_DIR)/nlc.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nlc_$(corner).lib) views/
+	python3 scripts/integration_tables.py --doc doc/integration.rst --run $(VIEWS_RUN) --commit $(VIEWS_COMMIT) \
+	    --lef $(VIEWS_DIR)/nlc.lef --reports $(VIEW_CHECK_DIR) --scan-chains $(FLOW_DIR)/scan_chains.txt \
+	    --clock-reports $(foreach corner,$(CLOCK_CORNERS),$(REPORT_DIR)/clock_$(corner).txt)
 
 # the whole sign-off from a clean build: layout, views, feed points, the sign-off command and the
 # project's own checks, each failure listed in $(SIGNOFF_FAILED) and summed up on the last line

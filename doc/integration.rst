@@ -4,48 +4,245 @@ Integration notes
 The NLC is one hard block, ``nlc``, with its eight SRAM macros inside. It sits
 between the analysis filter bank on its west side and the equalizer and
 tone-map builder on its east side, and software reaches it over AHB-Lite.
-Ports and registers are given in :doc:`interface`.
+Ports and registers are given in :doc:`interface` and the floorplan in
+:doc:`floorplan`. Tables that depend on the layout are written by
+``make views-commit`` from the build of the routed database, and each names
+the run that made it.
 
 Views
 -----
 
-``make views`` builds every hand-off view into build/views/ from the final
-routed database, and then checks that each view is present and not empty,
-that the pins of the LEF abstract and of the Liberty cell equal the ports of
-the netlist, and that every LEF pin lies where the floorplan placed it.
+``make views`` builds every view from the routed database
+``build/flow/9_eco.odb``, one router session a view, and then runs the view
+check below. ``make views-commit VIEWS_RUN=<run>`` copies the LEF abstract and
+the three timing models into ``views/`` and rewrites the layout's tables in
+these notes. The committed views are listed under ``[[rebuilt]]`` in
+``signoff/nlc.toml``, so every sign-off run holds them equal to the views that
+``make views`` has just built from the layout, the models to within 1%.
 
-=========================  ===================================================================
-File                       Content
-=========================  ===================================================================
-nlc.gds                    layout of the routed block, with its pin shapes drawn on datatype 20
-                           as well as on the pin datatype 16, so that the top's wires reach them
-nlc.lef                    abstract with the pins as placed, the met5 straps as the vccd1 and
-                           vssd1 pins, and obstructions over the whole block on every layer
-nlc.v                      routed gate-level netlist
-nlc_power.v                routed gate-level netlist with the vccd1 and vssd1 ports and the
-                           cells' supply pins
-nlc_func.sdc               constraints of the functional mode
-nlc_shift.sdc              constraints of the scan shift mode
-nlc_ss_100C_1v60.lib       timing model of the functional mode at ss, 1.60 V, 100 C
-nlc_tt_025C_1v80.lib       timing model of the functional mode at tt, 1.80 V, 25 C
-nlc_ff_n40C_1v95.lib       timing model of the functional mode at ff, 1.95 V, -40 C
-nlc_ss_100C_1v60.spef      parasitics extracted with the kit's maximum wire rules
-nlc_tt_025C_1v80.spef      parasitics extracted with the kit's nominal wire rules
-nlc_ff_n40C_1v95.spef      parasitics extracted with the kit's minimum wire rules
-=========================  ===================================================================
+=======================  ===============  ====================================================
+File                     Kept in          Content
+=======================  ===============  ====================================================
+nlc.lef                  ``views/``       abstract of the block
+nlc_ss_100C_1v60.lib     ``views/``       timing model at ss, 1.60 V, 100 C
+nlc_tt_025C_1v80.lib     ``views/``       timing model at tt, 1.80 V, 25 C
+nlc_ff_n40C_1v95.lib     ``views/``       timing model at ff, 1.95 V, -40 C
+nlc.gds                  ``build/views``  layout with the SRAM layouts merged, its pin shapes
+                                          drawn on datatype 20 as well as on the pin datatype
+                                          16, so that the top's wires reach them
+nlc.v                    ``build/views``  routed gate-level netlist
+nlc_power.v              ``build/views``  the same with the vccd1 and vssd1 ports and the
+                                          cells' supply pins
+nlc_func.sdc             ``build/views``  constraints of the functional mode
+nlc_shift.sdc            ``build/views``  constraints of the scan shift mode
+nlc_ss_100C_1v60.spef    ``build/views``  parasitics with the kit's maximum wire rules
+nlc_tt_025C_1v80.spef    ``build/views``  parasitics with the kit's nominal wire rules
+nlc_ff_n40C_1v95.spef    ``build/views``  parasitics with the kit's minimum wire rules
+=======================  ===============  ====================================================
+
+The abstract lists the signal pins in the order of the port tables of
+:doc:`interface` (filter bank, equalizer, equalizer error, mask stream, AHB,
+interrupt, clocks, resets and scan), each bus from its most significant bit,
+and then the supply pins vccd1 and vssd1. The router writes the pins in an
+order of its own, so ``scripts/order_lef.py`` sorts the pin blocks by those
+tables and stops if a port is missing from either. The abstract obstructs li1
+to met4 over the whole outline. It has no obstruction on met5, which holds only
+the supply straps, so that the chip's straps can continue them.
 
 The constraints are written after the clock tree is built. Their port delays
 therefore refer to the register clock pin nearest the mean arrival of the
-port's clock, which gives the budgets in the table below.
+port's clock, which gives the budgets under Port budgets.
 
 Each timing model is written with its own corner alone and from that corner's
-extracted parasitics. The port drivers of the constraints are left out, so
-that no arc counts the driving cell twice. The top must give the block's ports
-its own drivers and loads. The models hold the functional mode only, with
-scan_en and scan_mode low, and the scan shift paths are not in them.
+parasitics, because with several corners loaded every model takes the slow
+corner's clock-to-output. The port drivers of the constraints are left out, so
+that no arc counts a driving cell. The models hold the functional mode, with
+scan_en and scan_mode low, so those two ports have no arcs, and neither has
+htrans[0], which the slave never reads. The setup and hold arcs of the inputs
+include the constraints' 5% derate, and the clock-to-output arcs of the
+outputs do not, so the top's own derate on the block's cell covers them. A
+model holds no date, and two builds from the same database give equal files.
 
-The SRAM has a typical Liberty view only, so every timing arc of the block
-that passes through a macro is an estimate.
+dsp_rst_n is bounded in the block by a path delay of one dsp_clk period that
+leaves out clock latency, which a Liberty arc cannot express. The models time
+it as a setup arc against dsp_clk, which counts the clock's insertion delay and
+so allows the top more than the block's bound. The top must bound it as
+described under Resets.
+
+View check
+~~~~~~~~~~
+
+The view check runs at the end of ``make views`` and on its own as
+``make views-check``. Each view is read back by the program that the top uses
+for it: the abstract and the netlist by the router, the constraints and the
+models by static timing against the routed netlist.
+
+=============================== ===============================================================
+Check                           Requirement
+=============================== ===============================================================
+file_*                          every view is present and not empty
+lef_ports, lef_order,           the signal pins equal the netlist's ports and follow the
+lef_directions                  interface tables in order and direction, with the supplies last
+lef_edges                       each pin lies on the edge and layer of the floorplan's pin
+                                table, in that table's order along the edge, at its pitch
+lef_obstructions                met1 to met4 are obstructed over the outline, met5 is not
+lef_placement                   each pin lies where the routed DEF places it
+router_lef, router_netlist      the router reads the abstract beside the kit's LEF as it was
+                                written, and links the netlist with every instance bound
+sdc_read                        each mode's constraints time the netlist with the slow
+                                parasitics without a warning or an unconstrained endpoint
+flat_read, model_read,          the model, as one cell in a wrapper, agrees with flat timing
+model_timing                    of the routed netlist at its corner on every port, and both
+                                read the constraints without a warning
+gds_pins, gds_above_met4        the pin shapes are drawn on datatype 20 too, and every shape
+                                on met5 or via4 lies on a supply strap of the abstract
+=============================== ===============================================================
+
+Flat timing and the model's are taken under the same functional constraints,
+with their drivers, loads and derates, and with the port delays counted from
+the clock at the port. For every port the worst setup slack and the worst hold
+slack must agree within 0.020 ns. The models interpolate their tables between
+index points of input slew and output load, while flat timing takes each cell
+at the slew and load that its wires give, and 20 ps keeps that error under
+half of the specification's 50 ps hold uncertainty. A port that has no path in
+one timing must have none in the other. A port whose only bound is a path delay
+(dsp_rst_n) is listed and not compared.
+
+.. begin generated models, by make views-commit (scripts/integration_tables.py)
+
+In run S5 (commit d9288a2) the models agree with flat timing of the routed
+netlist as follows, against a tolerance of 0.020 ns.
+
+============  =============  =======================  ====================
+Corner        Arcs compared  Largest difference (ns)  On
+============  =============  =======================  ====================
+ss_100C_1v60  372            -0.0136                  ``tm_drop`` setup
+tt_025C_1v80  372            -0.0071                  ``haddr[2]`` hold
+ff_n40C_1v95  372            -0.0039                  ``hwdata[16]`` setup
+============  =============  =======================  ====================
+
+.. end generated models
+
+``make views-check-selftest`` edits one view in a copy, reads the edited view
+back, and requires the check to fail for each case in ``tests/cases``.
+
+============================= ================================================ =====================
+Case                          Edit                                             Failing check
+============================= ================================================ =====================
+views_pin_renamed.sed         pin hresp renamed in the abstract                lef_ports
+views_pin_reordered.sed       fb_valid moved below fb_sample[0] in the         lef_order
+                              abstract
+views_arc_slowed.sed          clock-to-output tables of eq_valid set to 20 ns  model_timing
+                              in the slow model
+============================= ================================================ =====================
+
+On the layout of run S5 (commit d9288a2), ``make views`` took 69 s on four
+threads, of which the check took about 40 s, and the self-test took 11 s.
+
+Outline and pins
+----------------
+
+.. begin generated pins, by make views-commit (scripts/integration_tables.py)
+
+In run S5 (commit d9288a2) the block is 1261.78 um wide and 2010.08 um tall.
+Positions are the pin centres, in um from the lower left corner, along the edge
+(y on the west and east edges, x on the north edge).
+
+=====  =====  ====  =======================  ==========================  ==========  ===========
+Edge   Layer  Pins  First                    Last                        Pitch (um)  Pin (um)
+=====  =====  ====  =======================  ==========================  ==========  ===========
+West   met3   24    ``fb_valid`` at 1033.94  ``fb_sample[0]`` at 971.38  2.72        0.80 x 0.30
+East   met3   59    ``eq_valid`` at 1042.10  ``tm_drop`` at 963.22       1.36        0.80 x 0.30
+North  met2   109   ``dsp_clk`` at 531.53    ``irq`` at 730.25           1.84        0.14 x 0.49
+=====  =====  ====  =======================  ==========================  ==========  ===========
+
+.. end generated pins
+
+The fb\_ pins are on the west edge, the eq\_, err\_ and tm\_ pins on the east
+edge, and the AHB, irq, clock, reset and scan pins on the north edge, in the
+order of the floorplan's pin table. No pin is on the south edge.
+
+============== ===============================================================
+Layer          Over the outline
+============== ===============================================================
+nwell, pwell   obstructed
+li1, met1      obstructed
+met2 to met4   obstructed, with the pins at the edges
+met5           the supply straps only, as pins, with no obstruction
+============== ===============================================================
+
+The block needs no halo for itself, since nothing of it lies outside its
+outline and its pins lie on it. The top's halo only has to leave its own
+router room to reach the north pins at their pitch.
+
+Power
+-----
+
+Horizontal met5 straps cross the block, macros included, and are its supply
+pins. They join the met4 straps of the block and the macros' supply stripes.
+
+.. begin generated straps, by make views-commit (scripts/integration_tables.py)
+
+In run S5 (commit d9288a2) these straps run from the west edge to the east
+edge. Centres are in um from the south edge.
+
+=====  ======  ==========  ==========  ============  ===========
+Net    Straps  Width (um)  Pitch (um)  First centre  Last centre
+=====  ======  ==========  ==========  ============  ===========
+vccd1  39      3.20        50.00       60.88         1960.88
+vssd1  40      3.20        50.00       35.88         1985.88
+=====  ======  ==========  ==========  ============  ===========
+
+The straps below do not reach both edges, so the chip's straps cannot join them
+there.
+
+=====  ===========  ===========  =========
+Net    Centre (um)  From x (um)  To x (um)
+=====  ===========  ===========  =========
+vccd1  22.10        10.12        562.92
+vccd1  22.10        726.92       1251.66
+=====  ===========  ===========  =========
+
+.. end generated straps
+
+The chip's met5 straps continue the block's on the same centres and nets, and
+must join every strap at both ends on the west and east edges. Nothing else of
+the top may cross the block on met5. The block routes signals on met1 to met4
+only, which the view check confirms on the GDS.
+
+The static IR drop limit of 3% per rail covers the block's grid and the chip's
+grid together, because their drops add. Sign-off run S5 (commit d9288a2) fed
+every strap of the block at both ends with an ideal supply (the feed points of
+``signoff/nlc_power.toml``, which ``scripts/power_sources.py`` takes from the
+routed DEF) and assumed 4 mW per SRAM. In that layout the two pieces of the
+vccd1 strap at 22.10 um were fed at their own ends as well, which lie inside
+the outline where the chip's straps cannot reach them.
+
+======= ============ ============================================================= ===========
+Rail    Static drop  Worst point                                                   Feed points
+======= ============ ============================================================= ===========
+vccd1   0.095%       1.72 mV at a clock buffer at (525.78, 416.16) um              82
+vssd1   0.099%       1.79 mV at the SRAM ``u_coef_mem.u_bank0_word1``              80
+                     at (985.55, 257.45) um
+======= ============ ============================================================= ===========
+
+The block's own drop is thus 0.10% per rail, which leaves 2.90% per rail to the
+chip's grid up to the strap ends. The SRAM's power is an assumption, so the
+block's figure is an estimate.
+
+The power of run S5 was taken on the testbench's workload (``test=workload``,
+from 4,016 ns to 151,738 ns) at tt_025C_1v80 in the functional mode, with the
+activity of a simulation without cell delays, so glitch power is left out.
+
+================================= =========
+Group                             Power
+================================= =========
+Clock network                     13.1 mW
+Registers                         14.0 mW
+Combinational logic               7.3 mW
+SRAM macros (an estimate)         56.1 mW
+Total                             90.4 mW
+================================= =========
 
 Clocks
 ------
@@ -61,25 +258,78 @@ The two clocks are asynchronous. Every crossing between them is synchronized
 and constrained inside the block, so the top needs no timing between dsp_clk
 and hclk and can build their trees independently.
 
+Each clock has its own tree from its north pin. The top balances the block by
+clocking its registers that talk to the block later than the block's clock pin
+by the mean insertion delay below, which is the arrival that the port budgets
+count from. The timing models also hold minimum and maximum clock tree path
+arcs for each clock.
+
+.. begin generated clocks, by make views-commit (scripts/integration_tables.py)
+
+Insertion delay from the clock port to the register clock pins in run S5
+(commit d9288a2), on the router's extraction and without derates, in ns. The
+last column gives the SRAM clock pin farthest from the register mean.
+
+=======  ============  =====  =====  =====  =====  =========
+Clock    Corner        Mean   Min    Max    Skew   SRAM pins
+=======  ============  =====  =====  =====  =====  =========
+dsp_clk  ss_100C_1v60  5.540  5.388  5.853  0.465  0.208
+dsp_clk  tt_025C_1v80  3.131  3.027  3.325  0.298  0.104
+dsp_clk  ff_n40C_1v95  2.139  2.060  2.279  0.218  0.084
+hclk     ss_100C_1v60  1.429  1.397  1.446  0.049
+hclk     tt_025C_1v80  0.822  0.799  0.838  0.039
+hclk     ff_n40C_1v95  0.567  0.550  0.581  0.031
+=======  ============  =====  =====  =====  =====  =========
+
+.. end generated clocks
+
 Resets
 ------
 
 hresetn must be released on an hclk edge, as AHB defines. The block uses it
 directly as the reset of its hclk logic, and it is timed as an AHB input.
 dsp_rst_n is asynchronous and is synchronized inside the block. Either reset
-can be asserted alone, with the outcomes given in the specification's Resets
-section. The minimum lengths hold with both clocks running.
+can be asserted alone. The minimum lengths hold with both clocks running.
 
-=========  ================
-Reset      Minimum low time
-=========  ================
-dsp_rst_n  4 dsp_clk cycles
-hresetn    8 hclk cycles
-=========  ================
+=========  ================  ==============================================================
+Reset      Minimum low time  What it does alone
+=========  ================  ==============================================================
+dsp_rst_n  4 dsp_clk cycles  resets the dsp registers, the mask, the drop state and the
+                             active settings, clears both tables and empties the stream
+                             pipeline. An AHB access in flight ends with ERROR, or with OKAY
+                             and correct data if the dsp side had answered it.
+hresetn    8 hclk cycles     resets the hclk registers (interrupt enable, register image,
+                             irq and transfer state). The dsp side finishes an access that it
+                             has taken, and the data path and the tables go on undisturbed.
+=========  ================  ==============================================================
 
 After each release of dsp_rst_n the block clears both tables for 256 dsp_clk
 cycles (3.3 us). Samples and errors in that time are ignored, and AHB accesses
-to dsp registers wait in wait states until the clear has ended.
+to dsp registers wait in wait states until the clear has ended. An access in
+the first cycle after either release is served normally. The specification's
+Resets section gives the outcomes in full.
+
+The constraints bound dsp_rst_n from the port to its synchronizer by one
+dsp_clk period without clock latency. The top must bound its own part of that
+path, from its reset source to the block's pin, by the time that the table
+leaves to it, with a max delay that also leaves out clock latency.
+
+.. begin generated reset, by make views-commit (scripts/integration_tables.py)
+
+In run S5 (commit d9288a2) the ports below reach their first register at the
+arrival given, from a driver at the pin, against the required time of their
+path delay, which leaves the slack to the top. The last column gives how much
+more the models allow (ns).
+
+=========  ============  =======  ========  ===============  ===============
+Port       Corner        Arrival  Required  Left to the top  Model looser by
+=========  ============  =======  ========  ===============  ===============
+dsp_rst_n  ss_100C_1v60  1.216    13.179    11.964           +5.202
+dsp_rst_n  tt_025C_1v80  0.659    12.988    12.328           +2.832
+dsp_rst_n  ff_n40C_1v95  0.431    12.919    12.488           +1.837
+=========  ============  =======  ========  ===============  ===============
+
+.. end generated reset
 
 Port budgets
 ------------
@@ -87,18 +337,28 @@ Port budgets
 Each budget is the external delay that the top may use on a signal port,
 measured against the mean arrival of the port's clock at the block's
 registers. The minimum external delay is zero. Every signal port is assumed to
-be driven by sky130_fd_sc_hd__buf_4 and to drive 20 fF.
+be driven by sky130_fd_sc_hd__buf_4 and to drive 20 fF. The budgets are the
+same in both modes, and in shift mode both clocks run at 50 ns.
 
-======================  =========  =======  ==============
-Ports                   Direction  Clock    External delay
-======================  =========  =======  ==============
-fb\_                    input      dsp_clk  5.8 ns
-eq\_                    output     dsp_clk  5.1 ns
-err\_                   input      dsp_clk  6.4 ns
-tm\_                    output     dsp_clk  5.1 ns
-AHB inputs and hresetn  input      hclk     10 ns
-AHB outputs and irq     output     hclk     10 ns
-======================  =========  =======  ==============
+=================================  =========  =======  ==============
+Ports                              Direction  Clock    External delay
+=================================  =========  =======  ==============
+fb\_                               input      dsp_clk  5.8 ns
+eq\_                               output     dsp_clk  5.1 ns
+err\_                              input      dsp_clk  6.4 ns
+tm\_                               output     dsp_clk  5.1 ns
+AHB inputs and hresetn             input      hclk     10 ns
+AHB outputs and irq                output     hclk     10 ns
+scan_in[6:0]                       input      dsp_clk  10 ns
+scan_out[6:0]                      output     dsp_clk  10 ns
+scan_in[7]                         input      hclk     10 ns
+scan_out[7]                        output     hclk     10 ns
+scan_en, scan_mode                 input      both     4 ns
+=================================  =========  =======  ==============
+
+scan_en and scan_mode are held low in the functional mode and high in shift
+mode, so neither mode times their budget, and the change of scan_en between
+shift and capture is not timed.
 
 Equalizer
 ---------
@@ -126,32 +386,32 @@ subcarrier sends its drop bit whether or not it changed, so the builder agrees
 with the block again by the end of the first symbol. The builder must
 therefore accept a message that repeats the state it already holds.
 
-Power
------
-
-Horizontal met5 straps at the chip's strap pitch cross the block, macros
-included, and are its power pins. They continue the chip's straps, and the top
-must feed each strap at both ends on the block edge. The block routes signals
-on met1 to met4 only.
-
-The static IR drop limit of 3% per rail covers the block's grid and the chip's
-grid together, because their drops add. The block's own share must be agreed
-with the top. Until then the block is signed off at the full 3%, with 4 mW
-assumed per SRAM, and its figure alone leaves no margin for the chip's grid.
-
-Pins
-----
-
-The fb\_ pins are on the west edge, the eq\_, err\_ and tm\_ pins on the east
-edge, and the AHB, irq, clock, reset and scan pins on the north edge. The
-order and positions of the pins are listed in :doc:`floorplan`.
-
 Scan
 ----
 
 The block has full scan with eight chains. Chains 0 to 6 are clocked by dsp_clk
-and chain 7 by hclk, so no chain crosses clocks. The chains shift at 20 MHz,
-with both clocks at 50 ns. The SRAMs are not scanned.
+and chain 7 by hclk, so no chain crosses clocks. Chain i runs from scan_in[i]
+to scan_out[i]. The chains shift at 20 MHz, with both clocks at 50 ns. The
+SRAMs are not scanned.
+
+.. begin generated scan, by make views-commit (scripts/integration_tables.py)
+
+The chains of run S5 (commit d9288a2).
+
+=====  =======  =========  ==============  ===============
+Chain  Clock    Registers  Input           Output
+=====  =======  =========  ==============  ===============
+0      dsp_clk  977        ``scan_in[0]``  ``scan_out[0]``
+1      dsp_clk  978        ``scan_in[1]``  ``scan_out[1]``
+2      dsp_clk  978        ``scan_in[2]``  ``scan_out[2]``
+3      dsp_clk  978        ``scan_in[3]``  ``scan_out[3]``
+4      dsp_clk  978        ``scan_in[4]``  ``scan_out[4]``
+5      dsp_clk  978        ``scan_in[5]``  ``scan_out[5]``
+6      dsp_clk  978        ``scan_in[6]``  ``scan_out[6]``
+7      hclk     114        ``scan_in[7]``  ``scan_out[7]``
+=====  =======  =========  ==============  ===============
+
+.. end generated scan
 
 =======  =======  =========
 Mode     scan_en  scan_mode
@@ -165,5 +425,17 @@ Capture pulses use the functional clocks. With scan_mode high both resets come
 straight from their ports. Sign-off times func and shift only, so capture with
 scan_mode high, and with it the reset paths from the ports, is not timed as a
 mode of its own. Capture at the functional periods rests on the func timing of
-the same paths. The scan_in and scan_out ports have 10 ns each way
-against the clock of their chain, and scan_en and scan_mode have 4 ns.
+the same paths. The timing models hold the functional mode only, so the top
+times shift and capture against the netlist, its parasitics and the shift
+constraints.
+
+SRAM view
+---------
+
+The SRAM has a typical Liberty view only, which serves every corner under a
+10% derate of its delays. Every figure that passes through a macro is
+therefore an estimate: the block's setup and hold at the macro pins, the clock
+arrival at the macros' clock pins, the macros' 56.1 mW of the power and the
+static IR drop, which assumes 4 mW a macro. In the view check of run S5 the worst setup and hold path of every port starts or
+ends at a standard-cell register at every corner, so the arcs of the timing
+models do not rest on the SRAM's view.

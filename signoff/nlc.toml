@@ -6,6 +6,14 @@ synth = "build/synth/nlc.v"
 def = "build/flow/9_eco.def"
 gds = "build/flow/nlc.gds"
 
+[[rebuilt]]
+committed = "views/nlc.lef"
+built = "build/views/nlc.lef"
+
+[[rebuilt]]
+committed = "views/nlc_*.lib"
+built = "build/views/nlc_*.lib"
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"

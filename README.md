@@ -98,7 +98,8 @@ The project needs the machine's `signoff` command and the tools named in
 | `make ci` | the test command of CI: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its gates and the floorplan check, equivalence of the placed netlist, sign-off's early run on the placed DEF, and the scan, four-state and latency checks |
 | `make layout` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill, the ECO stage and GDS into `build/flow/` |
 | `make signoff` | everything from a clean build to GDS, then the whole sign-off run and the project's own checks |
-| `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC by mode) into `build/views/` |
+| `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC by mode) into `build/views/`, each read back and the Liberty models held to flat timing |
+| `make views-commit VIEWS_RUN=S6` | copies the built LEF and Liberty models into `views/`, where sign-off holds them equal to the next build, and rewrites the layout's tables of the integration notes |
 | `make eqcheck-final` | proves the routed netlist equal to the RTL, through the placed netlist |
 
 `build/` is a work folder and is never committed. The documents are in
