@@ -136,8 +136,9 @@ views_arc_slowed.sed          clock-to-output tables of eq_valid set to 20 ns  m
                               in the slow model
 ============================= ================================================ =====================
 
-On the layout of run S5 (commit d9288a2), ``make views`` took 69 s on four
-threads, of which the check took about 40 s, and the self-test took 11 s.
+On the layout of run S5 (commit d9288a2), ``make views`` took 70 s on four
+threads from an empty ``build/views``, of which the check took about 55 s, and
+``make views-check-selftest`` took 10 s.
 
 Outline and pins
 ----------------
@@ -215,8 +216,8 @@ grid together, because their drops add. Sign-off run S5 (commit d9288a2) fed
 every strap of the block at both ends with an ideal supply (the feed points of
 ``signoff/nlc_power.toml``, which ``scripts/power_sources.py`` takes from the
 routed DEF) and assumed 4 mW per SRAM. In that layout the two pieces of the
-vccd1 strap at 22.10 um were fed at their own ends as well, which lie inside
-the outline where the chip's straps cannot reach them.
+vccd1 strap at y = 22.10 um were fed at their own ends as well, which lie
+inside the outline where the chip's straps cannot reach them.
 
 ======= ============ ============================================================= ===========
 Rail    Static drop  Worst point                                                   Feed points
@@ -317,9 +318,10 @@ leaves to it, with a max delay that also leaves out clock latency.
 .. begin generated reset, by make views-commit (scripts/integration_tables.py)
 
 In run S5 (commit d9288a2) the ports below reach their first register at the
-arrival given, from a driver at the pin, against the required time of their
-path delay, which leaves the slack to the top. The last column gives how much
-more the models allow (ns).
+arrival given, from a driver at the pin. The required time is the bound of
+their path delay with the register's recovery time applied, and the slack is
+what is left to the top. The last column gives how much more the models allow
+(ns).
 
 =========  ============  =======  ========  ===============  ===============
 Port       Corner        Arrival  Required  Left to the top  Model looser by
@@ -436,6 +438,7 @@ The SRAM has a typical Liberty view only, which serves every corner under a
 10% derate of its delays. Every figure that passes through a macro is
 therefore an estimate: the block's setup and hold at the macro pins, the clock
 arrival at the macros' clock pins, the macros' 56.1 mW of the power and the
-static IR drop, which assumes 4 mW a macro. In the view check of run S5 the worst setup and hold path of every port starts or
-ends at a standard-cell register at every corner, so the arcs of the timing
-models do not rest on the SRAM's view.
+static IR drop, which assumes 4 mW a macro. In the view check of run S5 the
+worst setup and hold paths of every port start or end at a standard-cell
+register at every corner, so the arcs of the timing models do not rest on the
+SRAM's view.

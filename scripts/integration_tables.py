@@ -149,8 +149,9 @@ def timing_regions(reports, corners, source):
                            "tolerance of %.3f ns." % (source, ARC_TOLERANCE_NS))
     model_text += simple_table(["Corner", "Arcs compared", "Largest difference (ns)", "On"], model_rows)
     reset_text = paragraph("In %s the ports below reach their first register at the arrival given, from a "
-                           "driver at the pin, against the required time of their path delay, which leaves the "
-                           "slack to the top. The last column gives how much more the models allow (ns)." % source)
+                           "driver at the pin. The required time is the bound of their path delay with the "
+                           "register's recovery time applied, and the slack is what is left to the top. The last "
+                           "column gives how much more the models allow (ns)." % source)
     reset_text += simple_table(["Port", "Corner", "Arrival", "Required", "Left to the top", "Model looser by"],
                                reset_rows)
     return model_text, reset_text
