@@ -84,6 +84,17 @@ set routed_max_transition 0.42
 # clock pins at 0.2 ns at the slow corner read about 135 ps at the typical one
 set routed_clock_transition 0.2
 
+# register clock pins read about 0.65 times their slow-corner slew at the typical corner, so the ECO
+# stage gives a larger driver to leaves slower than this at the slow corner
+set eco_clock_slew 0.20
+set eco_inner_clock_slew 0.30
+set eco_late_clock 0.34
+set clock_late_derate 1.05
+set eco_clock_rounds 2
+set eco_fill_reach 40.0
+set eco_max_displacement {200 40}
+set eco_neighbour_reach 15.0
+
 # routing; met5 carries only the supply straps
 set route_layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
 # clock nets stay on met3 and met4, whose resistance the tree's estimates assume; on met1 and met2
