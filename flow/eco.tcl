@@ -34,10 +34,95 @@ array set larger_clock_buffer {
     sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 }
+# an edit needs room: fill cells hold no wire, so all of them go and come back afterwards, and the
+# decap cells around the edited cells go too, since a decap placed after routing may break spacing to
+# the wires. Only the edited cells and the logic beside them in their rows move; every other cell is
+# locked, and the nets of the cells that moved are routed again
+proc legalize_edits {edited} {
+    set block [ord::get_db_block]
+    set reach [dbu $::eco_fill_reach]
+    set neighbour [dbu $::eco_neighbour_reach]
+    set boxes {}
+    foreach inst $edited {
+        lappend boxes [$inst getBBox]
+    }
+    set cleared 0
+    set movable [dict create]
+    foreach other [$block getInsts] {
+        set master [[$other getMaster] getName]
+        if {[string match {*__fill_*} $master]} {
+            odb::dbInst_destroy $other
+            incr cleared
+            continue
+        }
+        set other_box [$other getBBox]
+        set is_decap [string match {*__decap_*} $master]
+        foreach box $boxes {
+            set near_y [expr {abs([$other_box yMin] - [$box yMin])}]
+            set left [expr {[$box xMin] - ($is_decap ? $reach : $neighbour)}]
+            set right [expr {[$box xMax] + ($is_decap ? $reach : $neighbour)}]
+            if {[$other_box xMax] < $left || [$other_box xMin] > $right} {
+                continue
+            }
+            if {$is_decap && $near_y <= $reach} {
+                odb::dbInst_destroy $other
+                incr cleared
+                break
+            }
+            if {!$is_decap && $near_y == 0 && [$other getPlacementStatus] eq "PLACED"
+                && ![[$other getMaster] isBlock] && ![regexp {__(tapvpwrvgnd|diode)_} $master]} {
+                dict set movable [$other getName] $other
+                break
+            }
+        }
+    }
+    foreach inst $edited {
+        dict set movable [$inst getName] $inst
+    }
+    set before [dict create]
+    dict for {name inst} $movable {
+        dict set before $name [$inst getLocation]
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement $::eco_max_displacement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set touched [dict create]
+    set moved 0
+    dict for {name inst} $movable {
+        if {[$inst getLocation] eq [dict get $before $name] && $inst ni $edited} {
+            continue
+        }
+        incr moved
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    filler_placement $::fill_cells
+    puts "eco: [llength $edited] cells edited, $moved cells moved, $cleared fill and decap cells taken out and the gaps filled again"
+    return $touched
+}
+
+# a tree net whose clock pins are slower on the extracted wires than the typical corner's limit allows
+# gets the next larger driver. Inner nets of the tree are taken only well past that, because a faster
+# driver there also moves the clock of every register below it. A larger leaf driver moves its
+# siblings' registers later, so the rounds go on until no net or register is left
+array set larger_clock_buffer {
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
 for {set clock_round 1} {$clock_round <= $eco_clock_rounds} {incr clock_round} {
     extract_parasitics -ext_model_file $::flow_dir/extraction.rules -for_timing
-    global_route -start_incremental
-    set touched_nets [dict create]
     set slow_leaves [dict create]
     foreach net [$block getNets] {
         if {![string match clknet_* [$net getName]]} {
@@ -120,95 +205,34 @@ for {set clock_round 1} {$clock_round <= $eco_clock_rounds} {incr clock_round} {
         puts [format "eco: %s %s to %s for %s (%.3f ns)" $name $master $larger_clock_buffer($master) [$net getName] $slew]
     }
 
-    if {[llength $resized] > 0} {
-        # a larger cell needs the room of the fill beside it. Fill cells hold no wire, so all of them go
-        # and come back after legalization. Decap cells go only around the resized buffers, since a decap
-        # placed after routing may break spacing to the wires
-        set reach [dbu $eco_fill_reach]
-        set cleared 0
-        foreach other [$block getInsts] {
-            set other_master [[$other getMaster] getName]
-            if {[string match {*__fill_*} $other_master]} {
-                odb::dbInst_destroy $other
-                incr cleared
-                continue
-            }
-            if {![string match {*__decap_*} $other_master]} {
-                continue
-            }
-            set other_box [$other getBBox]
-            foreach entry $resized {
-                set box [[lindex $entry 0] getBBox]
-                if {abs([$other_box yMin] - [$box yMin]) <= $reach && [$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
-                    odb::dbInst_destroy $other
-                    incr cleared
-                    break
-                }
-            }
-        }
-        # the resized buffers and the logic cells beside them in their rows may move; every other cell
-        # is locked, and the nets of the cells that moved are routed again
-        set neighbour [dbu $eco_neighbour_reach]
-        set movable {}
-        foreach entry $resized {
-            set box [[lindex $entry 0] getBBox]
-            foreach other [$block getInsts] {
-                set other_master [$other getMaster]
-                if {[$other_master isBlock] || [$other getPlacementStatus] ne "PLACED"
-                    || [regexp {__(tapvpwrvgnd|decap|fill|diode)_} [$other_master getName]]} {
-                    continue
-                }
-                set other_box [$other getBBox]
-                if {[$other_box yMin] == [$box yMin] && [$other_box xMax] >= [$box xMin] - $neighbour
-                    && [$other_box xMin] <= [$box xMax] + $neighbour} {
-                    dict set movable [$other getName] $other
-                }
-            }
-        }
-        foreach entry $resized {
-            lassign $entry inst target
-            if {![$inst swapMaster [[ord::get_db] findMaster $target]]} {
-                error "eco: [$inst getName] did not take $target"
-            }
-            dict set movable [$inst getName] $inst
-        }
-        set before [dict create]
-        dict for {name inst} $movable {
-            dict set before $name [$inst getLocation]
-        }
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        detailed_placement -max_displacement $eco_max_displacement
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
-        set moved 0
-        dict for {name inst} $movable {
-            if {[$inst getLocation] eq [dict get $before $name] && [lsearch -index 0 $resized $inst] < 0} {
-                continue
-            }
-            incr moved
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    dict set touched_nets [$net getName] $net
-                }
-            }
-        }
-        filler_placement $fill_cells
-        puts "eco: [llength $resized] clock buffers resized, $moved cells moved, $cleared fill and decap cells taken out and the gaps filled again"
-    }
     if {[llength $resized] == 0} {
-        global_route -end_incremental
         break
     }
-    route_touched $touched_nets
+    global_route -start_incremental
+    set edited {}
+    foreach entry $resized {
+        lassign $entry inst target
+        if {![$inst swapMaster [[ord::get_db] findMaster $target]]} {
+            error "eco: [$inst getName] did not take $target"
+        }
+        lappend edited $inst
+    }
+    route_touched [legalize_edits $edited]
 }
+
+# signal nets that still break the slew limit run round a macro column, from one channel's outer end
+# to the next one's, since the macros leave only the narrow strips at their outer edges. Repair on the
+# extracted routes puts repeaters where those wires went, in more rounds than the routing stage takes,
+# because each round may change only a few cells in the crowded channels
+set_max_transition -data_path $routed_max_transition [all_clocks]
+set_max_transition -clock_path $routed_clock_transition [all_clocks]
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -rounds $eco_repair_rounds -more_rounds \
+    -extract_args [list -ext_model_file $::flow_dir/extraction.rules] \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
+    -route_args [list -droute_time_limit $route_time_limit -output_drc $report_dir/eco_drc.rpt]
+load_constraints
+set_propagated_clock [all_clocks]
+
 
 # the n-implant cut of and2_0 has an arm 0.16 um inside its edge, which leaves a slot under npc.2's
 # 0.27 um beside a neighbour whose cut rises at the shared edge; and2_1 has the same outline and pins
@@ -250,12 +274,21 @@ if {$swapped == 0} {
 puts "eco: $swapped instances swapped, [dict size $touched_nets] nets to route again"
 route_touched $touched_nets
 
-# antennas on the new wires
+# antennas on the new wires get diodes, in the room of the fill, which comes back after each round
 set violations [check_antennas -report_file $report_dir/antenna.rpt]
 for {set round 1} {$violations > 0 && $round <= $antenna_rounds} {incr round} {
     puts "eco: antenna round $round on $violations nets"
+    foreach inst [$block getInsts] {
+        if {[string match {*__fill_*} [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    check_placement
+    filler_placement $fill_cells
+    connect_supplies
     detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-        -droute_time_limit $route_time_limit -bridge_antennas -output_drc $report_dir/eco_drc.rpt
+        -droute_time_limit $route_time_limit -output_drc $report_dir/eco_drc.rpt
     set violations [check_antennas -report_file $report_dir/antenna.rpt]
 }
 if {$violations > 0} {

@@ -94,6 +94,7 @@ set eco_clock_rounds 2
 set eco_fill_reach 40.0
 set eco_max_displacement {200 40}
 set eco_neighbour_reach 15.0
+set eco_repair_rounds 8
 
 # routing; met5 carries only the supply straps
 set route_layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
