@@ -110,16 +110,16 @@ one timing must have none in the other. A port whose only bound is a path delay
 
 .. begin generated models, by make views-commit (scripts/integration_tables.py)
 
-In run S5 (commit d9288a2) the models agree with flat timing of the routed
+In run S7 (commit fa8e3d1) the models agree with flat timing of the routed
 netlist as follows, against a tolerance of 0.020 ns.
 
-============  =============  =======================  ====================
+============  =============  =======================  =====================
 Corner        Arcs compared  Largest difference (ns)  On
-============  =============  =======================  ====================
-ss_100C_1v60  372            -0.0136                  ``tm_drop`` setup
-tt_025C_1v80  372            -0.0071                  ``haddr[2]`` hold
-ff_n40C_1v95  372            -0.0039                  ``hwdata[16]`` setup
-============  =============  =======================  ====================
+============  =============  =======================  =====================
+ss_100C_1v60  364            -0.0128                  ``tm_index[6]`` setup
+tt_025C_1v80  364            -0.0065                  ``tm_index[5]`` setup
+ff_n40C_1v95  364            -0.0044                  ``tm_index[5]`` setup
+============  =============  =======================  =====================
 
 .. end generated models
 
@@ -145,17 +145,17 @@ Outline and pins
 
 .. begin generated pins, by make views-commit (scripts/integration_tables.py)
 
-In run S5 (commit d9288a2) the block is 1261.78 um wide and 2010.08 um tall.
+In run S7 (commit fa8e3d1) the block is 1211.64 um wide and 1928.48 um tall.
 Positions are the pin centres, in um from the lower left corner, along the edge
 (y on the west and east edges, x on the north edge).
 
-=====  =====  ====  =======================  ==========================  ==========  ===========
-Edge   Layer  Pins  First                    Last                        Pitch (um)  Pin (um)
-=====  =====  ====  =======================  ==========================  ==========  ===========
-West   met3   24    ``fb_valid`` at 1033.94  ``fb_sample[0]`` at 971.38  2.72        0.80 x 0.30
-East   met3   59    ``eq_valid`` at 1042.10  ``tm_drop`` at 963.22       1.36        0.80 x 0.30
-North  met2   109   ``dsp_clk`` at 531.53    ``irq`` at 730.25           1.84        0.14 x 0.49
-=====  =====  ====  =======================  ==========================  ==========  ===========
+=====  =====  ====  ======================  ==========================  ==========  ===========
+Edge   Layer  Pins  First                   Last                        Pitch (um)  Pin (um)
+=====  =====  ====  ======================  ==========================  ==========  ===========
+West   met3   24    ``fb_valid`` at 978.86  ``fb_sample[0]`` at 916.30  2.72        0.80 x 0.30
+East   met3   59    ``eq_valid`` at 987.02  ``tm_drop`` at 908.14       1.36        0.80 x 0.30
+North  met2   109   ``dsp_clk`` at 529.23   ``irq`` at 678.27           1.38        0.14 x 0.49
+=====  =====  ====  ======================  ==========================  ==========  ===========
 
 .. end generated pins
 
@@ -184,14 +184,14 @@ pins. They join the met4 straps of the block and the macros' supply stripes.
 
 .. begin generated straps, by make views-commit (scripts/integration_tables.py)
 
-In run S5 (commit d9288a2) these straps run from the west edge to the east
+In run S7 (commit fa8e3d1) these straps run from the west edge to the east
 edge. Centres are in um from the south edge.
 
 =====  ======  ==========  ==========  ============  ===========
 Net    Straps  Width (um)  Pitch (um)  First centre  Last centre
 =====  ======  ==========  ==========  ============  ===========
-vccd1  39      3.20        50.00       60.88         1960.88
-vssd1  40      3.20        50.00       35.88         1985.88
+vccd1  38      3.20        50.00       60.88         1910.88
+vssd1  38      3.20        50.00       35.88         1885.88
 =====  ======  ==========  ==========  ============  ===========
 
 The straps below do not reach both edges, so the chip's straps cannot join them
@@ -200,8 +200,7 @@ there.
 =====  ===========  ===========  =========
 Net    Centre (um)  From x (um)  To x (um)
 =====  ===========  ===========  =========
-vccd1  22.10        10.12        562.92
-vccd1  22.10        726.92       1251.66
+vccd1  25.50        10.12        1201.52
 =====  ===========  ===========  =========
 
 .. end generated straps
@@ -267,19 +266,19 @@ arcs for each clock.
 
 .. begin generated clocks, by make views-commit (scripts/integration_tables.py)
 
-Insertion delay from the clock port to the register clock pins in run S5
-(commit d9288a2), on the router's extraction and without derates, in ns. The
+Insertion delay from the clock port to the register clock pins in run S7
+(commit fa8e3d1), on the router's extraction and without derates, in ns. The
 last column gives the SRAM clock pin farthest from the register mean.
 
 =======  ============  =====  =====  =====  =====  =========
 Clock    Corner        Mean   Min    Max    Skew   SRAM pins
 =======  ============  =====  =====  =====  =====  =========
-dsp_clk  ss_100C_1v60  5.540  5.388  5.853  0.465  0.208
-dsp_clk  tt_025C_1v80  3.131  3.027  3.325  0.298  0.104
-dsp_clk  ff_n40C_1v95  2.139  2.060  2.279  0.218  0.084
-hclk     ss_100C_1v60  1.429  1.397  1.446  0.049
-hclk     tt_025C_1v80  0.822  0.799  0.838  0.039
-hclk     ff_n40C_1v95  0.567  0.550  0.581  0.031
+dsp_clk  ss_100C_1v60  4.684  4.509  5.012  0.503  0.153
+dsp_clk  tt_025C_1v80  2.659  2.542  2.840  0.298  0.091
+dsp_clk  ff_n40C_1v95  1.820  1.735  1.952  0.217  0.075
+hclk     ss_100C_1v60  1.705  1.666  1.761  0.095
+hclk     tt_025C_1v80  0.972  0.955  0.993  0.038
+hclk     ff_n40C_1v95  0.668  0.657  0.675  0.019
 =======  ============  =====  =====  =====  =====  =========
 
 .. end generated clocks
@@ -317,7 +316,7 @@ leaves to it, with a max delay that also leaves out clock latency.
 
 .. begin generated reset, by make views-commit (scripts/integration_tables.py)
 
-In run S5 (commit d9288a2) the ports below reach their first register at the
+In run S7 (commit fa8e3d1) the ports below reach their first register at the
 arrival given, from a driver at the pin. The required time is the bound of
 their path delay with the register's recovery time applied, and the slack is
 what is left to the top. The last column gives how much more the models allow
@@ -326,9 +325,9 @@ what is left to the top. The last column gives how much more the models allow
 =========  ============  =======  ========  ===============  ===============
 Port       Corner        Arrival  Required  Left to the top  Model looser by
 =========  ============  =======  ========  ===============  ===============
-dsp_rst_n  ss_100C_1v60  1.216    13.179    11.964           +5.202
-dsp_rst_n  tt_025C_1v80  0.659    12.988    12.328           +2.832
-dsp_rst_n  ff_n40C_1v95  0.431    12.919    12.488           +1.837
+dsp_rst_n  ss_100C_1v60  0.569    12.800    12.231           +4.796
+dsp_rst_n  tt_025C_1v80  0.309    12.800    12.491           +2.617
+dsp_rst_n  ff_n40C_1v95  0.200    12.800    12.600           +1.695
 =========  ============  =======  ========  ===============  ===============
 
 .. end generated reset
@@ -398,7 +397,7 @@ SRAMs are not scanned.
 
 .. begin generated scan, by make views-commit (scripts/integration_tables.py)
 
-The chains of run S5 (commit d9288a2).
+The chains of run S7 (commit fa8e3d1).
 
 =====  =======  =========  ==============  ===============
 Chain  Clock    Registers  Input           Output
