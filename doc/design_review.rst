@@ -9,14 +9,12 @@ come from the first review. The fixed plan was reviewed again in the same way,
 which gave rows R1 to R5. The fixes are part of the specification, the
 floorplan and the constraints.
 
-The floorplan redesign at the specification's outline (side strips of
-10.12 um, the two banks of each word facing each other across one read
-channel, met4 straps at a pitch of 165.6 um) was reviewed in the same way and
-gave rows R6 to R9, which are open. Their figures come from global routes of
-the redesign on the 48% outline with placement seeds 1 and 2. The fetch path,
-the error-to-write bound, the port budgets at the mouths of channel bc, the
-bank conflicts and the power grid were worked through the redesign without a
-fault.
+The floorplan redesign at the specification's outline (side strips without rows, the two banks of
+each word facing each other across one read channel, met4 straps at a pitch of 165.6 um) was
+reviewed in the same way and gave rows R6 to R9. Their figures come from global routes of the
+redesign on the 48% outline with placement seeds 1 and 2 (runs R53 and R54). The fetch path, the
+error-to-write bound, the port budgets at the mouths of channel bc, the bank conflicts and the power
+grid were worked through the redesign without a fault.
 
 The tests are runs of the top-level testbench, which all pass in the bench
 check of sign-off. The physical runs are listed in ``runs/``. Sign-off run S1
@@ -173,10 +171,11 @@ is the first sign-off of the routed layout of commit d4dd8dc.
        overflow, is never reached. The overflow lies beside the east column, in the east strip at
        row C (seed 1) and at the band-side corners of channel cd and the north strip (seed 2).
      - serious
-     - None yet. The overflowing gcells carry buses of the kind that R7 describes, and the
-       overflow moves with the placement seed.
-     - global route of the redesign at 48%, seeds 1 and 2
-     - open: overflow 2 and 12
+     - The outer macro edges stand just inside a gcell line (R55), and the profile banks write
+       into channel cd (R57), which leaves no overflow with either seed. Setup at the global
+       route still depends on the seed (+0.355 ns with seed 1, -0.430 ns with seed 2, R58).
+     - R55, R57, R58
+     - closed: overflow 0
    * - R7
      - The side strips carry more than the routes to the macros' outer pins. Every pair of banks
        writes from an edge strip (rows A and D) and from channel bc (rows B and C), 853 to 873 um
@@ -187,20 +186,21 @@ is the first sign-off of the routed layout of commit d4dd8dc.
        pins) and bus write data. Both nets on the seed 1 overflow (bit 28 of the write data of
        word 2 and bit 24 of the bus write data) run from channel bc past row C.
      - moderate
-     - None yet. In any slot map the forwarding in ``nlc_sram`` takes 32 nets of each macro from
-       its write edge to its read edge, and pairing the banks by read channel splits their write
-       edges. The strips or the band must be sized for these buses before the strip width is set.
-     - global route of the redesign at 48%, seed 1, guides by region
-     - open
+     - None in the layout of S7. The case holds on the east column: nets from the outer end of
+       channel cd to that of channel bc, round coefficient bank 0 of word 2, find the east strip
+       full and go round through the band, up to 2.9 mm long, and break the slew limit. Repair on
+       the extracted routes in the ECO stage cuts the pins over the limit from 81 to 47, and the
+       rest are open.
+     - R59, R62, S7
+     - open: 47 pins over the slew limit on the router's extraction
    * - R8
      - The floorplan check of CI still holds the old slot map. On the placed redesign it fails
        macro_slots, for example because profile bank 1 stands flipped in row D west, where the
        check expects it unflipped in row C west.
      - moderate
-     - The slot table of the check follows the new map. The orientations of the rows stay as they
-       are.
-     - check-floorplan and its selftest on the placed redesign
-     - open
+     - The slot table of the check follows the new map, with an orientation for each slot.
+     - check-floorplan and its selftest (CI)
+     - closed
    * - R9
      - Channel ab is 57.9 um high, not the 63.3 um that its share gives and that the floorplan
        stage prints, because each macro's top edge is rounded to the nearest 6.9 um grid line and
@@ -208,7 +208,8 @@ is the first sign-off of the routed layout of commit d4dd8dc.
        horizontal tracks. Channel bc is 99.3 um, channel cd 78.6 um and the edge strips 34.0 and
        46.9 um.
      - minor
-     - The rows are rounded as a set, with the rounding taken from the edge strips, and the stage
-       prints the placed sizes.
-     - floorplan stage log of the redesign
-     - open
+     - The rows stay on the grid, since the top edges route best there, and the floorplan stage
+       prints the sizes as placed, which ``doc/floorplan.rst`` gives. The shares were chosen with
+       the placed sizes in the runs that measured them.
+     - floorplan stage log
+     - closed

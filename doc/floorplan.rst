@@ -12,69 +12,79 @@ Outline
 -------
 
 Utilization is the standard-cell area after the scan swap, before taps, clock tree and repair, over
-the core area outside the macros. The specification asks for 48%, at which the global route of the
-current netlist overflows (see Routing at the specification's utilization below). The outline is
-therefore set at 38%, the densest step at which the global route has no overflow, and the floorplan
-check reports the miss against 48%. The core aspect ratio (height over width) is 1.6. The core area
-is the macro area plus the cell area divided by 0.38. The core width and height are rounded up to
-whole sites (0.46 um) and rows (2.72 um), and the die adds a margin of 10.12 um at the sides and
-10.88 um at the top and bottom for the pins.
+the core area outside the macros. It is the specification's 48%, and the core aspect ratio (height
+over width) is 1.6. The core area is the macro area plus the cell area divided by 0.48. The core
+width and height are rounded up to whole sites (0.46 um) and rows (2.72 um), and the die adds a
+margin of 10.12 um at the sides and 10.88 um at the top and bottom for the pins.
 
-=========================================== ================ ===================
-Quantity                                    Plan (48%)       Current netlist (38%)
-=========================================== ================ ===================
+=========================================== ================ =======================
+Quantity                                    Plan             Netlist at RTL freeze
+=========================================== ================ =======================
 Cell area after scan swap                   440,000 um2      357,021 um2
 Macro area (8 x 479.78 x 397.5 um)          1,525,700 um2    1,525,700 um2
-Core area                                   2,442,400 um2    2,468,584 um2
-Core width x height                         1,236 x 1,977 um 1,241.54 x 1,988.32 um
-Die width x height                                           1,261.78 x 2,010.08 um
-Utilization measured by the floorplan check                  37.87%
-=========================================== ================ ===================
+Core area                                   2,442,400 um2    2,271,666 um2
+Core width x height                         1,236 x 1,977 um 1,191.4 x 1,906.72 um
+Die width x height                                           1,211.64 x 1,928.48 um
+Die area                                                     2,336,624 um2
+=========================================== ================ =======================
 
 The netlist has 27,359 cells from synthesis and 6,959 registers, all swapped to scan registers.
 The outline was fixed at RTL freeze (commit 76fb6f1) by setting ``frozen_core_width`` and
-``frozen_core_height`` in ``flow/settings.tcl`` to the values above.
+``frozen_core_height`` in ``flow/settings.tcl`` to the values above. The die area is within the
+specification's 2,337,000 um2.
 
 Macro slots and channels
 ------------------------
 
-The width left beside the two macro columns goes to two side strips (9.26% of it each) and the band
-between the columns. The height left beside the four macro rows goes to three channels and to a
-strip along the south and north edges of half a channel each. These shares give the plan's 25 um
-strips, 220 um band, 90 um channels and 45 um edge strips at the plan's cell area.
+The side strips are about 10 to 14 um wide, narrower than a row that could hold a tap beside the
+5 um keep-out, so they hold no cells and carry only the routes to the macros' outer pins. The rest
+of the width is the band. The outer edge of each column stands 0.92 um inside a multiple of 6.9 um,
+the global router's cell size, so that the address pins on that edge lie in a cell that is mostly
+free. The height left beside the four macro rows is shared by the measured load of each space, in
+shares of 0.4 (south strip), 0.8 (channel ab), 1.2 (channel bc), 1.0 (channel cd) and 0.6 (north
+strip). A macro's top edge lies 0.8 um above a multiple of 6.9 um, which moves each row by up to
+3.45 um from its share, so the spaces as placed differ from the shares.
 
 ================= ================ ==================
-Space             Plan             Current netlist
+Space             Plan             As placed
 ================= ================ ==================
-Side strips       25 um            26.1 um
-Band              220 um           229.8 um
-Channels          90 um            99.6 um
-Edge strips       45 um            49.8 um
+West strip        25 um            9.66 um
+East strip        25 um            13.8 um
+Band              220 um           208.38 um
+Channel ab        90 um            57.9 um
+Channel bc        90 um            99.3 um
+Channel cd        90 um            78.6 um
+South strip       45 um            34.0 um
+North strip       45 um            46.9 um
 ================= ================ ==================
 
-Rows A and C stand in orientation R0 and rows B and D in MX. The macro's read port (``dout1``) is
-on its north edge in R0 and its write data (``din0``) on its south edge, so rows A and B read into
-channel ab, rows C and D read into channel cd, and rows B and C write from channel bc.
+The macro's read port (``dout1``) is on its north edge in orientation R0 and its write data
+(``din0``) and port-0 read data (``dout0``) on its south edge. MX reverses them. The two banks of
+coefficient words 0 and 1 face each other across channel ab, and those of word 2 across channel cd,
+so each word's bank multiplexers stand between its two banks. The profile banks face their write
+edges into channel cd, because the detector's write-back is its longest path and a profile bank
+writing from the north strip missed it by 0.63 ns (run R55).
 
-========== ============================= =============================
-Row        West column                   East column
-========== ============================= =============================
-D (north)  coefficient bank 1, word 0    coefficient bank 1, word 1
-C          profile bank 1                coefficient bank 1, word 2
-B          profile bank 0                coefficient bank 0, word 2
-A (south)  coefficient bank 0, word 0    coefficient bank 0, word 1
-========== ============================= =============================
+========== ========================================= =========================================
+Row        West column                               East column
+========== ========================================= =========================================
+D (north)  profile bank 1, R0 (writes into cd)       coefficient bank 1, word 2, MX (reads cd)
+C          profile bank 0, MX (writes into cd)       coefficient bank 0, word 2, R0 (reads cd)
+B          coefficient bank 1, word 0, MX (reads ab) coefficient bank 1, word 1, MX (reads ab)
+A (south)  coefficient bank 0, word 0, R0 (reads ab) coefficient bank 0, word 1, R0 (reads ab)
+========== ========================================= =========================================
 
 The script finds the macros by their master and places each by a pattern on its instance name.
-Columns lie on the site grid. A macro's top edge lies 0.8 um above a multiple of 6.9 um, the
-global router's cell size, which is where columns of these macros have routed. Every macro has a
-keep-out of 5 um, and the cell rows are cut around it. Row pieces narrower than 14 um are dropped,
-because they could not hold a tap. Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed at a
-distance of 14 um.
+Every macro has a keep-out of 5 um, and the cell rows are cut around it. Row pieces narrower than
+14 um are dropped, because they could not hold a tap. Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are
+placed at a distance of 14 um.
 
-Soft placement blockages cover the six channel mouths, from the core edge to 60 um inside the
-macro columns, over the height of each channel. They keep logic out of the places that every route
-into a channel must cross. Taps and cells that legalization moves may still stand there.
+Soft placement blockages cover the outer mouth of each channel, from the core edge to 60 um inside
+the macro column. The band-side 150 um of each channel carries a partial blockage that limits
+global placement to 30% density there, because the cells that crowded those mouths left no tracks
+for the buses entering the band. Taps and cells that legalization moves may still stand in either.
+DEF can't hold a blockage that is both soft and partial, so the DEF of each stage leaves the partial
+ones out. The choice of each of these settings is recorded in ``runs/closure_48.rst``.
 
 Pins
 ----
@@ -109,9 +119,13 @@ names. Signals use met1 to met4 only.
 Layer   Shape              Width    Pitch       Offset   Joins
 ======= ================== ======== =========== ======== =================================
 met1    rails on the rows  0.48 um  row height           cells
-met4    straps north-south 1.6 um   55.2 um     27.6 um  met1 rails, met5 straps
+met4    straps north-south 1.6 um   165.6 um    27.6 um  met1 rails, met5 straps
 met5    straps east-west   3.2 um   50.0 um     25.0 um  met4 straps, macro supply stripes
 ======= ================== ======== =========== ======== =================================
+
+The met4 straps were at 55.2 um, where the grid used a thirtieth of its IR budget and its straps
+and via stacks took tracks in every channel. At 165.6 um the band keeps one strap of each net, and
+no rail end is more than about 112 um from a strap, which adds about 0.1 mV of drop.
 
 The met5 straps run from the west edge of the die to the east edge, across the macros, at a pitch
 of 50 um, which is the chip's strap pitch that they continue. They are the block's supply pins.
@@ -147,9 +161,9 @@ Each clock gets its own tree from its north pin, built from ``sky130_fd_sc_hd__c
 0.25 ns. Tree cells stand at most 300 um apart. The trees behind the clock gates of the notch state
 table drive registers spread over about 600 by 450 um, and without that spacing their upper nets
 reached 0.61 ns of slew at the slow corner once routed, against the constraints' 0.5 ns. The
-spacing deepens the tree to 14 to 16 levels and raises the insertion delay to about 5.2 ns at the
-slow corner. Clock nets are routed on met3 and met4 only, whose resistance the estimates of the
-tree assume.
+spacing deepens the tree to about 14 levels. At the 48% outline the mean insertion delay of
+``dsp_clk`` is 4.68 ns at the slow corner (2.66 ns at the typical one). Clock nets are routed on met3
+and met4 only, whose resistance the estimates of the tree assume.
 
 The SRAM clock pins (``clk0`` and ``clk1`` of every macro) are taken off ``dsp_clk`` before the tree is
 built, because the tree builder would otherwise give them an early tree of their own. Once the
@@ -161,10 +175,9 @@ A clock gate (``sky130_fd_sc_hd__sdlclkp``) is clocked ahead of its registers by
 tree behind it. A gate whose registers are spread over the band was clocked about 1.4 ns before
 them, which its enable path loses, and at 36% utilization such an enable missed setup by 0.395 ns
 after routing. The tree builder therefore copies each gate once for each cluster of its registers
-and places the copy beside them, which makes the 58 gates of synthesis 193. The copies shorten the
-trees behind the gates, but the worst gate is still clocked 1.5 ns before the register that launches
-its enable, and that enable meets setup by 0.445 ns after routing because repair has shortened its
-path.
+and places the copy beside them. The copies shorten the trees behind the gates, but the worst gate
+is still clocked about 1.5 ns before the register that launches its enable, and these enables and
+the notch state reads are the worst setup paths of the 48% layout.
 
 After the tree the constraints are read again, so that the port delays count from the mean clock
 arrival at the registers. Setup is then repaired at the slow corner (``ss_100C_1v60``) with a margin
@@ -180,6 +193,14 @@ the typical corner, and that no pin on a clock net breaks the constraints' slew 
 bound keeps 5 ps below the specification's 150 ps, because sign-off's extraction read clock-pin slew
 about 1% above the router's (150.28 ps against 149 ps on the same layout). Given a placed design
 without a tree, the report fails.
+
+Once routed at the 48% outline, the inner nets of the gated trees of the notch state table read 0.3
+to 0.46 ns of slew at the slow corner, a clock pin read 147 ps at the typical corner and a notch
+register lay 0.411 ns after the mean. The ECO stage therefore measures the extracted tree in up to
+two rounds. A leaf net slower than 0.20 ns at the slow corner, an inner net slower than 0.30 ns and
+the clock path of a register more than 0.34 ns after the mean each get the next larger clock buffer,
+and only the resized buffers and their row neighbours move. On the layout of run S7 this resized 42
+buffers and left the worst register 0.321 ns from the mean and the worst clock pin at 135 ps.
 
 Routing
 -------
@@ -223,87 +244,59 @@ its typical view only.
 =============================================== ==================== ====================
 Result after routing (extracted, ``func`` mode)  ``dsp_clk``          ``hclk``
 =============================================== ==================== ====================
-Setup slack at ``ss_100C_1v60``                  +0.195 ns            +3.813 ns
-Hold slack at ``ff_n40C_1v95``                   +0.067 ns            +0.101 ns
+Setup slack at ``ss_100C_1v60``                  +0.220 ns            +3.239 ns
+Hold slack at ``ff_n40C_1v95``                   +0.101 ns            +0.106 ns
 =============================================== ==================== ====================
 
 ========================================== ===========================================
-Quantity                                   Routed design at 38%
+Quantity                                   Routed design at 48% (run S7)
 ========================================== ===========================================
-Cells, without taps, decap and fill        43,639
-Cell area, without taps, decap and fill    478,003 um2 (50.7% of the core outside the macros)
-Wire length                                2.78 m
+Cells, without taps, decap and fill        42,473
+Cell area, without taps, decap and fill    473,059 um2 (63.4% of the core outside the macros)
+Wire length                                2.62 m
 Router violations                          0
 Antenna violations                         0
-Slew violations                            0
-Worst clock-pin slew at ``tt_025C_1v80``   142 ps
+Pins over the slew limit                   47
+Worst clock-pin slew at ``tt_025C_1v80``   135 ps
 ========================================== ===========================================
 
-In ``shift`` mode the setup slack is +18.477 ns for ``dsp_clk`` and +32.913 ns for ``hclk``, and the
-hold slacks equal those of ``func`` mode.
+Sign-off's own extraction reads less setup slack on the notch state paths than the router's, a
+worst setup slack of -0.040 ns from ``u_profile_mem.s3_index[7]`` to ``u_notch.tm_index[0]``, and 46
+pins over the slew limit at the slow corner. Both stand open in ``signoff/pending``.
 
-The placement, routing, antenna, electrical, clock and slack checks of sign-off pass on this layout.
-Its own extraction reads a worst setup slack of +0.010 ns, on the path from ``scan_in[6]`` to the
-first register of its chain in ``func`` mode, and +0.172 ns between registers of ``dsp_clk``. The
-scan input paths lost most, because the deeper clock tree adds about 1 ns of insertion delay at the
-typical corner (a mean of 3.13 ns against 2.14 ns), on which the constraints' 5% derates act. Its
-worst hold slack is +0.087 ns and its worst clock-pin slew at the typical corner 141.3 ps.
+The pins over the slew limit lie on nets from the outer end of channel cd to that of channel bc, round
+coefficient bank 0 of word 2. A net between two channels of a column crosses the band or a side strip,
+since the macros leave only met4 beside their edges. The east strip is full with the macros' address pins and the
+forwarding paths of ``nlc_sram``, which take 32 nets of each macro from its write edge to its read
+edge, and such nets go round through the band, up to 2.9 mm long. The routing stage's repair on
+extracted routes leaves 81 such pins and the longer repair of the ECO stage 47. Repeaters placed in
+the band where those wires pass, tried in the ECO stage, made timing worse and the count higher, and
+were not kept.
 
-A last stage after the finish stage swaps every ``sky130_fd_sc_hd__and2_0`` for
-``sky130_fd_sc_hd__and2_1`` on the routed database. The n-implant cut of ``and2_0`` has an arm
-0.16 um inside its edge, and beside a decap, buffer or ``o21ai`` cell whose cut rises at the shared
-edge it leaves a slot narrower than the kit's 0.27 um spacing (rule npc.2). The two cells have the
-same outline and pins, so no cell moves and the fill is kept. Only the nets on the swapped cells are
-routed again, and the stage stops on any router or antenna violation or on negative setup or hold
-slack after extraction. Synthesis and repair still use ``and2_0``, because leaving it out changed the
+In ``shift`` mode the router reads a setup slack of +18.908 ns for ``dsp_clk`` and +32.339 ns for
+``hclk``, and the hold slacks equal those of ``func`` mode.
+
+A last stage after the finish stage works on the routed database. It first resizes clock buffers as
+described under Clock tree, then repairs timing and limits on the extracted routes in up to eight
+rounds, and then swaps every ``sky130_fd_sc_hd__and2_0`` for ``sky130_fd_sc_hd__and2_1``. The
+n-implant cut of ``and2_0`` has an arm 0.16 um inside its edge, and beside a decap, buffer or
+``o21ai`` cell whose cut rises at the shared edge it leaves a slot narrower than the kit's 0.27 um
+spacing (rule npc.2). The two cells have the same outline and pins. An edit that needs room takes
+the fill out and the decap cells around the edited cells, legalizes only the edited cells and their
+row neighbours, fills the gaps again and routes the touched nets again. Antennas on the new wires get
+diodes, and the stage stops on any router or antenna violation or on negative setup or hold slack
+after extraction. Synthesis and repair still use ``and2_0``, because leaving it out changed the
 placement enough that the global route overflowed. The GDS, the reports, the views and sign-off read
 this stage's database.
 
 Routing at the specification's utilization
 ------------------------------------------
 
-At 48% the global route ends with an overflow of 4,745 tracks. The shortage is spread over the
-whole block rather than held in one place. A quarter of the die, which is most of the area outside
-the macros, asks for more than the router can fill. A separate global route of the same placement
-ended with 4,620, spread evenly over met1 to met4 (1,005, 1,323, 1,321 and 971). On the congestion
-map the band is over capacity over nearly its whole height, and so are the middle of every channel
-and both side strips. More than half of the overflow (2,689) lies on gcells that cover the edges and
-the met4 margins of the macros, where the router pushes routes that find no room between them.
-
-================ ========== ========================================================
-Region           Overflow   Cells in the region (largest groups of named registers)
-================ ========== ========================================================
-Macro edges      2,689      none
-West strip       499        detector, input
-North strip      462        notch table, bus bridge, bus interface
-Channel cd       454        detector, notch table
-Channel bc       445        coefficient and profile tables, input, adapter
-East strip       190        notch table, adapter, canceller
-South strip      6          adapter, input
-================ ========== ========================================================
-
-Three changes were tried at 48%, each against one cause that the congestion map suggested. None
-reduced the overflow.
-
-================ ============================================================== =========
-Change           What was placed or set, and the cause it addressed             Overflow
-================ ============================================================== =========
-None             Reference run                                                  4,745
-Notch region     A region at the top of the band for the notch table, bus       102,898
-                 bridge, bus interface and settings, against notch registers
-                 spread along the north strip and over channel cd
-Padding          Routability-driven placement with a density cap of 0.70 and    5,373
-                 one site of padding on each side of every cell, against cells
-                 packed into the band and channels
-Mirrored column  The west column mirrored, so that its port 0 address pins face 5,963
-                 the band rather than the narrow west strip
-================ ============================================================== =========
-
-The region held the notch's registers together, but its logic connects to the whole data path, and
-the placed wire grew from 2.22 m to 3.10 m. Padding cut the overflow of the west strip from 499 to
-282 and raised that of channel cd to 585 and of the east strip to 345. Mirroring cut the west strip
-to 361 and raised the north strip to 638 and channel cd to 612. No change lowered the total, because
-the demand exceeds the room everywhere outside the macros, and the outline must grow. At 40% the
-global route overflows by 1,932 tracks (9 with the single-layer estimates of the earlier flow, which
-left fewer repair buffers). At 38% it has no overflow, and detailed routing closes with no
-violation.
+On the floorplan of the 38% outline moved to 48% the global route overflowed by 7,177. The
+measurement of ``make route-measure`` showed where the wire went and where the tracks ran out, and
+each change of the floorplan above answers one measured cause: the routing-only side strips and the
+sparser met4 grid (2,195), the banks of each word across one read channel (1,499), the free height
+by load (428), the partial blockages at the band-side mouths (2), the outer macro edges on the gcell
+grid (0) and the profile banks writing into channel cd, which gave the detector's write-back its
+slack back. ``runs/closure_48.rst`` gives each run with its overflow by region, and the variants that
+were tried and not kept.

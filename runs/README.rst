@@ -9,9 +9,11 @@ R26 on. Figures that rest on the SRAM's typical-only view are estimates.
 Overflow is the global router's total. DRC counts the router's markers, and
 for sign-off runs (S) the kit deck's. Area is standard-cell area with taps.
 Sign-off runs give sign-off's own slack on its extraction.
-The layout runs R1 to R34 are listed in full in the flow's own
-``build/flow/reports/runs.txt`` of each run, and the records below give the
-reasons.
+Runs without a row decided nothing that a later run did not decide again.
+The build folders of the runs up to R45 were not kept, so only the figures in
+the rows and records below remain of them. From R46 on every layout run has a
+row. R46 to R62 were made from the working tree on top of commit e82e132,
+whose result is commits 8d963cb, bba3096 and fa8e3d1.
 
 .. list-table::
    :header-rows: 1
@@ -236,6 +238,176 @@ reasons.
      - 0
      -
      - 478,003
+   * - R46
+     - e82e132
+     - floorplan of S5 at the 48% outline, routing measured
+     - global route
+     - -0.367
+     -
+     - +0.093
+     - 7,177
+     -
+     -
+   * - R47
+     - e82e132
+     - met4 straps at 165.6 um, side strips of 10 um without rows
+     - global route
+     - -0.424
+     -
+     - +0.103
+     - 2,195
+     -
+     -
+   * - R48
+     - e82e132
+     - banks of each word across one read channel
+     - global route
+     - +0.063
+     -
+     - +0.102
+     - 1,499
+     -
+     -
+   * - R49
+     - e82e132
+     - free height shared by load
+     - global route
+     - +0.183
+     -
+     - +0.104
+     - 428
+     -
+     -
+   * - R50
+     - e82e132
+     - region for the notch state table
+     - global route
+     -
+     -
+     -
+     - 42,758
+     -
+     -
+   * - R51
+     - e82e132
+     - band-side mouths at 30% over 90 um
+     - global route
+     - +0.216
+     -
+     - +0.102
+     - 257
+     -
+     -
+   * - R52
+     - e82e132
+     - band-side mouths at 50% over 90 um
+     - global route
+     - +0.140
+     -
+     - +0.103
+     - 1,617
+     -
+     -
+   * - R53
+     - e82e132
+     - band-side mouths at 30% over 150 um
+     - global route
+     - +0.164
+     -
+     - +0.108
+     - 2
+     -
+     -
+   * - R54
+     - e82e132
+     - R53 with placement seed 2
+     - global route
+     - -0.223
+     -
+     - +0.100
+     - 12
+     -
+     -
+   * - R55
+     - e82e132
+     - outer macro edges inside a gcell line
+     - global route
+     - -0.629
+     -
+     - -0.129
+     - 0
+     -
+     -
+   * - R56
+     - e82e132
+     - profile banks in rows B and C west
+     - global route
+     - +0.116
+     -
+     - +0.100
+     - 297
+     -
+     -
+   * - R57
+     - e82e132
+     - profile banks write into channel cd
+     - routed
+     - +0.204
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 470,784
+   * - R58
+     - e82e132
+     - R57 with placement seed 2
+     - global route
+     - -0.430
+     -
+     - +0.108
+     - 0
+     -
+     -
+   * - R59
+     - 8d963cb
+     - R57 with partial blockages kept out of the DEF
+     - routed, clock report fails
+     - +0.204
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 470,784
+   * - R60
+     - 8d963cb
+     - tree slew limit at registers 0.17 ns
+     - global route
+     - -0.934
+     -
+     - +0.104
+     - 2
+     -
+     -
+   * - R61
+     - 8d963cb
+     - tree skew limit 0.15 and 0.20 ns
+     - global route
+     - +0.213
+     -
+     - +0.105
+     - 261
+     -
+     -
+   * - R62
+     - fa8e3d1
+     - ECO stage with clock rounds and longer repair
+     - routed, ECO
+     - +0.220
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 473,059
 
 Records
 -------
@@ -249,3 +421,4 @@ Records
    eco
    signoff_s5
    rtl_retimed
+   closure_48
