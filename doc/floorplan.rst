@@ -26,6 +26,7 @@ Core area                                   2,442,400 um2    2,271,666 um2
 Core width x height                         1,236 x 1,977 um 1,191.4 x 1,906.72 um
 Die width x height                                           1,211.64 x 1,928.48 um
 Die area                                                     2,336,624 um2
+Utilization measured by the floorplan check                  47.86%
 =========================================== ================ =======================
 
 The netlist has 27,359 cells from synthesis and 6,959 registers, all swapped to scan registers.

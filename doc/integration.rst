@@ -211,37 +211,37 @@ the top may cross the block on met5. The block routes signals on met1 to met4
 only, which the view check confirms on the GDS.
 
 The static IR drop limit of 3% per rail covers the block's grid and the chip's
-grid together, because their drops add. Sign-off run S5 (commit d9288a2) fed
+grid together, because their drops add. Sign-off run S7 (commit ec16126) fed
 every strap of the block at both ends with an ideal supply (the feed points of
 ``signoff/nlc_power.toml``, which ``scripts/power_sources.py`` takes from the
-routed DEF) and assumed 4 mW per SRAM. In that layout the two pieces of the
-vccd1 strap at y = 22.10 um were fed at their own ends as well, which lie
-inside the outline where the chip's straps cannot reach them.
+routed DEF) and assumed 4 mW per SRAM. The vccd1 strap at y = 25.50 um ends at
+x = 11.12 um and 1,200.52 um, inside the outline, where the chip's straps cannot
+reach it, and it was fed at those ends.
 
 ======= ============ ============================================================= ===========
 Rail    Static drop  Worst point                                                   Feed points
 ======= ============ ============================================================= ===========
-vccd1   0.095%       1.72 mV at a clock buffer at (525.78, 416.16) um              82
-vssd1   0.099%       1.79 mV at the SRAM ``u_coef_mem.u_bank0_word1``              80
-                     at (985.55, 257.45) um
+vccd1   0.162%       2.92 mV at a logic cell at (507.15, 1030.88) um               78
+vssd1   0.132%       2.37 mV at a clock buffer at (622.84, 489.60) um              76
 ======= ============ ============================================================= ===========
 
-The block's own drop is thus 0.10% per rail, which leaves 2.90% per rail to the
-chip's grid up to the strap ends. The SRAM's power is an assumption, so the
-block's figure is an estimate.
+The block's own drop is thus at most 0.17% per rail, which leaves 2.83% per rail
+to the chip's grid up to the strap ends. The met4 straps stand at 165.6 um, a
+third as many as in run S5, whose drop was 0.10% per rail. The SRAM's power is
+an assumption, so the block's figure is an estimate.
 
-The power of run S5 was taken on the testbench's workload (``test=workload``,
+The power of run S7 was taken on the testbench's workload (``test=workload``,
 from 4,016 ns to 151,738 ns) at tt_025C_1v80 in the functional mode, with the
 activity of a simulation without cell delays, so glitch power is left out.
 
 ================================= =========
 Group                             Power
 ================================= =========
-Clock network                     13.1 mW
+Clock network                     11.3 mW
 Registers                         14.0 mW
-Combinational logic               7.3 mW
+Combinational logic               7.2 mW
 SRAM macros (an estimate)         56.1 mW
-Total                             90.4 mW
+Total                             88.5 mW
 ================================= =========
 
 Clocks
@@ -359,7 +359,11 @@ scan_en, scan_mode                 input      both     4 ns
 
 scan_en and scan_mode are held low in the functional mode and high in shift
 mode, so neither mode times their budget, and the change of scan_en between
-shift and capture is not timed.
+shift and capture is not timed. In the functional mode the setup check from
+scan_in is cut, because scan_en deselects the scan data pins there, and its
+hold check is kept. The equivalence proof of the placed netlist, with scan_en
+and scan_mode held at 0 and scan_in free, shows that no output or SRAM pin
+depends on scan_in in that mode.
 
 Equalizer
 ---------
@@ -437,7 +441,7 @@ The SRAM has a typical Liberty view only, which serves every corner under a
 10% derate of its delays. Every figure that passes through a macro is
 therefore an estimate: the block's setup and hold at the macro pins, the clock
 arrival at the macros' clock pins, the macros' 56.1 mW of the power and the
-static IR drop, which assumes 4 mW a macro. In the view check of run S5 the
+static IR drop, which assumes 4 mW a macro. In the view check of run S7 the
 worst setup and hold paths of every port start or end at a standard-cell
 register at every corner, so the arcs of the timing models do not rest on the
 SRAM's view.

@@ -408,6 +408,16 @@ whose result is commits 8d963cb, bba3096 and fa8e3d1.
      - 0
      - 0
      - 473,059
+   * - S7
+     - ec16126
+     - make signoff from a clean checkout at the 48% outline
+     - SIGNOFF OPEN (slack, electrical pending)
+     - -0.040
+     - -0.052
+     - +0.082
+     - 0
+     - 0
+     - 473,059
 
 Records
 -------
@@ -422,3 +432,5 @@ Records
    signoff_s5
    rtl_retimed
    closure_48
+   signoff_s7
+   release_1_0

@@ -231,28 +231,40 @@ buffer, with only the resized buffers and their row neighbours legalized.
 
    * - Figure
      - S5 (38%)
-     - R62 (48%)
+     - S7 (48%)
    * - Core (um)
      - 1,241.54 x 1,988.32
      - 1,191.4 x 1,906.72
+   * - Die area (um2)
+     - 2,536,280
+     - 2,336,624
    * - Global-route overflow
      - 0
      - 0
    * - Routed wire (m)
-     - 2.76
+     - 2.78
      - 2.62
-   * - Cells, area with taps (um2)
+   * - Cells, area without taps, decap and fill (um2)
      - 43,639, 478,003
-     - 42,246, 471,164
-   * - dsp_clk insertion at ss, mean (ns)
+     - 42,473, 473,059
+   * - dsp_clk mean register arrival at ss (ns)
      - 5.2 to 5.9
-     - 4.67
-   * - dsp_clk setup at ss, router (ns)
-     - +0.338
-     - +0.089
-   * - Hold at ff, router (ns)
-     - +0.102
-     - +0.099
+     - 4.81
+   * - Setup at ss, func (ns)
+     - +0.009
+     - -0.040
+   * - Hold at ff (ns)
+     - +0.087
+     - +0.082
+   * - Pins over the slew limit at ss
+     - 0
+     - 46
+   * - Static IR drop, vccd1 and vssd1
+     - 0.10%, 0.10%
+     - 0.162%, 0.132%
+
+Setup, hold, slew and IR drop are sign-off's own figures; wire, cells and area
+are the router's.
 
 Sign-off of this layout is run S7 (``runs/signoff_s7.rst``).
 
@@ -266,3 +278,12 @@ enables, and those enables are the worst setup paths with another placement.
 Pin access was measured only through the overflow at the macro edges, not
 edge by edge. No RTL change was needed for routing: the measurement asked for
 none once the banks were paired.
+
+Sign-off of the 48% layout leaves two items open, both listed in
+``signoff/pending``: 46 pins over the slew limit at ss on the nets that go
+round the east column, and -0.040 ns of setup on two notch state paths, where
+sign-off's extraction reads 0.26 ns less than the router's. Repeaters placed
+in the band where the long nets pass were tried in the ECO stage (59 of them):
+the count of pins over the limit rose to 76 and a mask-stream output path lost
+0.9 ns, so they were taken out again. Widening the side strips, which would
+give those nets a way beside the column, was not tried.
