@@ -211,7 +211,7 @@ R59 routes R57 to the end. The routed tree missed the project's clock report:
 clock-pin slew of 147 ps at tt against 145 ps, and a notch register 0.411 ns
 after the mean at ss against 0.384 ns. Both sit behind the notch state gates,
 whose inner tree nets reached 0.3 to 0.46 ns of slew at ss once routed. Letting
-the tree itself even out the routed clock (``repair_clock_tree``) kept worse
+the router even out the routed clock trees by itself kept worse
 skew and cost 76 ps of setup. R62 adds clock rounds to the ECO stage: a leaf
 slower than 0.20 ns, an inner net slower than 0.30 ns and the path of a
 register more than 0.34 ns after the mean each get the next larger clock

@@ -20,8 +20,9 @@ The release bars allow nothing open, so the two items of ``signoff/pending``
 fail there: 46 pins over the slew limit at ss (worst 1.555 ns) on nets that go
 round the east macro column, and -0.040 ns of setup at ss on two notch state
 paths. The block is therefore released as a partition that is not signed off.
-The lock check had no ``../shared`` in the clean checkout and was not
-applicable there; on the working copy the same layout passed it.
+A clean checkout holds no copy of the locked limits to compare with, so the
+lock check was not applicable there; on the working copy the same layout passed
+it.
 
 Every figure of the README's table of targets comes from these runs:
 

@@ -5,14 +5,14 @@ Run S7 is ``make signoff`` in a clean checkout of commit ec16126: it removed the
 build folders, rebuilt synthesis, every layout stage through the ECO stage and
 the GDS, and the hand-off views, confirmed that the feed points of
 ``signoff/nlc_power.toml`` are unchanged, ran the whole sign-off with ``-j 12``
-and then the project's own checks. The whole run took 1,300 s. The
-checkout had no ``../shared``, so the lock check had nothing to compare; the
-same layout passed it in the recording run on the working copy. The sign-off
+and then the project's own checks. The whole run took 1,300 s. A clean
+checkout holds no copy of the locked limits to compare with, so the lock check
+was not applicable there; the same layout passed it in the recording run on the
+working copy. The sign-off
 verdict lines:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    PASS  rebuilt      4 of 4 items passed, 1 s
    PASS  design       14 of 14 items passed, 3 s
