@@ -13,7 +13,8 @@ Runs without a row decided nothing that a later run did not decide again.
 The build folders of the runs up to R45 were not kept, so only the figures in
 the rows and records below remain of them. From R46 on every layout run has a
 row. R46 to R62 were made from the working tree on top of commit e82e132,
-whose result is commits 8d963cb, bba3096 and fa8e3d1.
+whose result is commits 8d963cb, bba3096 and fa8e3d1, and R63 and R64 from
+that of commit 0a8bf48.
 
 .. list-table::
    :header-rows: 1
@@ -418,6 +419,26 @@ whose result is commits 8d963cb, bba3096 and fa8e3d1.
      - 0
      - 0
      - 473,059
+   * - R63
+     - 0a8bf48
+     - side strips of 16.56 and 20.70 um, rows under 16 um dropped
+     - global route
+     - -0.570
+     -
+     - +0.095
+     - 66
+     -
+     -
+   * - R64
+     - 0a8bf48
+     - east strip alone at 20.70 um
+     - global route
+     - +0.044
+     -
+     - +0.101
+     - 25
+     -
+     -
 
 Records
 -------

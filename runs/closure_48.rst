@@ -285,5 +285,8 @@ round the east column, and -0.040 ns of setup on two notch state paths, where
 sign-off's extraction reads 0.26 ns less than the router's. Repeaters placed
 in the band where the long nets pass were tried in the ECO stage (59 of them):
 the count of pins over the limit rose to 76 and a mask-stream output path lost
-0.9 ns, so they were taken out again. Widening the side strips, which would
-give those nets a way beside the column, was not tried.
+0.9 ns, so they were taken out again. Wider side strips, which would give those nets
+a way beside the column, were tried after S7 on commit 0a8bf48 and not kept:
+strips of 16.56 and 20.70 um (R63) overflowed by 66 with -0.570 ns of setup at
+the global route, and the east strip alone at 20.70 um (R64) by 25 with
++0.044 ns, since each narrows the band that carries most of the wire.

@@ -73,7 +73,8 @@ Open, each listed in `signoff/pending`:
 - Slew: nets from the outer end of channel cd to that of channel bc, round
   coefficient bank 0 of word 2, find the east strip full and go round through
   the band, up to 2.9 mm long. Repair on the extracted routes in the ECO stage
-  cut the pins over the limit from 81 to 47 on the router's extraction
+  cut the pins over the limit from 81 to 47 on the router's extraction, and
+  wider side strips overflowed the global route again
   ([runs/closure_48.rst](runs/closure_48.rst)).
 - Setup at ss in func mode: -0.040 ns on two paths from the profile pipeline
   to the notch state table, which the router's extraction reads at +0.220 ns.
