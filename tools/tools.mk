@@ -8,6 +8,9 @@ EQUIVALENCE := eqcheck
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_COMMAND = SYNTH_THREADS=$(THREADS) SIGNOFF_SDC_DIR=/opt/signoff $(SYNTHESIS) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
 
+# laypnr's own commands, which the layout scripts reach through the procedures of this file
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # one laypnr session a stage, logged beside its results
 LAYOUT_COMMAND = $(PLACE_ROUTE) -no_init -no_splash -exit -threads $(THREADS)
 LAYOUT_LOG = -log
