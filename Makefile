@@ -16,7 +16,7 @@ SDC_SHIFT := constraints/nlc_shift_clocks.sdc constraints/nlc_dsp_ports.sdc cons
 
 MACRO_VIEWS := $(MACRO_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
                $(MACRO_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/stages.tcl $(SDC_FLOW) $(MACRO_VIEWS) tools/tools.mk
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/stages.tcl $(SDC_FLOW) $(MACRO_VIEWS) tools/tools.mk $(LAYOUT_HOOKS)
 
 export PDK_ROOT ?= /opt/pdk
 export MACRO_DIR SYNTH_DIR FLOW_DIR REPORT_DIR
@@ -322,7 +322,8 @@ include tools/views.mk
 VIEWS_DIR := $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_COMMON := $(FLOW_DIR)/9_eco.odb flow/views.tcl flow/corners.tcl flow/stages.tcl flow/settings.tcl $(MACRO_VIEWS) tools/tools.mk
+VIEW_COMMON := $(FLOW_DIR)/9_eco.odb flow/views.tcl flow/corners.tcl flow/stages.tcl flow/settings.tcl $(MACRO_VIEWS) tools/tools.mk \
+               $(LAYOUT_HOOKS)
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,nlc.gds nlc.lef nlc.v nlc_power.v $(foreach mode,$(VIEW_MODES),nlc_$(mode).sdc) \
               $(foreach corner,$(VIEW_CORNERS),nlc_$(corner).lib nlc_$(corner).spef))
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check

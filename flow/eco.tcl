@@ -26,14 +26,6 @@ proc route_touched {touched_nets} {
         -droute_time_limit $::route_time_limit -output_drc $::report_dir/eco_drc.rpt
 }
 
-# a tree net whose clock pins are slower on the extracted wires than the typical corner's limit allows
-# gets the next larger driver. Inner nets of the tree are taken only well past that, because a faster
-# driver there also moves the clock of every register below it. A larger leaf driver moves its
-# siblings' registers later, so the rounds go on until no net or register is left
-array set larger_clock_buffer {
-    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-}
 # an edit needs room: fill cells hold no wire, so all of them go and come back afterwards, and the
 # decap cells around the edited cells go too, since a decap placed after routing may break spacing to
 # the wires. Only the edited cells and the logic beside them in their rows move; every other cell is
@@ -122,7 +114,7 @@ array set larger_clock_buffer {
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 }
 for {set clock_round 1} {$clock_round <= $eco_clock_rounds} {incr clock_round} {
-    extract_parasitics -ext_model_file $::flow_dir/extraction.rules -for_timing
+    hook_extract_routed $::flow_dir/extraction.rules
     set slow_leaves [dict create]
     foreach net [$block getNets] {
         if {![string match clknet_* [$net getName]]} {
@@ -156,6 +148,7 @@ for {set clock_round 1} {$clock_round <= $eco_clock_rounds} {incr clock_round} {
     # both corners loaded, the late arrivals are those of the slow corner under the late derate, which
     # is taken out again to compare with the clock report's midpoint
     set arrivals [dict create]
+    set clock_iterms [dict create]
     foreach pin [all_registers -clock dsp_clk -edge_triggered -clock_pins] {
         if {[get_property [$pin instance] is_macro]} {
             continue
@@ -163,6 +156,7 @@ for {set clock_round 1} {$clock_round <= $eco_clock_rounds} {incr clock_round} {
         set late [get_property $pin arrival_max_rise]
         if {$late ne "" && $late < 1e20} {
             dict set arrivals [get_full_name $pin] [expr {$late / $clock_late_derate}]
+            dict set clock_iterms [get_full_name $pin] [sta::sta_to_db_pin $pin]
         }
     }
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
@@ -170,8 +164,9 @@ for {set clock_round 1} {$clock_round <= $eco_clock_rounds} {incr clock_round} {
         if {$arrival - $mean <= $eco_late_clock} {
             continue
         }
-        set register [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-        set net [[$register findITerm CLK] getNet]
+        # the database's names escape brackets where static timing's do not, and not every register
+        # names its clock pin CLK, so the net is taken from the pin itself
+        set net [[dict get $clock_iterms $pin_name] getNet]
         for {set level 0} {$level < 4} {incr level} {
             set driver ""
             foreach iterm [$net getITerms] {
@@ -226,7 +221,7 @@ for {set clock_round 1} {$clock_round <= $eco_clock_rounds} {incr clock_round} {
 # because each round may change only a few cells in the crowded channels
 set_max_transition -data_path $routed_max_transition [all_clocks]
 set_max_transition -clock_path $routed_clock_transition [all_clocks]
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -rounds $eco_repair_rounds -more_rounds \
+hook_repair_on_routes -setup_margin $setup_margin -hold_margin $hold_margin -rounds $eco_repair_rounds -more_rounds \
     -extract_args [list -ext_model_file $::flow_dir/extraction.rules] \
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
     -route_args [list -droute_time_limit $route_time_limit -output_drc $report_dir/eco_drc.rpt]
@@ -313,7 +308,7 @@ source [file join [file dirname [info script]] port_buffers.tcl]
 check_port_buffers eco
 
 # setup at ss and hold at ff on extracted wires, none below zero
-extract_parasitics -ext_model_file $::flow_dir/extraction.rules -for_timing
+hook_extract_routed $::flow_dir/extraction.rules
 foreach clock {dsp_clk hclk} {
     foreach corner {ss ff} delay {max min} check {setup hold} {
         set worst [lindex [find_timing_paths -path_group $clock -corner $corner -path_delay $delay -sort_by_slack] 0]

@@ -12,11 +12,7 @@ set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met4
 
 # parasitics of the routed metal, by the rules that the router's extraction works out from the layers
-set rules $::flow_dir/extraction.rules
-if {![file exists $rules]} {
-    write_extraction_rules $rules
-}
-extract_parasitics -ext_model_file $rules -for_timing
+hook_extract_routed $::flow_dir/extraction.rules
 
 set summary [open $report_dir/routed_$mode.txt w]
 foreach clock {dsp_clk hclk} {

@@ -29,7 +29,7 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
 
 # timing and limits repaired on the extracted routes; each round is routed and extracted again
 set rules $::flow_dir/extraction.rules
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+hook_repair_on_routes -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
     -route_args [list -droute_time_limit $route_time_limit -output_drc $report_dir/route_drc.rpt]

@@ -1,3 +1,10 @@
+# the place-and-route tool's own commands come through the procedures of the file that LAYOUT_HOOKS
+# names, so that these scripts keep to OpenROAD's commands
+if {![info exists ::env(LAYOUT_HOOKS)] || ![file exists $::env(LAYOUT_HOOKS)]} {
+    error "stages: LAYOUT_HOOKS names no file of layout hooks"
+}
+source $::env(LAYOUT_HOOKS)
+
 proc load_previous {stage} {
     read_db $::flow_dir/$stage.odb
 }
@@ -12,11 +19,7 @@ proc load_constraints {} {
 
     # estimates follow the rules that the router's extraction derives from the layers, because the
     # single-layer values above gave 25 to 50% less capacitance than extraction of the routed design
-    set rules $::flow_dir/extraction.rules
-    if {![file exists $rules]} {
-        write_extraction_rules $rules
-    }
-    set_extraction_rules_file $rules
+    hook_estimate_rules $::flow_dir/extraction.rules
 }
 
 # DEF can't hold a blockage that is both soft and partial, so the DEF of a stage leaves the partial

@@ -15,7 +15,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $::flow_dir/extraction.rules -for_timing
+    hook_extract_routed $::flow_dir/extraction.rules
 } else {
     estimate_parasitics -placement
 }
