@@ -6,6 +6,7 @@ load_constraints
 set_propagated_clock [all_clocks]
 
 set report_dir $::env(REPORT_DIR)
+keep_crossing_nets_high eco
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_layer_adjustments {

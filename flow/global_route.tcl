@@ -16,6 +16,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set congestion_file $report_dir/congestion_route.rpt
+keep_crossing_nets_high "global route"
 global_route -allow_congestion -congestion_report_file $congestion_file
 
 # timing on the global routes, repaired as an incremental route

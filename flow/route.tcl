@@ -10,6 +10,7 @@ set_max_transition -data_path $routed_max_transition [all_clocks]
 set_max_transition -clock_path $routed_clock_transition [all_clocks]
 
 set report_dir $::env(REPORT_DIR)
+keep_crossing_nets_high route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -47,6 +47,7 @@ set strap5_offset 25.0
 # placement
 set min_routing_layer met1
 set max_routing_layer met4
+set crossing_layers met3-met4
 set place_density 0.60
 set place_seed 1
 set port_buffer sky130_fd_sc_hd__buf_4

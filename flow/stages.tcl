@@ -79,3 +79,42 @@ proc microns {dbu} {
 proc dbu {microns} {
     expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
+
+# signal nets whose pins lie on both sides of a macro row have to run past the macro, through the
+# band or a side strip, for 400 um and more. They are kept to the layers of crossing_layers, whose
+# resistance is a fifth of met1's and met2's, so that the detours that crowded channels force on them
+# keep their slew (runs/closure_48.rst)
+proc row_crossing_nets {} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend rows [list [$box yMin] [$box yMax]]
+        }
+    }
+    set rows [lsort -unique $rows]
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [string match clknet* [$net getName]]} {
+            continue
+        }
+        set box [$net getTermBBox]
+        foreach row $rows {
+            if {[$box yMin] < [lindex $row 0] && [$box yMax] > [lindex $row 1]} {
+                lappend names [$net getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+
+proc keep_crossing_nets_high {stage} {
+    if {$::crossing_layers eq ""} {
+        return
+    }
+    set names [row_crossing_nets]
+    puts "$stage: [llength $names] nets cross a macro row and keep to $::crossing_layers"
+    hook_keep_on_layers $::crossing_layers $names
+}
