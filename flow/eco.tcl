@@ -114,6 +114,12 @@ array set larger_clock_buffer {
     sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 }
+# the tree builder's copies of a clock gate keep the gate's size, and a copy that drives far-off
+# buffers takes the next larger gate of the same function and pins
+array set larger_clock_buffer {
+    sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2
+    sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
+}
 for {set clock_round 1} {$clock_round <= $eco_clock_rounds} {incr clock_round} {
     hook_extract_routed $::flow_dir/extraction.rules
     set slow_leaves [dict create]
