@@ -134,15 +134,18 @@ puts [format "floorplan: side strips %.2f and %.2f um, band %.2f um, channels %.
     [expr {$core_top - $row_y(D) - $macro_height}]]
 
 # R0 faces a macro's read edge (dout1) north and its write edge (din0) south, MX the reverse. The
-# two banks of each coefficient word face each other across one read channel, so that the bank
-# multiplexers stay beside them. The profile banks face their write edges into channel cd instead,
-# because the detector's write-back is its longest path and a bank writing from the north strip
-# missed it by 0.6 ns
+# two banks of words 0 and 1 face each other across read channel ab, so that the bank multiplexers
+# stay beside them. Bank 0 of word 2 faces its read edge south into channel bc, where the canceller
+# and the adapter take the word, and its write edge into channel cd: read data, forwarding and bus
+# reads of that bank then no longer cross row C, where the east strip was full and the nets went
+# round through the band and channel ab (runs/closure_48.rst, R65 to R72). The profile banks face
+# their write edges into channel cd, because the detector's write-back is its longest path and a
+# bank writing from the north strip missed it by 0.6 ns
 set slots {
     D west *profile_mem*bank1*      R0
     D east *coef_mem*bank1_word2*   MX
     C west *profile_mem*bank0*      MX
-    C east *coef_mem*bank0_word2*   R0
+    C east *coef_mem*bank0_word2*   MX
     B west *coef_mem*bank1_word0*   MX
     B east *coef_mem*bank1_word1*   MX
     A west *coef_mem*bank0_word0*   R0

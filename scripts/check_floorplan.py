@@ -22,7 +22,7 @@ SLOTS = [
     ("D", "west", "*profile_mem*bank1*", "N"),
     ("D", "east", "*coef_mem*bank1_word2*", "FS"),
     ("C", "west", "*profile_mem*bank0*", "FS"),
-    ("C", "east", "*coef_mem*bank0_word2*", "N"),
+    ("C", "east", "*coef_mem*bank0_word2*", "FS"),
     ("B", "west", "*coef_mem*bank1_word0*", "FS"),
     ("B", "east", "*coef_mem*bank1_word1*", "FS"),
     ("A", "west", "*coef_mem*bank0_word0*", "N"),
