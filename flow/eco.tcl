@@ -120,6 +120,36 @@ array set larger_clock_buffer {
     sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2
     sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
 }
+# a leaf net whose driver is already the largest clock buffer is slow on all its pins when part of
+# its wire runs far off: the clock pins farther from the driver than eco_split_distance, if some are
+# nearer, go to a copy of the driver beside it, on the same input net, so that each copy drives part
+# of the wire and the registers keep their clock arrival
+proc far_sinks {driver net} {
+    set driver_location [$driver getLocation]
+    set far {}
+    set near 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {__s?e?df} [[$inst getMaster] getName]]} {
+            return {}
+        }
+        set location [$inst getLocation]
+        set distance [expr {abs([lindex $location 0] - [lindex $driver_location 0]) \
+            + abs([lindex $location 1] - [lindex $driver_location 1])}]
+        if {$distance > [dbu $::eco_split_distance]} {
+            lappend far $iterm
+        } else {
+            incr near
+        }
+    }
+    if {$near == 0} {
+        return {}
+    }
+    return $far
+}
 for {set clock_round 1} {$clock_round <= $eco_clock_rounds} {incr clock_round} {
     hook_extract_routed $::flow_dir/extraction.rules
     set slow_leaves [dict create]
@@ -146,7 +176,7 @@ for {set clock_round 1} {$clock_round <= $eco_clock_rounds} {incr clock_round} {
         }
         set limit [expr {$inner ? $eco_inner_clock_slew : $eco_clock_slew}]
         if {$driver ne "" && $slew > $limit} {
-            dict set slow_leaves [$driver getName] [list $driver $net $slew]
+            dict set slow_leaves [$driver getName] [list $driver $net $slew slew]
         }
     }
 
@@ -186,7 +216,7 @@ for {set clock_round 1} {$clock_round <= $eco_clock_rounds} {incr clock_round} {
             }
             if {[info exists larger_clock_buffer([[$driver getMaster] getName])]} {
                 if {![dict exists $slow_leaves [$driver getName]]} {
-                    dict set slow_leaves [$driver getName] [list $driver $net [expr {$arrival - $mean}]]
+                    dict set slow_leaves [$driver getName] [list $driver $net [expr {$arrival - $mean}] late]
                     puts [format "eco: %s is clocked %.3f ns after the mean of %.3f ns" $pin_name [expr {$arrival - $mean}] $mean]
                 }
                 break
@@ -196,10 +226,18 @@ for {set clock_round 1} {$clock_round <= $eco_clock_rounds} {incr clock_round} {
     }
 
     set resized {}
+    set split {}
     dict for {name entry} $slow_leaves {
-        lassign $entry inst net slew
+        lassign $entry inst net slew kind
         set master [[$inst getMaster] getName]
         if {![info exists larger_clock_buffer($master)]} {
+            set far [far_sinks $inst $net]
+            if {$kind eq "slew" && [llength $far] > 0} {
+                lappend split [list $inst $net $far]
+                puts [format "eco: %s drives %s (%.3f ns) with the largest clock buffer, so a copy beside it takes %d far clock pins" \
+                    $name [$net getName] $slew [llength $far]]
+                continue
+            }
             puts [format "eco: %s drives %s (%.3f ns) but has no larger clock buffer than %s" $name [$net getName] $slew $master]
             continue
         }
@@ -207,7 +245,7 @@ for {set clock_round 1} {$clock_round <= $eco_clock_rounds} {incr clock_round} {
         puts [format "eco: %s %s to %s for %s (%.3f ns)" $name $master $larger_clock_buffer($master) [$net getName] $slew]
     }
 
-    if {[llength $resized] == 0} {
+    if {[llength $resized] == 0 && [llength $split] == 0} {
         break
     }
     global_route -start_incremental
@@ -219,7 +257,26 @@ for {set clock_round 1} {$clock_round <= $eco_clock_rounds} {incr clock_round} {
         }
         lappend edited $inst
     }
-    route_touched [legalize_edits $edited]
+    set split_nets [dict create]
+    foreach entry $split {
+        lassign $entry inst net far
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$clock_round"]
+        set copy_net [odb::dbNet_create $block "[$net getName]_copy$clock_round"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        [$copy findITerm X] connect $copy_net
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setOrient [$inst getOrient]
+        lassign [$inst getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        dict set split_nets [$net getName] $net
+        lappend edited $copy
+    }
+    route_touched [dict merge [legalize_edits $edited] $split_nets]
 }
 
 # signal nets that still break the slew limit run round a macro column, from one channel's outer end
