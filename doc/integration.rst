@@ -110,16 +110,16 @@ one timing must have none in the other. A port whose only bound is a path delay
 
 .. begin generated models, by make views-commit (scripts/integration_tables.py)
 
-In run S7 (commit fa8e3d1) the models agree with flat timing of the routed
+In run S8 (commit e7d6b6d) the models agree with flat timing of the routed
 netlist as follows, against a tolerance of 0.020 ns.
 
-============  =============  =======================  =====================
+============  =============  =======================  ======================
 Corner        Arcs compared  Largest difference (ns)  On
-============  =============  =======================  =====================
-ss_100C_1v60  364            -0.0128                  ``tm_index[6]`` setup
-tt_025C_1v80  364            -0.0065                  ``tm_index[5]`` setup
-ff_n40C_1v95  364            -0.0044                  ``tm_index[5]`` setup
-============  =============  =======================  =====================
+============  =============  =======================  ======================
+ss_100C_1v60  364            -0.0124                  ``eq_sample[2]`` setup
+tt_025C_1v80  364            -0.0072                  ``haddr[2]`` hold
+ff_n40C_1v95  364            -0.0028                  ``tm_index[8]`` setup
+============  =============  =======================  ======================
 
 .. end generated models
 
@@ -145,7 +145,7 @@ Outline and pins
 
 .. begin generated pins, by make views-commit (scripts/integration_tables.py)
 
-In run S7 (commit fa8e3d1) the block is 1211.64 um wide and 1928.48 um tall.
+In run S8 (commit e7d6b6d) the block is 1211.64 um wide and 1928.48 um tall.
 Positions are the pin centres, in um from the lower left corner, along the edge
 (y on the west and east edges, x on the north edge).
 
@@ -184,7 +184,7 @@ pins. They join the met4 straps of the block and the macros' supply stripes.
 
 .. begin generated straps, by make views-commit (scripts/integration_tables.py)
 
-In run S7 (commit fa8e3d1) these straps run from the west edge to the east
+In run S8 (commit e7d6b6d) these straps run from the west edge to the east
 edge. Centres are in um from the south edge.
 
 =====  ======  ==========  ==========  ============  ===========
@@ -266,19 +266,19 @@ arcs for each clock.
 
 .. begin generated clocks, by make views-commit (scripts/integration_tables.py)
 
-Insertion delay from the clock port to the register clock pins in run S7
-(commit fa8e3d1), on the router's extraction and without derates, in ns. The
+Insertion delay from the clock port to the register clock pins in run S8
+(commit e7d6b6d), on the router's extraction and without derates, in ns. The
 last column gives the SRAM clock pin farthest from the register mean.
 
 =======  ============  =====  =====  =====  =====  =========
 Clock    Corner        Mean   Min    Max    Skew   SRAM pins
 =======  ============  =====  =====  =====  =====  =========
-dsp_clk  ss_100C_1v60  4.684  4.509  5.012  0.503  0.153
-dsp_clk  tt_025C_1v80  2.659  2.542  2.840  0.298  0.091
-dsp_clk  ff_n40C_1v95  1.820  1.735  1.952  0.217  0.075
-hclk     ss_100C_1v60  1.705  1.666  1.761  0.095
-hclk     tt_025C_1v80  0.972  0.955  0.993  0.038
-hclk     ff_n40C_1v95  0.668  0.657  0.675  0.019
+dsp_clk  ss_100C_1v60  5.068  4.913  5.402  0.489  0.152
+dsp_clk  tt_025C_1v80  2.870  2.757  3.068  0.310  0.108
+dsp_clk  ff_n40C_1v95  1.965  1.867  2.104  0.237  0.081
+hclk     ss_100C_1v60  1.879  1.818  1.918  0.100
+hclk     tt_025C_1v80  1.078  1.045  1.103  0.058
+hclk     ff_n40C_1v95  0.744  0.722  0.767  0.045
 =======  ============  =====  =====  =====  =====  =========
 
 .. end generated clocks
@@ -316,7 +316,7 @@ leaves to it, with a max delay that also leaves out clock latency.
 
 .. begin generated reset, by make views-commit (scripts/integration_tables.py)
 
-In run S7 (commit fa8e3d1) the ports below reach their first register at the
+In run S8 (commit e7d6b6d) the ports below reach their first register at the
 arrival given, from a driver at the pin. The required time is the bound of
 their path delay with the register's recovery time applied, and the slack is
 what is left to the top. The last column gives how much more the models allow
@@ -325,9 +325,9 @@ what is left to the top. The last column gives how much more the models allow
 =========  ============  =======  ========  ===============  ===============
 Port       Corner        Arrival  Required  Left to the top  Model looser by
 =========  ============  =======  ========  ===============  ===============
-dsp_rst_n  ss_100C_1v60  0.569    12.800    12.231           +4.796
-dsp_rst_n  tt_025C_1v80  0.309    12.800    12.491           +2.617
-dsp_rst_n  ff_n40C_1v95  0.200    12.800    12.600           +1.695
+dsp_rst_n  ss_100C_1v60  0.355    12.800    12.445           +5.292
+dsp_rst_n  tt_025C_1v80  0.185    12.800    12.615           +2.877
+dsp_rst_n  ff_n40C_1v95  0.122    12.800    12.678           +1.874
 =========  ============  =======  ========  ===============  ===============
 
 .. end generated reset
@@ -401,7 +401,7 @@ SRAMs are not scanned.
 
 .. begin generated scan, by make views-commit (scripts/integration_tables.py)
 
-The chains of run S7 (commit fa8e3d1).
+The chains of run S8 (commit e7d6b6d).
 
 =====  =======  =========  ==============  ===============
 Chain  Clock    Registers  Input           Output
