@@ -61,16 +61,20 @@ North strip       45 um            46.9 um
 
 The macro's read port (``dout1``) is on its north edge in orientation R0 and its write data
 (``din0``) and port-0 read data (``dout0``) on its south edge. MX reverses them. The two banks of
-coefficient words 0 and 1 face each other across channel ab, and those of word 2 across channel cd,
-so each word's bank multiplexers stand between its two banks. The profile banks face their write
-edges into channel cd, because the detector's write-back is its longest path and a profile bank
-writing from the north strip missed it by 0.63 ns (run R55).
+coefficient words 0 and 1 face each other across channel ab, so each word's bank multiplexers stand
+between its two banks. Bank 0 of word 2 reads into channel bc, where the canceller and the adapter
+take the word and the bank multiplexers of word 2 stand, and writes from channel cd; bank 1 of word
+2 reads into cd. With bank 0 reading into cd as well (run S7), its read data, forwarding and bus
+reads crossed row C beside a full east strip and went round through the band and channel ab, which
+made the slew misses of S7 (runs R65 to R72). The profile banks face their write edges into channel
+cd, because the detector's write-back is its longest path and a profile bank writing from the north
+strip missed it by 0.63 ns (run R55).
 
 ========== ========================================= =========================================
 Row        West column                               East column
 ========== ========================================= =========================================
 D (north)  profile bank 1, R0 (writes into cd)       coefficient bank 1, word 2, MX (reads cd)
-C          profile bank 0, MX (writes into cd)       coefficient bank 0, word 2, R0 (reads cd)
+C          profile bank 0, MX (writes into cd)       coefficient bank 0, word 2, MX (reads bc)
 B          coefficient bank 1, word 0, MX (reads ab) coefficient bank 1, word 1, MX (reads ab)
 A (south)  coefficient bank 0, word 0, R0 (reads ab) coefficient bank 0, word 1, R0 (reads ab)
 ========== ========================================= =========================================

@@ -13,8 +13,12 @@ Runs without a row decided nothing that a later run did not decide again.
 The build folders of the runs up to R45 were not kept, so only the figures in
 the rows and records below remain of them. From R46 on every layout run has a
 row. R46 to R62 were made from the working tree on top of commit e82e132,
-whose result is commits 8d963cb, bba3096 and fa8e3d1, and R63 and R64 from
-that of commit 0a8bf48.
+whose result is commits 8d963cb, bba3096 and fa8e3d1, R63 and R64 from
+that of commit 0a8bf48, and R65 to R72 from that of commit 0c4a35e, whose
+result is commits f6aca53 to 93f36d6 (``closure_48``). For R65 to R72 the
+WNS and hold columns give the global route's figures where the run stopped
+there, and the ECO stage's final check otherwise; sign-off's slack and
+electrical figures for them are in ``closure_48``.
 
 .. list-table::
    :header-rows: 1
@@ -439,6 +443,86 @@ that of commit 0a8bf48.
      - 25
      -
      -
+   * - R65
+     - 0c4a35e
+     - nets that cross a macro row kept to met3-met4
+     - routed, ECO
+     - +0.237
+     - -
+     - +0.096
+     - 0
+     - 0
+     - -
+   * - R66
+     - 0c4a35e
+     - as R65, with every net of 400 um or more
+     - global route
+     - +0.414
+     - -
+     - +0.100
+     - 1
+     - -
+     - -
+   * - R67
+     - 0c4a35e
+     - R65 with 0.45 ns setup margin in the routed repairs
+     - routed, ECO
+     - +0.347
+     - -
+     - +0.070
+     - 0
+     - 0
+     - -
+   * - R68
+     - 0c4a35e
+     - crossing nets bounded to half perimeter plus 900 um (met1-met4; met3-met4)
+     - global route
+     - +0.166; -0.255
+     - -
+     - +0.102; +0.101
+     - 3; 3
+     - -
+     - -
+   * - R69
+     - 0c4a35e
+     - R68 with channel bc 14 um taller
+     - global route
+     - +0.113; -0.285
+     - -
+     - +0.102; +0.104
+     - 71; 66
+     - -
+     - -
+   * - R70
+     - 0c4a35e
+     - bank 0 of word 2 mirrored into channel bc, crossing nets on met3-met4, then clock gate copies sized in the ECO
+     - routed, ECO
+     - +0.074
+     - -
+     - +0.100
+     - 0
+     - 0
+     - -
+   * - R71
+     - 0c4a35e
+     - R70 without the layer rule
+     - routed, ECO stopped
+     - -0.751
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - R72
+     - 0c4a35e
+     - word 2 in row C of both columns, profile in row D
+     - global route
+     - -6.195
+     - -
+     - +0.032
+     - 14,401
+     - -
+     - -
 
 Records
 -------

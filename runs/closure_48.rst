@@ -1,5 +1,5 @@
 Routing at the specification's outline
-=====================================
+======================================
 
 The outline of the specification, 48% utilization at 1.6:1, gives a core of
 1,191.4 x 1,906.72 um and a die of 1,211.64 x 1,928.48 um (2,336,624 um2,
@@ -290,3 +290,96 @@ a way beside the column, were tried after S7 on commit 0a8bf48 and not kept:
 strips of 16.56 and 20.70 um (R63) overflowed by 66 with -0.570 ns of setup at
 the global route, and the east strip alone at 20.70 um (R64) by 25 with
 +0.044 ns, since each narrows the band that carries most of the wire.
+
+Closing slew and setup (R65 to R72)
+-----------------------------------
+
+Runs R65 to R72 were made from the working tree on top of commit 0c4a35e and
+judged by ``signoff run signoff/nlc.toml --only slack,electrical``, each with
+its own output folder; their result is commits f6aca53 to 93f36d6.
+
+Cause, read from S7. Sign-off's slew report names 46 pins on nets from the
+channel cd of the east column to its channel bc. The routed wires of the worst
+(read back from S7's database, wire by wire) run from cd west into the band,
+down the band to channel ab, east along ab to the east strip and up that strip
+to bc: 2.2 to 2.4 mm, of which 0.5 to 0.6 mm on met1 and up to 0.45 mm on met2,
+whose resistance per micron is five times that of met3 and met4. Their drivers
+are size 16 buffers already, so the slew is the wire's own. The nets carry the
+read data of both banks of coefficient word 2 (rows C and D of the east
+column, both reading into cd) to the bank multiplexers in channel bc, the
+forwarding and bus reads of bank 0 (whose write edge faced bc), and the
+adapter's write data back. The failing setup path of S7 runs through one of
+them (a 309 fF net behind a size 16 buffer). Channel bc is full at its west
+mouth, beside the band, where 150 pins of the write edges of B east and C east
+meet, and the east strip beside row C is full, so the router takes the long
+way. 458 nets at the clock tree have pins on both sides of a macro row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route (overflow, setup)
+     - Routed, ECO (setup, hold)
+     - Sign-off slack and electrical
+   * - R65
+     - nets that cross a macro row kept to met3-met4
+     - 0, -0.142
+     - +0.237, +0.096
+     - setup +0.286; 121 pins over the slew limit (worst 2.087 ns), 7 over
+       the load limit
+   * - R66
+     - as R65, with every net of 400 um or more (869 nets)
+     - 1, +0.414
+     - stopped in routing
+     -
+   * - R67
+     - R65 with 0.45 ns of setup margin in the routed repairs
+     - as R65
+     - +0.347, +0.070
+     - setup +0.430; 183 pins over the slew limit (worst 2.308 ns)
+   * - R68
+     - crossing nets bounded to their half perimeter plus 900 um, on
+       met1-met4 and on met3-met4
+     - 3 and 3 (channel bc, west mouth), +0.166 and -0.255
+     -
+     -
+   * - R69
+     - R68 with channel bc 14 um taller, taken from cd and north
+     - 71 and 66 (channel cd), +0.113 and -0.285
+     -
+     -
+   * - R70
+     - bank 0 of word 2 mirrored to read into channel bc, crossing nets on
+       met3-met4
+     - 0, +0.079
+     - +0.077, +0.101
+     - setup +0.371; 3 pins over the slew limit (0.552 ns), all on one copy
+       of a detector clock gate (size 1) that drives two tree buffers 90 um
+       off
+   * - R70, ECO again
+     - clock gate copies sized in the ECO's clock rounds
+     -
+     - +0.074, +0.100
+     - setup +0.271, hold +0.091; no pin over a limit
+   * - R71
+     - R70 without the layer rule
+     - 0, -0.528
+     - ECO stopped at -0.751
+     -
+   * - R72
+     - word 2 in row C (both columns, reading into bc), profile in row D
+     - 14,401, -6.195
+     -
+     -
+
+R65 and R67 show that the layer rule alone closes setup (sign-off and the
+router then agree within 0.1 ns) but sends more nets round through channel ab,
+because met3 in the channels fills: the slew count rose. R68 and R69 show that
+channel bc cannot take the crossing nets at its west mouth, and that the
+height it needs cannot be taken from channel cd. R70 removes most of the
+crossing instead: mirrored, the macro in slot C east reads into bc, beside the
+bank multiplexers, and writes from cd, so its read data, forwarding and bus
+reads stay in one channel, and only the read data of bank 1 and the write data
+cross row C. R71 shows that both changes are needed. R72 moved too much: the
+profile banks left the detector and the notch, and placement failed.
