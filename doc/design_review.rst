@@ -186,13 +186,14 @@ is the first sign-off of the routed layout of commit d4dd8dc.
        pins) and bus write data. Both nets on the seed 1 overflow (bit 28 of the write data of
        word 2 and bit 24 of the bus write data) run from channel bc past row C.
      - moderate
-     - None in the layout of S7. The case holds on the east column: nets from the outer end of
-       channel cd to that of channel bc, round coefficient bank 0 of word 2, find the east strip
-       full and go round through the band, up to 2.9 mm long, and break the slew limit. Repair on
-       the extracted routes in the ECO stage cuts the pins over the limit from 81 to 47, and the
-       rest are open.
-     - R59, R62, S7
-     - open: 47 pins over the slew limit on the router's extraction
+     - None in the layout of S7. The case held on the east column: nets from channel cd to
+       channel bc, round coefficient bank 0 of word 2, found the east strip full and went round
+       through the band and channel ab, up to 2.9 mm long, and broke the slew limit (46 pins at
+       ss in S7). Bank 0 of word 2 now reads into channel bc and writes from cd (slot C east
+       mirrored), so its read data, forwarding and bus reads stay in one channel, and the nets
+       that still cross a macro row keep to met3-met4.
+     - R65 to R72, S8
+     - closed: no pin over a limit in S8
    * - R8
      - The floorplan check of CI still holds the old slot map. On the placed redesign it fails
        macro_slots, for example because profile bank 1 stands flipped in row D west, where the

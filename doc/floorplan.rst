@@ -196,7 +196,8 @@ the clock's mean arrival (0.384 ns for ``dsp_clk`` and 0.5 ns for ``hclk``), tha
 pin lies within the same bound of the register mean, that no clock pin has a slew above 145 ps at
 the typical corner, and that no pin on a clock net breaks the constraints' slew limit. The 145 ps
 bound keeps 5 ps below the specification's 150 ps, because sign-off's extraction read clock-pin slew
-about 1% above the router's (150.28 ps against 149 ps on the same layout). Given a placed design
+about 1% above the router's (150.28 ps against 149 ps on the same layout); on the layout of run S8
+it read 135.4 ps where the router read 140 ps, so the gap has either sign. Given a placed design
 without a tree, the report fails.
 
 Once routed at the 48% outline, the inner nets of the gated trees of the notch state table read 0.3
@@ -206,6 +207,14 @@ two rounds. A leaf net slower than 0.20 ns at the slow corner, an inner net slow
 the clock path of a register more than 0.34 ns after the mean each get the next larger clock buffer,
 and only the resized buffers and their row neighbours move. On the layout of run S7 this resized 42
 buffers and left the worst register 0.321 ns from the mean and the worst clock pin at 135 ps.
+The tree builder's copies of a clock gate keep the gate's size, so a copy that is too slow takes the
+next larger gate (``sdlclkp_1`` to ``_2`` to ``_4``): one copy of a detector slot gate drove two tree
+buffers 90 um away with 0.552 ns of slew at ss in run R70. A leaf net whose driver is already the
+largest clock buffer, and whose clock pins lie partly more than 150 um from it, gives those far pins
+to a copy of the driver placed beside it on the same input net, so that each copy drives part of the
+wire and the registers keep their arrival. On the layout of run S8 the rounds resized 20 buffers
+and gates and copied one leaf buffer, whose ten registers had read 147 ps at tt, and left the worst
+register 0.334 ns from the mean at ss and the worst clock pin at 140 ps at tt.
 
 Routing
 -------
@@ -249,36 +258,36 @@ its typical view only.
 =============================================== ==================== ====================
 Result after routing (extracted, ``func`` mode)  ``dsp_clk``          ``hclk``
 =============================================== ==================== ====================
-Setup slack at ``ss_100C_1v60``                  +0.220 ns            +3.239 ns
-Hold slack at ``ff_n40C_1v95``                   +0.101 ns            +0.106 ns
+Setup slack at ``ss_100C_1v60``                  +0.341 ns            +3.577 ns
+Hold slack at ``ff_n40C_1v95``                   +0.071 ns            +0.130 ns
 =============================================== ==================== ====================
 
 ========================================== ===========================================
-Quantity                                   Routed design at 48% (run S7)
+Quantity                                   Routed design at 48% (layout of run S8)
 ========================================== ===========================================
-Cells, without taps, decap and fill        42,473
-Cell area, without taps, decap and fill    473,059 um2 (63.4% of the core outside the macros)
-Wire length                                2.62 m
+Cells, without taps, decap and fill        42,483
+Cell area, without taps, decap and fill    473,105 um2 (63.4% of the core outside the macros)
+Wire length                                2.49 m
 Router violations                          0
 Antenna violations                         0
-Pins over the slew limit                   47
-Worst clock-pin slew at ``tt_025C_1v80``   135 ps
+Pins over the slew limit                   0
+Worst clock-pin slew at ``tt_025C_1v80``   140 ps
 ========================================== ===========================================
 
-Sign-off's own extraction reads less setup slack on the notch state paths than the router's, a
-worst setup slack of -0.040 ns from ``u_profile_mem.s3_index[7]`` to ``u_notch.tm_index[0]``, and 46
-pins over the slew limit at the slow corner. Both stand open in ``signoff/pending``.
+Sign-off reads a setup slack of +0.367 ns and a hold slack of +0.080 ns on this layout, and no pin
+over a limit (run S8). In run S7 its extraction read -0.040 ns from ``u_profile_mem.s3_index[7]``
+to ``u_notch.tm_index[0]`` where the router read +0.220 ns, and 46 pins over the slew limit at the
+slow corner. Both came from nets between channels cd and bc of the east column: the read data,
+forwarding and bus reads of bank 0 of word 2, which read into cd then, and the read data of bank 1,
+found the east strip beside row C full and went round through the band, channel ab and the east
+strip beside row B, up to 2.9 mm long and partly on met1 and met2. The routing stage's repair on
+extracted routes left 81 such pins and the longer repair of the ECO stage 47, and repeaters placed
+in the band where those wires passed made timing worse. Bank 0 of word 2 now reads into bc, and the
+nets whose pins lie on both sides of a macro row (442 at the ECO stage) keep to met3 and met4, whose
+resistance per micron is a fifth of met1's and met2's; sign-off and the router then agree on setup
+within 0.03 ns (``runs/closure_48.rst``, R65 to R72).
 
-The pins over the slew limit lie on nets from the outer end of channel cd to that of channel bc, round
-coefficient bank 0 of word 2. A net between two channels of a column crosses the band or a side strip,
-since the macros leave only met4 beside their edges. The east strip is full with the macros' address pins and the
-forwarding paths of ``nlc_sram``, which take 32 nets of each macro from its write edge to its read
-edge, and such nets go round through the band, up to 2.9 mm long. The routing stage's repair on
-extracted routes leaves 81 such pins and the longer repair of the ECO stage 47. Repeaters placed in
-the band where those wires pass, tried in the ECO stage, made timing worse and the count higher, and
-were not kept.
-
-In ``shift`` mode the router reads a setup slack of +18.908 ns for ``dsp_clk`` and +32.339 ns for
+In ``shift`` mode the router reads a setup slack of +19.670 ns for ``dsp_clk`` and +32.677 ns for
 ``hclk``, and the hold slacks equal those of ``func`` mode.
 
 A last stage after the finish stage works on the routed database. It first resizes clock buffers as

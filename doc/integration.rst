@@ -211,7 +211,7 @@ the top may cross the block on met5. The block routes signals on met1 to met4
 only, which the view check confirms on the GDS.
 
 The static IR drop limit of 3% per rail covers the block's grid and the chip's
-grid together, because their drops add. Sign-off run S7 (commit ec16126) fed
+grid together, because their drops add. Sign-off run S8 (commit 940f79c) fed
 every strap of the block at both ends with an ideal supply (the feed points of
 ``signoff/nlc_power.toml``, which ``scripts/power_sources.py`` takes from the
 routed DEF) and assumed 4 mW per SRAM. The vccd1 strap at y = 25.50 um ends at
@@ -221,8 +221,8 @@ reach it, and it was fed at those ends.
 ======= ============ ============================================================= ===========
 Rail    Static drop  Worst point                                                   Feed points
 ======= ============ ============================================================= ===========
-vccd1   0.162%       2.92 mV at a logic cell at (507.15, 1030.88) um               78
-vssd1   0.132%       2.37 mV at a clock buffer at (622.84, 489.60) um              76
+vccd1   0.168%       3.02 mV at a hold buffer at (509.68, 1020.00) um              78
+vssd1   0.133%       2.40 mV at a clock buffer at (585.12, 968.32) um              76
 ======= ============ ============================================================= ===========
 
 The block's own drop is thus at most 0.17% per rail, which leaves 2.83% per rail
@@ -230,18 +230,18 @@ to the chip's grid up to the strap ends. The met4 straps stand at 165.6 um, a
 third as many as in run S5, whose drop was 0.10% per rail. The SRAM's power is
 an assumption, so the block's figure is an estimate.
 
-The power of run S7 was taken on the testbench's workload (``test=workload``,
+The power of run S8 was taken on the testbench's workload (``test=workload``,
 from 4,016 ns to 151,738 ns) at tt_025C_1v80 in the functional mode, with the
 activity of a simulation without cell delays, so glitch power is left out.
 
 ================================= =========
 Group                             Power
 ================================= =========
-Clock network                     11.3 mW
+Clock network                     11.8 mW
 Registers                         14.0 mW
-Combinational logic               7.2 mW
+Combinational logic               7.4 mW
 SRAM macros (an estimate)         56.1 mW
-Total                             88.5 mW
+Total                             89.2 mW
 ================================= =========
 
 Clocks

@@ -448,81 +448,91 @@ electrical figures for them are in ``closure_48``.
      - nets that cross a macro row kept to met3-met4
      - routed, ECO
      - +0.237
-     - -
+     -
      - +0.096
      - 0
      - 0
-     - -
+     -
    * - R66
      - 0c4a35e
      - as R65, with every net of 400 um or more
      - global route
      - +0.414
-     - -
+     -
      - +0.100
      - 1
-     - -
-     - -
+     -
+     -
    * - R67
      - 0c4a35e
      - R65 with 0.45 ns setup margin in the routed repairs
      - routed, ECO
      - +0.347
-     - -
+     -
      - +0.070
      - 0
      - 0
-     - -
+     -
    * - R68
      - 0c4a35e
      - crossing nets bounded to half perimeter plus 900 um (met1-met4; met3-met4)
      - global route
      - +0.166; -0.255
-     - -
+     -
      - +0.102; +0.101
      - 3; 3
-     - -
-     - -
+     -
+     -
    * - R69
      - 0c4a35e
      - R68 with channel bc 14 um taller
      - global route
      - +0.113; -0.285
-     - -
+     -
      - +0.102; +0.104
      - 71; 66
-     - -
-     - -
+     -
+     -
    * - R70
      - 0c4a35e
      - bank 0 of word 2 mirrored into channel bc, crossing nets on met3-met4, then clock gate copies sized in the ECO
      - routed, ECO
      - +0.074
-     - -
+     -
      - +0.100
      - 0
      - 0
-     - -
+     -
    * - R71
      - 0c4a35e
      - R70 without the layer rule
      - routed, ECO stopped
      - -0.751
-     - -
-     - -
+     -
+     -
      - 0
-     - -
-     - -
+     -
+     -
    * - R72
      - 0c4a35e
      - word 2 in row C of both columns, profile in row D
      - global route
      - -6.195
-     - -
+     -
      - +0.032
      - 14,401
-     - -
-     - -
+     -
+     -
+   * - S8
+     - 940f79c
+     - make signoff from a clean checkout at the 48% outline
+     - SIGNOFF PASS
+     - +0.367
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 473,105
 
 Records
 -------
@@ -539,3 +549,5 @@ Records
    closure_48
    signoff_s7
    release_1_0
+   signoff_s8
+   release_1_1

@@ -383,3 +383,7 @@ bank multiplexers, and writes from cd, so its read data, forwarding and bus
 reads stay in one channel, and only the read data of bank 1 and the write data
 cross row C. R71 shows that both changes are needed. R72 moved too much: the
 profile banks left the detector and the notch, and placement failed.
+
+The layout of commit 940f79c, built with these changes, is signed off in run
+S8 (``runs/signoff_s8.rst``): SIGNOFF PASS with nothing pending, setup +0.367
+ns at ss and hold +0.080 ns at ff, and no pin over a slew, load or fanout limit.
