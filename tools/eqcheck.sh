@@ -10,6 +10,7 @@ edit=""
 expect=equivalent
 job=""
 golden_database=""
+scan_mode=0
 
 fail() {
     echo "equivalence FAIL: $*"
@@ -27,6 +28,7 @@ while [ $# -gt 0 ]; do
         --expect) expect=$2; shift 2 ;;
         --job) job=$2; shift 2 ;;
         --golden-database) golden_database=$2; shift 2 ;;
+        --scan-mode) scan_mode=$2; shift 2 ;;
         -*) fail "unknown option $1" ;;
         *) break ;;
     esac
@@ -40,6 +42,10 @@ job=${job:-$tools/eqcheck_job.yaml}
 for input in "$database" "$macro_dir/$macro.v" "$job" ${edit:+"$edit"} ${golden_database:+"$golden_database"}; do
     [ -e "$input" ] || fail "missing input $input"
 done
+case $scan_mode in
+    0|1) ;;
+    *) fail "--scan-mode takes 0 (functional) or 1 (capture), not $scan_mode" ;;
+esac
 case $expect in
     equivalent|different) ;;
     *) fail "--expect takes equivalent or different, not $expect" ;;
@@ -94,7 +100,7 @@ if [ -n "$golden_database" ]; then
     golden="the netlist of $golden_database"
 fi
 
-sed -e "s|@CELL_LIBERTY@|$cell_liberty|" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
+sed -e "s|@CELL_LIBERTY@|$cell_liberty|" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" -e "s|@SCAN_MODE@|$scan_mode|" \
     "$job" > "$root/job.yaml"
 
 (cd "$root" && eqcheck --config job.yaml > run.log 2>&1)
