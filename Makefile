@@ -7,12 +7,13 @@ SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 REPORT_DIR := $(FLOW_DIR)/reports
 
-SDC_FLOW := constraints/nlc_func_clocks.sdc constraints/nlc_dsp_ports.sdc constraints/nlc_ahb_ports.sdc \
-            constraints/nlc_scan_ports.sdc constraints/nlc_crossings.sdc constraints/nlc_limits.sdc constraints/nlc_derates.sdc
+SDC_COMMON := constraints/nlc_dsp_ports.sdc constraints/nlc_ahb_ports.sdc constraints/nlc_scan_ports.sdc
+SDC_BOUNDS := constraints/nlc_crossings.sdc constraints/nlc_limits.sdc constraints/nlc_derates.sdc
+SDC_FLOW := constraints/nlc_func_clocks.sdc $(SDC_COMMON) constraints/nlc_dsp_reset.sdc $(SDC_BOUNDS)
 SDC_FUNC := $(SDC_FLOW) constraints/nlc_func_mode.sdc
-SDC_SHIFT := constraints/nlc_shift_clocks.sdc constraints/nlc_dsp_ports.sdc constraints/nlc_ahb_ports.sdc \
-             constraints/nlc_scan_ports.sdc constraints/nlc_crossings.sdc constraints/nlc_limits.sdc constraints/nlc_derates.sdc \
+SDC_SHIFT := constraints/nlc_shift_clocks.sdc $(SDC_COMMON) constraints/nlc_dsp_reset.sdc $(SDC_BOUNDS) \
              constraints/nlc_shift_mode.sdc
+SDC_CAPTURE := constraints/nlc_func_clocks.sdc $(SDC_COMMON) $(SDC_BOUNDS) constraints/nlc_capture_mode.sdc
 
 MACRO_VIEWS := $(MACRO_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
                $(MACRO_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
@@ -209,7 +210,8 @@ eqcheck-selftest: $(FLOW_DIR)/4_place.odb
 	$(EQUIVALENCE_COMMAND) --database $< --macro-dir $(MACRO_DIR) --out $(EQUIVALENCE_DIR)/selftest \
 	    --edit tests/cases/eqcheck_output_tied.sed --expect different $(RTL)
 
-# the routed netlist is proved against the placed one, which is proved against the RTL
+# the routed netlist is proved against the placed one, which is proved against the RTL, with scan_mode
+# low and again high, as in capture
 
 EQUIVALENCE_STAGE ?= 9_eco
 
@@ -219,6 +221,10 @@ eqcheck-final: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb
 	$(EQUIVALENCE_COMMAND) --database $(FLOW_DIR)/4_place.odb --macro-dir $(MACRO_DIR) --out $(EQUIVALENCE_DIR)/final/placed $(RTL)
 	$(EQUIVALENCE_LAYOUT_COMMAND) --golden-database $(FLOW_DIR)/4_place.odb --database $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb \
 	    --macro-dir $(MACRO_DIR) --out $(EQUIVALENCE_DIR)/final/routed $(RTL)
+	$(EQUIVALENCE_COMMAND) --scan-mode 1 --database $(FLOW_DIR)/4_place.odb --macro-dir $(MACRO_DIR) \
+	    --out $(EQUIVALENCE_DIR)/final/capture_placed $(RTL)
+	$(EQUIVALENCE_LAYOUT_COMMAND) --scan-mode 1 --golden-database $(FLOW_DIR)/4_place.odb \
+	    --database $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb --macro-dir $(MACRO_DIR) --out $(EQUIVALENCE_DIR)/final/capture_routed $(RTL)
 
 eqcheck-final-selftest: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb
 	$(EQUIVALENCE_LAYOUT_COMMAND) --golden-database $(FLOW_DIR)/4_place.odb --database $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb \

@@ -79,6 +79,7 @@
       "constraints/nlc_dsp_ports.sdc",
       "constraints/nlc_ahb_ports.sdc",
       "constraints/nlc_scan_ports.sdc",
+      "constraints/nlc_dsp_reset.sdc",
       "constraints/nlc_crossings.sdc",
       "constraints/nlc_limits.sdc",
       "constraints/nlc_derates.sdc",

@@ -21,11 +21,15 @@ model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/nlc_func_clocks.sdc", "constraints/nlc_dsp_ports.sdc", "constraints/nlc_ahb_ports.sdc", "constraints/nlc_scan_ports.sdc", "constraints/nlc_crossings.sdc", "constraints/nlc_limits.sdc", "constraints/nlc_derates.sdc", "constraints/nlc_func_mode.sdc"]
+sdc = ["constraints/nlc_func_clocks.sdc", "constraints/nlc_dsp_ports.sdc", "constraints/nlc_ahb_ports.sdc", "constraints/nlc_scan_ports.sdc", "constraints/nlc_dsp_reset.sdc", "constraints/nlc_crossings.sdc", "constraints/nlc_limits.sdc", "constraints/nlc_derates.sdc", "constraints/nlc_func_mode.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/nlc_shift_clocks.sdc", "constraints/nlc_dsp_ports.sdc", "constraints/nlc_ahb_ports.sdc", "constraints/nlc_scan_ports.sdc", "constraints/nlc_crossings.sdc", "constraints/nlc_limits.sdc", "constraints/nlc_derates.sdc", "constraints/nlc_shift_mode.sdc"]
+sdc = ["constraints/nlc_shift_clocks.sdc", "constraints/nlc_dsp_ports.sdc", "constraints/nlc_ahb_ports.sdc", "constraints/nlc_scan_ports.sdc", "constraints/nlc_dsp_reset.sdc", "constraints/nlc_crossings.sdc", "constraints/nlc_limits.sdc", "constraints/nlc_derates.sdc", "constraints/nlc_shift_mode.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/nlc_func_clocks.sdc", "constraints/nlc_dsp_ports.sdc", "constraints/nlc_ahb_ports.sdc", "constraints/nlc_scan_ports.sdc", "constraints/nlc_crossings.sdc", "constraints/nlc_limits.sdc", "constraints/nlc_derates.sdc", "constraints/nlc_capture_mode.sdc"]
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
