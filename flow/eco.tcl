@@ -327,7 +327,49 @@ if {$swapped == 0} {
     error "eco: no instance of [join [dict keys $eco_swaps] {, }] found"
 }
 
-
+# scan_mode passes dsp_rst_n straight to the dsp registers in capture, where the tester releases it on
+# a dsp_clk edge, while the synchronizer's own registers still take it from the port buffer. Those two
+# get delay cells in front of their reset pins, so that their removal check holds in capture too
+set reset_sync_pins {}
+foreach inst [$block getInsts] {
+    if {[string match {u_dsp_reset_sync.stage*} [$inst getName]]} {
+        set pin [$inst findITerm RESET_B]
+        if {$pin eq "NULL"} {
+            error "eco: [$inst getName] has no RESET_B"
+        }
+        lappend reset_sync_pins $pin
+    }
+}
+if {[llength $reset_sync_pins] != 2} {
+    error "eco: [llength $reset_sync_pins] reset synchronizer registers found, not 2"
+}
+set reset_net [[lindex $reset_sync_pins 0] getNet]
+if {[[lindex $reset_sync_pins 1] getNet] ne $reset_net} {
+    error "eco: the reset synchronizer registers take their resets from different nets"
+}
+dict set touched_nets [$reset_net getName] $reset_net
+lassign [[[lindex $reset_sync_pins 0] getInst] getLocation] reset_x reset_y
+set delay_cells {}
+set driven $reset_net
+set index 0
+foreach master_name $reset_sync_delay_cells {
+    incr index
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "reset_sync_delay_$index"]
+    set net [odb::dbNet_create $block "reset_sync_delay_net_$index"]
+    [$cell findITerm A] connect $driven
+    [$cell findITerm X] connect $net
+    $cell setLocation $reset_x $reset_y
+    $cell setPlacementStatus PLACED
+    lappend delay_cells $cell
+    dict set touched_nets [$net getName] $net
+    set driven $net
+}
+foreach pin $reset_sync_pins {
+    $pin disconnect
+    $pin connect $driven
+}
+puts "eco: [llength $delay_cells] delay cells in front of the reset synchronizer"
+set touched_nets [dict merge $touched_nets [legalize_edits $delay_cells]]
 
 # the new masters' pin shapes differ, so the nets on them are routed again
 puts "eco: $swapped instances swapped, [dict size $touched_nets] nets to route again"

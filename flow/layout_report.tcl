@@ -15,7 +15,8 @@ set_wire_rc -clock -layer met4
 hook_extract_routed $::flow_dir/extraction.rules
 
 set summary [open $report_dir/routed_$mode.txt w]
-foreach clock {dsp_clk hclk} {
+# recovery and removal of the resets are in the group asynchronous
+foreach clock {dsp_clk hclk asynchronous} {
     foreach corner {ss ff} delay {max min} check {setup hold} {
         set paths [find_timing_paths -path_group $clock -corner $corner -path_delay $delay -sort_by_slack \
             -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]

@@ -99,6 +99,9 @@ set eco_fill_reach 40.0
 set eco_max_displacement {200 40}
 set eco_neighbour_reach 15.0
 set eco_repair_rounds 8
+# in capture the synchronizer's two registers, late on the tree, missed removal from dsp_rst_n by
+# 1.07 ns at ss; two delay cells give them about 1.9 ns more at ss and 0.7 ns at ff
+set reset_sync_delay_cells {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd3_1}
 
 # routing; met5 carries only the supply straps
 set route_layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}

@@ -59,6 +59,11 @@ name = ["irq", "scan_out"]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
+name = "dsp_rst_n"
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
 name = ["fb_valid", "fb_index", "fb_sample"]
 modes = ["shift"]
 input_ns = [0.0, 5.8]
@@ -93,6 +98,12 @@ scheme = "reset"
 from = ["dsp_rst_n"]
 modes = ["func"]
 reason = "asynchronous dsp reset, released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["dsp_rst_n"]
+modes = ["shift"]
+reason = "scan_mode passes dsp_rst_n past its synchronizer in shift, where the tester holds it high from before the first shift clock until after the last, so no register sees it change"
 
 [[crossing]]
 scheme = "synchroniser"
