@@ -136,7 +136,9 @@ layout-report: $(FLOW_DIR)/9_eco.odb
 	    $(FLOW_DIR)/layout_report_func.log flow/layout_report.tcl > /dev/null || { tail -20 $(FLOW_DIR)/layout_report_func.log; exit 1; }
 	REPORT_STAGE=9_eco REPORT_MODE=shift REPORT_SDC="$(SDC_SHIFT)" $(LAYOUT_COMMAND) $(LAYOUT_LOG) \
 	    $(FLOW_DIR)/layout_report_shift.log flow/layout_report.tcl > /dev/null || { tail -20 $(FLOW_DIR)/layout_report_shift.log; exit 1; }
-	@cat $(REPORT_DIR)/global_route.txt $(REPORT_DIR)/routed_func.txt $(REPORT_DIR)/routed_shift.txt
+	REPORT_STAGE=9_eco REPORT_MODE=capture REPORT_SDC="$(SDC_CAPTURE)" $(LAYOUT_COMMAND) $(LAYOUT_LOG) \
+	    $(FLOW_DIR)/layout_report_capture.log flow/layout_report.tcl > /dev/null || { tail -20 $(FLOW_DIR)/layout_report_capture.log; exit 1; }
+	@cat $(REPORT_DIR)/global_route.txt $(REPORT_DIR)/routed_func.txt $(REPORT_DIR)/routed_shift.txt $(REPORT_DIR)/routed_capture.txt
 
 layout: cts route finish eco gds clock-report layout-report
 
@@ -326,15 +328,18 @@ own-checks: scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest latency-chec
 include tools/views.mk
 
 VIEWS_DIR := $(BUILD)/views
-VIEW_MODES := func shift
+VIEW_MODES := func shift capture
+SDC_func := $(SDC_FUNC)
+SDC_shift := $(SDC_SHIFT)
+SDC_capture := $(SDC_CAPTURE)
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_COMMON := $(FLOW_DIR)/9_eco.odb flow/views.tcl flow/corners.tcl flow/stages.tcl flow/settings.tcl $(MACRO_VIEWS) tools/tools.mk \
                $(LAYOUT_HOOKS)
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,nlc.gds nlc.lef nlc.v nlc_power.v $(foreach mode,$(VIEW_MODES),nlc_$(mode).sdc) \
-              $(foreach corner,$(VIEW_CORNERS),nlc_$(corner).lib nlc_$(corner).spef))
+              $(foreach corner,$(VIEW_CORNERS),nlc_$(corner).spef $(foreach mode,$(VIEW_MODES),nlc_$(mode)_$(corner).lib)))
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 VIEW_REPORTS := $(addprefix $(VIEW_CHECK_DIR)/,router.txt $(foreach mode,$(VIEW_MODES),sdc_$(mode).txt) \
-                $(foreach corner,$(VIEW_CORNERS),flat_$(corner).txt model_$(corner).txt))
+                $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),flat_$(mode)_$(corner).txt model_$(mode)_$(corner).txt)))
 VIEWS_SELFTEST_DIR := $(CHECK_DIR)/views_selftest
 
 .PHONY: views views-check views-check-selftest views-commit
@@ -355,20 +360,27 @@ $(VIEWS_DIR)/sessions/abstract/nlc.lef $(VIEWS_DIR)/nlc.v $(VIEWS_DIR)/nlc_power
 $(VIEWS_DIR)/nlc.lef: $(VIEWS_DIR)/sessions/abstract/nlc.lef doc/interface.rst scripts/order_lef.py scripts/pin_tables.py
 	python3 scripts/order_lef.py --lef $< --interface doc/interface.rst --out $@
 
-$(VIEWS_DIR)/nlc_func.sdc: $(VIEW_COMMON) $(SDC_FUNC)
-	$(call view_run,func,$(SDC_FUNC))
-
-$(VIEWS_DIR)/nlc_shift.sdc: $(VIEW_COMMON) $(SDC_SHIFT)
-	$(call view_run,shift,$(SDC_SHIFT))
-
-# the timing views are of the functional mode, one corner a session
-define view_corner
-$(VIEWS_DIR)/nlc_$(2).lib $(VIEWS_DIR)/nlc_$(2).spef &: $(VIEW_COMMON) $(SDC_FUNC)
-	$$(call view_run,$(1),$(SDC_FUNC))
+define view_sdc
+$(VIEWS_DIR)/nlc_$(1).sdc: $(VIEW_COMMON) $(SDC_$(1))
+	$$(call view_run,$(1),$(SDC_$(1)))
 endef
-$(eval $(call view_corner,ss,ss_100C_1v60))
-$(eval $(call view_corner,tt,tt_025C_1v80))
-$(eval $(call view_corner,ff,ff_n40C_1v95))
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode))))
+
+# the parasitics of each corner, and a timing model of each mode at each corner, one session each
+define view_corner
+$(VIEWS_DIR)/nlc_$(2).spef: $(VIEW_COMMON)
+	$$(call view_run,spef_$(1),)
+endef
+
+define view_model
+$(VIEWS_DIR)/nlc_$(1)_$(3).lib: $(VIEWS_DIR)/nlc_$(3).spef $(VIEW_COMMON) $(SDC_$(1))
+	$$(call view_run,$(1)_$(2),$(SDC_$(1)))
+endef
+
+VIEW_CORNER_PAIRS := ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95
+$(foreach pair,$(VIEW_CORNER_PAIRS),$(eval $(call view_corner,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+$(foreach mode,$(VIEW_MODES),$(foreach pair,$(VIEW_CORNER_PAIRS),\
+    $(eval $(call view_model,$(mode),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
 
 # each view read back as the top reads it, with reports in $(1)/check: the abstract and the netlist by
 # the router, the constraints and the timing models by static timing
@@ -376,11 +388,11 @@ view_read_abstract = mkdir -p $(1)/check && VIEWS_DIR=$(1) VIEW_REPORT=$(1)/chec
     $(LAYOUT_LOG) $(1)/check/router.log scripts/read_abstract.tcl > /dev/null \
     || { tail -20 $(1)/check/router.log; exit 1; }
 
-# static timing of kind $(2) (flat, model or constraints) at corner $(3) under the constraints $(4),
-# reported as $(5)
-view_timing = mkdir -p $(1)/check && VIEWS_DIR=$(1) VIEW_TIMING=$(2) VIEW_CORNER=$(3) VIEW_SDC="$(4)" \
-    VIEW_REPORT=$(1)/check/$(5).txt $(TIMING_COMMAND) scripts/view_timing.tcl > $(1)/check/$(5).log 2>&1 \
-    || { tail -20 $(1)/check/$(5).log; exit 1; }
+# static timing of kind $(2) (flat, model or constraints) of mode $(3) at corner $(4) under the
+# constraints $(5), reported as $(6)
+view_timing = mkdir -p $(1)/check && VIEWS_DIR=$(1) VIEW_TIMING=$(2) VIEW_MODE=$(3) VIEW_CORNER=$(4) VIEW_SDC="$(5)" \
+    VIEW_REPORT=$(1)/check/$(6).txt $(TIMING_COMMAND) scripts/view_timing.tcl > $(1)/check/$(6).log 2>&1 \
+    || { tail -20 $(1)/check/$(6).log; exit 1; }
 
 $(VIEW_CHECK_DIR)/router.txt: $(VIEWS_DIR)/nlc.lef $(VIEWS_DIR)/nlc.v $(MACRO_VIEWS) scripts/read_abstract.tcl tools/tools.mk tools/views.mk
 	$(call view_read_abstract,$(VIEWS_DIR))
@@ -389,20 +401,20 @@ $(VIEW_CHECK_DIR)/router.txt: $(VIEWS_DIR)/nlc.lef $(VIEWS_DIR)/nlc.v $(MACRO_VI
 define view_check_mode
 $(VIEW_CHECK_DIR)/sdc_$(1).txt: $(VIEWS_DIR)/nlc_$(1).sdc $(VIEWS_DIR)/nlc.v $(VIEWS_DIR)/nlc_ss_100C_1v60.spef \
         scripts/view_timing.tcl tools/views.mk
-	$$(call view_timing,$(VIEWS_DIR),constraints,ss_100C_1v60,$(VIEWS_DIR)/nlc_$(1).sdc,sdc_$(1))
+	$$(call view_timing,$(VIEWS_DIR),constraints,$(1),ss_100C_1v60,$(VIEWS_DIR)/nlc_$(1).sdc,sdc_$(1))
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call view_check_mode,$(mode))))
 
 # flat timing of the routed netlist and timing of the model in a wrapper, under the constraints that
 # wrote the model
 define view_check_corner
-$(VIEW_CHECK_DIR)/flat_$(1).txt: $(VIEWS_DIR)/nlc.v $(VIEWS_DIR)/nlc_$(1).spef $(SDC_FUNC) scripts/view_timing.tcl tools/views.mk
-	$$(call view_timing,$(VIEWS_DIR),flat,$(1),$(SDC_FUNC),flat_$(1))
+$(VIEW_CHECK_DIR)/flat_$(1)_$(2).txt: $(VIEWS_DIR)/nlc.v $(VIEWS_DIR)/nlc_$(2).spef $(SDC_$(1)) scripts/view_timing.tcl tools/views.mk
+	$$(call view_timing,$(VIEWS_DIR),flat,$(1),$(2),$(SDC_$(1)),flat_$(1)_$(2))
 
-$(VIEW_CHECK_DIR)/model_$(1).txt: $(VIEWS_DIR)/nlc.v $(VIEWS_DIR)/nlc_$(1).lib $(SDC_FUNC) scripts/view_timing.tcl tools/views.mk
-	$$(call view_timing,$(VIEWS_DIR),model,$(1),$(SDC_FUNC),model_$(1))
+$(VIEW_CHECK_DIR)/model_$(1)_$(2).txt: $(VIEWS_DIR)/nlc.v $(VIEWS_DIR)/nlc_$(1)_$(2).lib $(SDC_$(1)) scripts/view_timing.tcl tools/views.mk
+	$$(call view_timing,$(VIEWS_DIR),model,$(1),$(2),$(SDC_$(1)),model_$(1)_$(2))
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check_corner,$(corner))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check_corner,$(mode),$(corner)))))
 
 # every view present, the LEF's pins in the interface's order and on the floorplan's edges and layers,
 # nothing of the block's signals above met4, each view read back, and the models against flat timing
@@ -440,10 +452,10 @@ views-check-selftest: $(VIEW_FILES) $(VIEW_REPORTS)
 	@rm $(VIEWS_SELFTEST_DIR)/pin_reordered/check/router.txt
 	@$(call view_read_abstract,$(VIEWS_SELFTEST_DIR)/pin_reordered)
 	@$(call view_case_fails,$(VIEWS_SELFTEST_DIR)/pin_reordered,^views FAIL lef_order: pin 1 is fb_index\[8\] where)
-	@$(call view_case,$(VIEWS_SELFTEST_DIR)/arc_slowed,nlc_ss_100C_1v60.lib,tests/cases/views_arc_slowed.sed)
-	@rm $(VIEWS_SELFTEST_DIR)/arc_slowed/check/model_ss_100C_1v60.txt
-	@$(call view_timing,$(VIEWS_SELFTEST_DIR)/arc_slowed,model,ss_100C_1v60,$(SDC_FUNC),model_ss_100C_1v60)
-	@$(call view_case_fails,$(VIEWS_SELFTEST_DIR)/arc_slowed,^views FAIL model_timing_ss_100C_1v60: .*eq_valid setup)
+	@$(call view_case,$(VIEWS_SELFTEST_DIR)/arc_slowed,nlc_capture_ss_100C_1v60.lib,tests/cases/views_arc_slowed.sed)
+	@rm $(VIEWS_SELFTEST_DIR)/arc_slowed/check/model_capture_ss_100C_1v60.txt
+	@$(call view_timing,$(VIEWS_SELFTEST_DIR)/arc_slowed,model,capture,ss_100C_1v60,$(SDC_CAPTURE),model_capture_ss_100C_1v60)
+	@$(call view_case_fails,$(VIEWS_SELFTEST_DIR)/arc_slowed,^views FAIL model_timing_capture_ss_100C_1v60: .*eq_valid setup)
 	@echo "views-check-selftest: the check failed on the renamed pin, the reordered pins and the slow arc, as it must"
 
 # the delivered LEF and timing models into views/, and the layout's tables into the integration notes,
@@ -458,8 +470,9 @@ endif
 
 views-commit: views clock-report
 	mkdir -p views
-	cp $(VIEWS_DIR)/nlc.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nlc_$(corner).lib) views/
-	python3 scripts/integration_tables.py --doc doc/integration.rst --run $(VIEWS_RUN) --commit $(VIEWS_COMMIT) \
+	rm -f views/*.lib
+	cp $(VIEWS_DIR)/nlc.lef $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/nlc_$(mode)_$(corner).lib)) views/
+	python3 scripts/integration_tables.py --doc doc/integration.rst --run $(VIEWS_RUN) --commit $(VIEWS_COMMIT) --modes $(VIEW_MODES) \
 	    --lef $(VIEWS_DIR)/nlc.lef --reports $(VIEW_CHECK_DIR) --scan-chains $(FLOW_DIR)/scan_chains.txt \
 	    --clock-reports $(foreach corner,$(CLOCK_CORNERS),$(REPORT_DIR)/clock_$(corner).txt)
 

@@ -417,12 +417,12 @@ def check_constraints(path, mode):
 
 
 # the model in a wrapper against the flat routed netlist, port by port, under the same constraints
-def check_model(flat_path, model_path, corner, macro):
+def check_model(flat_path, model_path, view, macro):
     flat_lines = read_report(flat_path)
     model_lines = read_report(model_path)
     for name, lines in (("flat", flat_lines), ("model", model_lines)):
         found = warnings(lines)
-        verdict("%s_read_%s" % (name, corner), not found, "constraints and timing setup %s" % (
+        verdict("%s_read_%s" % (name, view), not found, "constraints and timing setup %s" % (
             "with %d warnings, first: %s" % (len(found), found[0]) if found else "without a warning"))
     flat = timing_ports(flat_lines)
     model = timing_ports(model_lines)
@@ -462,7 +462,7 @@ def check_model(flat_path, model_path, corner, macro):
     detail += "; untimed in both: %s" % (", ".join(untimed) or "none")
     detail += "; bounded by a path delay, not compared: %s" % (", ".join(bounded) or "none")
     detail += "; worst paths at an SRAM pin: %s" % (", ".join(sorted(set(through_macro))) or "none")
-    verdict("model_timing_%s" % corner, compared > 0 and not problems, detail)
+    verdict("model_timing_%s" % view, compared > 0 and not problems, detail)
 
 
 def main():
@@ -486,8 +486,10 @@ def main():
         "netlist": "%s.v" % top,
         "netlist_power": "%s_power.v" % top,
     }
+    views = ["%s_%s" % (mode, corner) for mode in options.modes for corner in options.corners]
+    for view in views:
+        files["liberty_" + view] = "%s_%s.lib" % (top, view)
     for corner in options.corners:
-        files["liberty_" + corner] = "%s_%s.lib" % (top, corner)
         files["spef_" + corner] = "%s_%s.spef" % (top, corner)
     for mode in options.modes:
         files["sdc_" + mode] = "%s_%s.sdc" % (top, mode)
@@ -525,18 +527,18 @@ def main():
         guarded("lef_ports", lambda: check_lef(lef, ports, options))
         guarded("router_lef", lambda: check_router(os.path.join(reports, "router.txt"), lef, ports, top))
 
-    for corner in options.corners:
-        if "liberty_" + corner not in present:
+    for view in views:
+        if "liberty_" + view not in present:
             continue
 
-        def check_liberty(corner=corner):
-            signals, supplies = liberty_pins(present["liberty_" + corner])
-            compare("liberty_ports_" + corner, signals, ports, "pins in the Liberty cell")
+        def check_liberty(view=view):
+            signals, supplies = liberty_pins(present["liberty_" + view])
+            compare("liberty_ports_" + view, signals, ports, "pins in the Liberty cell")
 
-        guarded("liberty_ports_" + corner, check_liberty)
-        guarded("model_timing_" + corner, lambda corner=corner: check_model(
-            os.path.join(reports, "flat_%s.txt" % corner), os.path.join(reports, "model_%s.txt" % corner),
-            corner, options.macro))
+        guarded("liberty_ports_" + view, check_liberty)
+        guarded("model_timing_" + view, lambda view=view: check_model(
+            os.path.join(reports, "flat_%s.txt" % view), os.path.join(reports, "model_%s.txt" % view),
+            view, options.macro))
 
     for corner in options.corners:
         if "spef_" + corner not in present:

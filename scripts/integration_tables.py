@@ -123,36 +123,38 @@ def scan_region(path, source):
     return text + simple_table(["Chain", "Clock", "Registers", "Input", "Output"], rows)
 
 
-def timing_regions(reports, corners, source):
+def timing_regions(reports, modes, corners, source):
     model_rows = []
     reset_rows = []
-    for corner in corners:
-        flat = timing_ports(read_report(os.path.join(reports, "flat_%s.txt" % corner)))
-        model = timing_ports(read_report(os.path.join(reports, "model_%s.txt" % corner)))
-        compared = 0
-        worst = (0.0, "")
-        for port, entry in sorted(flat.items()):
-            for side in ("max", "min"):
-                if side not in entry or side not in model.get(port, {}):
-                    continue
-                if entry[side]["kind"] == "delay":
-                    reset_rows.append([port, corner, "%.3f" % entry[side]["arrival"], "%.3f" % entry[side]["required"],
-                                       "%.3f" % entry[side]["slack"],
-                                       "%+.3f" % (model[port][side]["slack"] - entry[side]["slack"])])
-                    continue
-                compared += 1
-                difference = model[port][side]["slack"] - entry[side]["slack"]
-                if abs(difference) > abs(worst[0]):
-                    worst = (difference, "``%s`` %s" % (port, "setup" if side == "max" else "hold"))
-        model_rows.append([corner, compared, "%+.4f" % worst[0], worst[1]])
+    for mode in modes:
+        for corner in corners:
+            view = "%s_%s" % (mode, corner)
+            flat = timing_ports(read_report(os.path.join(reports, "flat_%s.txt" % view)))
+            model = timing_ports(read_report(os.path.join(reports, "model_%s.txt" % view)))
+            compared = 0
+            worst = (0.0, "")
+            for port, entry in sorted(flat.items()):
+                for side in ("max", "min"):
+                    if side not in entry or side not in model.get(port, {}):
+                        continue
+                    if entry[side]["kind"] == "delay":
+                        reset_rows.append([port, mode, corner, "%.3f" % entry[side]["arrival"],
+                                           "%.3f" % entry[side]["required"], "%.3f" % entry[side]["slack"],
+                                           "%+.3f" % (model[port][side]["slack"] - entry[side]["slack"])])
+                        continue
+                    compared += 1
+                    difference = model[port][side]["slack"] - entry[side]["slack"]
+                    if abs(difference) > abs(worst[0]):
+                        worst = (difference, "``%s`` %s" % (port, "setup" if side == "max" else "hold"))
+            model_rows.append([mode, corner, compared, "%+.4f" % worst[0], worst[1]])
     model_text = paragraph("In %s the models agree with flat timing of the routed netlist as follows, against a "
                            "tolerance of %.3f ns." % (source, ARC_TOLERANCE_NS))
-    model_text += simple_table(["Corner", "Arcs compared", "Largest difference (ns)", "On"], model_rows)
+    model_text += simple_table(["Mode", "Corner", "Arcs compared", "Largest difference (ns)", "On"], model_rows)
     reset_text = paragraph("In %s the ports below reach their first register at the arrival given, from a "
                            "driver at the pin. The required time is the bound of their path delay with the "
                            "register's recovery time applied, and the slack is what is left to the top. The last "
                            "column gives how much more the models allow (ns)." % source)
-    reset_text += simple_table(["Port", "Corner", "Arrival", "Required", "Left to the top", "Model looser by"],
+    reset_text += simple_table(["Port", "Mode", "Corner", "Arrival", "Required", "Left to the top", "Model looser by"],
                                reset_rows)
     return model_text, reset_text
 
@@ -168,12 +170,13 @@ def main():
     parser.add_argument("--scan-chains", required=True)
     parser.add_argument("--clock-reports", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", default=["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
     options = parser.parse_args()
 
     source = "run %s (commit %s)" % (options.run, options.commit)
     try:
         lef = read_lef(options.lef)
-        model, reset = timing_regions(options.reports, options.corners, source)
+        model, reset = timing_regions(options.reports, options.modes, options.corners, source)
         regions = {
             "pins": pins_region(lef, options.floorplan, source),
             "straps": straps_region(lef, source),

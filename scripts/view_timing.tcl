@@ -1,4 +1,5 @@
 set timing $::env(VIEW_TIMING)
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
 set report_path $::env(VIEW_REPORT)
@@ -13,7 +14,7 @@ close $handle
 
 # the model is timed as the top would see it, as one cell in a wrapper with the block's ports
 if {$timing eq "model"} {
-    read_liberty $views_dir/nlc_$corner.lib
+    read_liberty $views_dir/nlc_${mode}_$corner.lib
     if {![regexp {module nlc\s*\(([^)]*)\);} $netlist -> port_list]} {
         error "view timing: no module nlc in $views_dir/nlc.v"
     }
@@ -48,7 +49,7 @@ proc captured {command} {
 }
 
 set report [open $report_path w]
-puts $report "timing $timing $corner"
+puts $report "timing $timing $mode $corner"
 
 # every warning of the constraints is reported, since the top reads the same files
 foreach sdc $::env(VIEW_SDC) {
