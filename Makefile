@@ -162,6 +162,9 @@ ci-gate: $(FLOW_DIR)/4_place.odb
 	GATE_MODE=shift GATE_SDC="$(SDC_SHIFT)" $(LAYOUT_COMMAND) $(LAYOUT_LOG) $(FLOW_DIR)/ci_gate_shift.log \
 	    flow/ci_gate.tcl > /dev/null || { grep -h "^gate" $(FLOW_DIR)/ci_gate_shift.log; exit 1; }
 	@grep -h "^gate" $(FLOW_DIR)/ci_gate_shift.log
+	GATE_MODE=capture GATE_SDC="$(SDC_CAPTURE)" $(LAYOUT_COMMAND) $(LAYOUT_LOG) $(FLOW_DIR)/ci_gate_capture.log \
+	    flow/ci_gate.tcl > /dev/null || { grep -h "^gate" $(FLOW_DIR)/ci_gate_capture.log; exit 1; }
+	@grep -h "^gate" $(FLOW_DIR)/ci_gate_capture.log
 
 # the gate must fail on a constraint that names a missing port
 ci-gate-selftest: $(FLOW_DIR)/4_place.odb
