@@ -32,6 +32,18 @@ foreach clock {dsp_clk hclk asynchronous} {
             [get_property $worst slack] $tns [llength $paths]]
     }
 }
+# the scan enable and the resets from their ports, where the mode times them
+foreach port {scan_en dsp_rst_n hresetn} {
+    foreach corner {ss ff} delay {max min} check {setup hold} {
+        set worst [lindex [find_timing_paths -from [get_ports $port] -corner $corner -path_delay $delay -sort_by_slack] 0]
+        if {$worst eq ""} {
+            puts $summary "timing $mode $port $check $corner untimed"
+            continue
+        }
+        puts $summary [format "timing %s %s %s %s slack %.3f at %s" $mode $port $check $corner \
+            [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+    }
+}
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > $report_dir/routed_setup_$mode.txt
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded > $report_dir/routed_hold_$mode.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/routed_electrical_$mode.txt
