@@ -20,25 +20,26 @@ these notes. The committed views are listed under ``[[rebuilt]]`` in
 ``signoff/nlc.toml``, so every sign-off run holds them equal to the views that
 ``make views`` has just built from the layout, the models to within 1%.
 
-=======================  ===============  ====================================================
-File                     Kept in          Content
-=======================  ===============  ====================================================
-nlc.lef                  ``views/``       abstract of the block
-nlc_ss_100C_1v60.lib     ``views/``       timing model at ss, 1.60 V, 100 C
-nlc_tt_025C_1v80.lib     ``views/``       timing model at tt, 1.80 V, 25 C
-nlc_ff_n40C_1v95.lib     ``views/``       timing model at ff, 1.95 V, -40 C
-nlc.gds                  ``build/views``  layout with the SRAM layouts merged, its pin shapes
-                                          drawn on datatype 20 as well as on the pin datatype
-                                          16, so that the top's wires reach them
-nlc.v                    ``build/views``  routed gate-level netlist
-nlc_power.v              ``build/views``  the same with the vccd1 and vssd1 ports and the
-                                          cells' supply pins
-nlc_func.sdc             ``build/views``  constraints of the functional mode
-nlc_shift.sdc            ``build/views``  constraints of the scan shift mode
-nlc_ss_100C_1v60.spef    ``build/views``  parasitics with the kit's maximum wire rules
-nlc_tt_025C_1v80.spef    ``build/views``  parasitics with the kit's nominal wire rules
-nlc_ff_n40C_1v95.spef    ``build/views``  parasitics with the kit's minimum wire rules
-=======================  ===============  ====================================================
+=========================  ===============  ====================================================
+File                       Kept in          Content
+=========================  ===============  ====================================================
+nlc.lef                    ``views/``       abstract of the block
+nlc_MODE_ss_100C_1v60.lib  ``views/``       timing model of MODE at ss, 1.60 V, 100 C
+nlc_MODE_tt_025C_1v80.lib  ``views/``       timing model of MODE at tt, 1.80 V, 25 C
+nlc_MODE_ff_n40C_1v95.lib  ``views/``       timing model of MODE at ff, 1.95 V, -40 C
+nlc.gds                    ``build/views``  layout with the SRAM layouts merged, its pin shapes
+                                            drawn on datatype 20 as well as on the pin datatype
+                                            16, so that the top's wires reach them
+nlc.v                      ``build/views``  routed gate-level netlist
+nlc_power.v                ``build/views``  the same with the vccd1 and vssd1 ports and the
+                                            cells' supply pins
+nlc_func.sdc               ``build/views``  constraints of the functional mode
+nlc_shift.sdc              ``build/views``  constraints of the scan shift mode
+nlc_capture.sdc            ``build/views``  constraints of the scan capture mode
+nlc_ss_100C_1v60.spef      ``build/views``  parasitics with the kit's maximum wire rules
+nlc_tt_025C_1v80.spef      ``build/views``  parasitics with the kit's nominal wire rules
+nlc_ff_n40C_1v95.spef      ``build/views``  parasitics with the kit's minimum wire rules
+=========================  ===============  ====================================================
 
 The abstract lists the signal pins in the order of the port tables of
 :doc:`interface` (filter bank, equalizer, equalizer error, mask stream, AHB,
@@ -53,20 +54,27 @@ The constraints are written after the clock tree is built. Their port delays
 therefore refer to the register clock pin nearest the mean arrival of the
 port's clock, which gives the budgets under Port budgets.
 
-Each timing model is written with its own corner alone and from that corner's
+There is a timing model for each mode (func, shift and capture, the MODE of
+the file names above) at each corner, nine in all, and the top times each of
+its modes against the block's model of the same mode. Each is written in a
+session of its own, with its own corner alone and from that corner's
 parasitics, because with several corners loaded every model takes the slow
 corner's clock-to-output. The port drivers of the constraints are left out, so
-that no arc counts a driving cell. The models hold the functional mode, with
-scan_en and scan_mode low, so those two ports have no arcs, and neither has
-htrans[0], which the slave never reads. The setup and hold arcs of the inputs
-include the constraints' 5% derate, and the clock-to-output arcs of the
+that no arc counts a driving cell. htrans[0], which the slave never reads, has
+no arc in any model. The func models hold scan_en and scan_mode low, so those
+two ports have no arcs there. The shift models hold scan_mode high and leave
+scan_en free, so scan_en has setup and hold arcs against both clocks at 50 ns.
+The capture models hold scan_en low and scan_mode high, so dsp_rst_n has
+recovery and removal arcs against dsp_clk. The setup and hold arcs of the
+inputs include the constraints' 5% derate, and the clock-to-output arcs of the
 outputs do not, so the top's own derate on the block's cell covers them. A
 model holds no date, and two builds from the same database give equal files.
 
-dsp_rst_n is bounded in the block by a path delay of one dsp_clk period that
-leaves out clock latency, which a Liberty arc cannot express. The models time
-it as a setup arc against dsp_clk, which counts the clock's insertion delay and
-so allows the top more than the block's bound. The top must bound it as
+In func and shift dsp_rst_n is bounded in the block by a path delay of one
+dsp_clk period that leaves out clock latency, which a Liberty arc cannot
+express. The func and shift models time it as a setup arc against dsp_clk,
+which counts the clock's insertion delay and so allows the top more than the
+block's bound. The top must bound it as
 described under Resets.
 
 View check
@@ -110,16 +118,22 @@ one timing must have none in the other. A port whose only bound is a path delay
 
 .. begin generated models, by make views-commit (scripts/integration_tables.py)
 
-In run S8 (commit e7d6b6d) the models agree with flat timing of the routed
+In run S9 (commit 8202517) the models agree with flat timing of the routed
 netlist as follows, against a tolerance of 0.020 ns.
 
-============  =============  =======================  ======================
-Corner        Arcs compared  Largest difference (ns)  On
-============  =============  =======================  ======================
-ss_100C_1v60  364            -0.0124                  ``eq_sample[2]`` setup
-tt_025C_1v80  364            -0.0072                  ``haddr[2]`` hold
-ff_n40C_1v95  364            -0.0028                  ``tm_index[8]`` setup
-============  =============  =======================  ======================
+=======  ============  =============  =======================  ======================
+Mode     Corner        Arcs compared  Largest difference (ns)  On
+=======  ============  =============  =======================  ======================
+func     ss_100C_1v60  364            -0.0124                  ``eq_sample[2]`` setup
+func     tt_025C_1v80  364            -0.0072                  ``haddr[2]`` hold
+func     ff_n40C_1v95  364            -0.0028                  ``tm_index[8]`` setup
+shift    ss_100C_1v60  373            -0.0124                  ``eq_sample[2]`` setup
+shift    tt_025C_1v80  374            -0.0072                  ``haddr[2]`` hold
+shift    ff_n40C_1v95  374            -0.0028                  ``tm_index[8]`` setup
+capture  ss_100C_1v60  366            -0.0124                  ``eq_sample[2]`` setup
+capture  tt_025C_1v80  366            -0.0072                  ``haddr[2]`` hold
+capture  ff_n40C_1v95  366            -0.0028                  ``tm_index[8]`` setup
+=======  ============  =============  =======================  ======================
 
 .. end generated models
 
@@ -145,7 +159,7 @@ Outline and pins
 
 .. begin generated pins, by make views-commit (scripts/integration_tables.py)
 
-In run S8 (commit e7d6b6d) the block is 1211.64 um wide and 1928.48 um tall.
+In run S9 (commit 8202517) the block is 1211.64 um wide and 1928.48 um tall.
 Positions are the pin centres, in um from the lower left corner, along the edge
 (y on the west and east edges, x on the north edge).
 
@@ -184,7 +198,7 @@ pins. They join the met4 straps of the block and the macros' supply stripes.
 
 .. begin generated straps, by make views-commit (scripts/integration_tables.py)
 
-In run S8 (commit e7d6b6d) these straps run from the west edge to the east
+In run S9 (commit 8202517) these straps run from the west edge to the east
 edge. Centres are in um from the south edge.
 
 =====  ======  ==========  ==========  ============  ===========
@@ -266,19 +280,19 @@ arcs for each clock.
 
 .. begin generated clocks, by make views-commit (scripts/integration_tables.py)
 
-Insertion delay from the clock port to the register clock pins in run S8
-(commit e7d6b6d), on the router's extraction and without derates, in ns. The
+Insertion delay from the clock port to the register clock pins in run S9
+(commit 8202517), on the router's extraction and without derates, in ns. The
 last column gives the SRAM clock pin farthest from the register mean.
 
 =======  ============  =====  =====  =====  =====  =========
 Clock    Corner        Mean   Min    Max    Skew   SRAM pins
 =======  ============  =====  =====  =====  =====  =========
-dsp_clk  ss_100C_1v60  5.068  4.913  5.402  0.489  0.152
-dsp_clk  tt_025C_1v80  2.870  2.757  3.068  0.310  0.108
-dsp_clk  ff_n40C_1v95  1.965  1.867  2.104  0.237  0.081
-hclk     ss_100C_1v60  1.879  1.818  1.918  0.100
-hclk     tt_025C_1v80  1.078  1.045  1.103  0.058
-hclk     ff_n40C_1v95  0.744  0.722  0.767  0.045
+dsp_clk  ss_100C_1v60  5.068  4.913  5.403  0.490  0.152
+dsp_clk  tt_025C_1v80  2.870  2.757  3.069  0.311  0.108
+dsp_clk  ff_n40C_1v95  1.965  1.868  2.103  0.236  0.081
+hclk     ss_100C_1v60  1.878  1.816  1.917  0.101
+hclk     tt_025C_1v80  1.078  1.044  1.102  0.058
+hclk     ff_n40C_1v95  0.744  0.721  0.766  0.045
 =======  ============  =====  =====  =====  =====  =========
 
 .. end generated clocks
@@ -316,19 +330,23 @@ leaves to it, with a max delay that also leaves out clock latency.
 
 .. begin generated reset, by make views-commit (scripts/integration_tables.py)
 
-In run S8 (commit e7d6b6d) the ports below reach their first register at the
+In run S9 (commit 8202517) the ports below reach their first register at the
 arrival given, from a driver at the pin. The required time is the bound of
 their path delay with the register's recovery time applied, and the slack is
 what is left to the top. The last column gives how much more the models allow
 (ns).
 
-=========  ============  =======  ========  ===============  ===============
-Port       Corner        Arrival  Required  Left to the top  Model looser by
-=========  ============  =======  ========  ===============  ===============
-dsp_rst_n  ss_100C_1v60  0.355    12.800    12.445           +5.292
-dsp_rst_n  tt_025C_1v80  0.185    12.800    12.615           +2.877
-dsp_rst_n  ff_n40C_1v95  0.122    12.800    12.678           +1.874
-=========  ============  =======  ========  ===============  ===============
+=========  =====  ============  =======  ========  ===============  ===============
+Port       Mode   Corner        Arrival  Required  Left to the top  Model looser by
+=========  =====  ============  =======  ========  ===============  ===============
+dsp_rst_n  func   ss_100C_1v60  2.708    13.181    10.473           +4.872
+dsp_rst_n  func   tt_025C_1v80  1.403    12.991    11.588           +2.674
+dsp_rst_n  func   ff_n40C_1v95  0.960    12.915    11.955           +1.753
+dsp_rst_n  shift  ss_100C_1v60  7.094    50.382    43.288           +4.770
+scan_en    shift  ss_100C_1v60  9.486    49.275    39.789           +1.238
+dsp_rst_n  shift  tt_025C_1v80  3.789    50.187    46.398           +2.603
+dsp_rst_n  shift  ff_n40C_1v95  2.467    50.110    47.642           +1.714
+=========  =====  ============  =======  ========  ===============  ===============
 
 .. end generated reset
 
@@ -339,7 +357,8 @@ Each budget is the external delay that the top may use on a signal port,
 measured against the mean arrival of the port's clock at the block's
 registers. The minimum external delay is zero. Every signal port is assumed to
 be driven by sky130_fd_sc_hd__buf_4 and to drive 20 fF. The budgets are the
-same in both modes, and in shift mode both clocks run at 50 ns.
+same in all three modes, and in shift mode both clocks run at 50 ns. In
+capture dsp_rst_n is a control of dsp_clk with a budget of 4 ns.
 
 =================================  =========  =======  ==============
 Ports                              Direction  Clock    External delay
@@ -357,13 +376,15 @@ scan_out[7]                        output     hclk     10 ns
 scan_en, scan_mode                 input      both     4 ns
 =================================  =========  =======  ==============
 
-scan_en and scan_mode are held low in the functional mode and high in shift
-mode, so neither mode times their budget, and the change of scan_en between
-shift and capture is not timed. In the functional mode the setup check from
-scan_in is cut, because scan_en deselects the scan data pins there, and its
-hold check is kept. The equivalence proof of the placed netlist, with scan_en
-and scan_mode held at 0 and scan_in free, shows that no output or SRAM pin
-depends on scan_in in that mode.
+scan_mode is held low in the functional mode and high in shift and capture,
+so its budget is not timed. scan_en is held low in func and capture and left
+free in shift, where its budget is timed to every scan flip-flop and clock
+gate, so its change between shift and capture is timed at the test period.
+In func and capture the setup check from scan_in is cut, because scan_en
+deselects the scan data pins there, and its hold check is kept. The
+equivalence proofs of the placed and the routed netlist, with scan_en held at
+0, scan_mode at 0 and again at 1, and scan_in free, show that no output or
+SRAM pin depends on scan_in in either mode.
 
 Equalizer
 ---------
@@ -401,7 +422,7 @@ SRAMs are not scanned.
 
 .. begin generated scan, by make views-commit (scripts/integration_tables.py)
 
-The chains of run S8 (commit e7d6b6d).
+The chains of run S9 (commit 8202517).
 
 =====  =======  =========  ==============  ===============
 Chain  Clock    Registers  Input           Output
@@ -427,12 +448,16 @@ capture  0        1
 =======  =======  =========
 
 Capture pulses use the functional clocks. With scan_mode high both resets come
-straight from their ports. Sign-off times func and shift only, so capture with
-scan_mode high, and with it the reset paths from the ports, is not timed as a
-mode of its own. Capture at the functional periods rests on the func timing of
-the same paths. The timing models hold the functional mode only, so the top
-times shift and capture against the netlist, its parasitics and the shift
-constraints.
+straight from their ports, so sign-off times capture as a mode of its own at
+the functional periods, with recovery and removal from dsp_rst_n and hresetn
+at every register. The two registers of the dsp_rst_n synchronizer still take
+the reset from the port in capture and lie late on the clock tree, so two
+delay cells stand in front of their reset pins. The tester changes scan_en
+within 4 ns of a shift clock edge and leaves one test period of 50 ns from
+that edge to the first capture pulse and from the last capture pulse to the
+next shift edge, and holds dsp_rst_n high through shift. The top times shift
+and capture against the models of those modes or against the netlist, its
+parasitics and the constraints of each mode.
 
 SRAM view
 ---------

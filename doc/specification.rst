@@ -48,8 +48,31 @@ a synchronized handshake signal qualifies it.
      - 1
      - 1
      - both 50 ns (20 MHz)
+   * - capture
+     - 0
+     - 1
+     - dsp_clk 12.8 ns, hclk 20 ns
 
-Scan capture uses the functional clocks and is timed in func. Setup is signed
+Capture pulses the functional clocks with scan_mode high and is timed as a
+mode of its own, at the functional periods, uncertainties and port budgets.
+scan_mode passes dsp_rst_n past its synchronizer, so in capture the tester
+drives dsp_rst_n as a control of dsp_clk, with the scan controls' budget of
+4.0 ns, and its recovery and removal are timed at every register. The
+crossings between dsp_clk and hclk are bounded in capture as in func, by one
+period of the capturing clock and without a hold check. A pattern that pulses
+both clocks in one capture therefore leaves the first stage of each
+synchronizer unobserved, as in functional operation, while one that pulses one
+domain at a time observes every register.
+
+scan_en is timed in shift, where it is left free. Its fall before a capture
+and its rise after it are timed from the port to every scan flip-flop and
+every clock gate at the 50 ns test period, against its 4.0 ns budget. The
+tester therefore changes scan_en within 4.0 ns of a shift clock edge, and
+leaves one test period from that edge to the first capture pulse and from the
+last capture pulse to the next shift edge. It holds dsp_rst_n high through
+shift.
+
+Setup is signed
 off at ss_100C_1v60 and hold at ff_n40C_1v95, each with extracted parasitics,
 5% on-chip variation and uncertainty of 3% of the period (setup) and 50 ps
 (hold). The SRAM has a typical Liberty view only, so it carries a 10% derate
