@@ -432,6 +432,13 @@ transfer. A write is seen by every stream read issued in or after its cycle.
 Table commands and register accesses are carried one at a time, in the order
 of the AHB transfers.
 
+A profile read command ends after at most 10 wait states while the dsp side
+is ready, no reset intervenes and the stream never reads the entry's bank in
+two consecutive cycles, as in every well-formed stream. Five of them carry the
+request and its acknowledge over the channel, two more can pass while the
+channel returns from a dsp access that ended just before, and three cover the
+read with the one cycle in which its bank may be busy.
+
 Requests that meet
 ------------------
 
