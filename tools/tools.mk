@@ -21,8 +21,11 @@ PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -
 # the GDS merge runs in KLayout's Python module
 GDS_COMMAND = $(PYTHON_EXE)
 
+# a proof under stated clock periods and reset lengths, which an eqcheck job cannot state
+PROOF_COMMAND = sby -f
+
 # tools of the machine image, which no registry serves
-TOOLS_NEEDED := $(SYNTHESIS) $(PLACE_ROUTE) $(SIMULATOR) $(EQUIVALENCE) openroad verilator signoff
+TOOLS_NEEDED := $(SYNTHESIS) $(PLACE_ROUTE) $(SIMULATOR) $(EQUIVALENCE) openroad verilator signoff sby
 
 .PHONY: tools-present
 tools-present:
