@@ -442,6 +442,20 @@ then. The clear lasts 256 dsp_clk cycles (3.3 us), less than the wait
 (5.12 us), so an access in the first cycle after the release of dsp_rst_n is
 served.
 
+The dsp side takes no request while not-ready is high. With the clock periods
+and minimum reset lengths of this specification no request can rise at the
+dsp side during the clear. The hclk side sees not-ready within two hclk cycles
+(40 ns) of the assertion of dsp_rst_n and opens nothing after that, while the
+dsp logic takes its first edge out of reset more than 76.8 ns after the
+assertion behind the reset synchronizer, and more than 51.2 ns after it under
+scan_mode. A request opened before then is already high at that edge, where
+the request synchronizer and its previous value come out of reset high, so it
+does not rise. The not-ready term of the take therefore acts only with shorter
+resets or a slower hclk. ``make bridge-proof`` proves that without it the
+bridge's outputs stay the same under the specified clocks and resets, for any
+phase, clear length and bus traffic, and ``tests/formal/bridge_take_result.txt``
+records the result.
+
 The dsp events (FLAG, ALIGN, SKIP, OVERRUN) set sticky bits on dsp_clk, which
 reach the hclk status image through one synchronizer each. FLAG is set in the
 cycle after the write of the flagged entry, ALIGN and SKIP in cycle 30 of the
