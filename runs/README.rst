@@ -18,7 +18,8 @@ that of commit 0a8bf48, and R65 to R72 from that of commit 0c4a35e, whose
 result is commits f6aca53 to 93f36d6 (``closure_48``). For R65 to R72 the
 WNS and hold columns give the global route's figures where the run stopped
 there, and the ECO stage's final check otherwise; sign-off's slack and
-electrical figures for them are in ``closure_48``.
+electrical figures for them are in ``closure_48``. R73 and R74 give sign-off's
+own slack of the timing checks over all three modes (``capture``).
 
 .. list-table::
    :header-rows: 1
@@ -533,6 +534,27 @@ electrical figures for them are in ``closure_48``.
      - 0
      - 0
      - 473,105
+   * - R73
+     - 83425cd
+     - capture mode and shift with scan_en free, timed on the layout of S8; removal in capture
+       -1.067 at ss on the reset synchronizer
+     - timing checks only
+     - +0.367
+     - 0
+     - +0.080
+     -
+     -
+     - 473,105
+   * - R74
+     - 8560396
+     - two delay cells in front of the reset synchronizer's reset pins, in the ECO stage
+     - routed, ECO, timing checks
+     - +0.363
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 473,123
 
 Records
 -------
@@ -551,3 +573,4 @@ Records
    release_1_0
    signoff_s8
    release_1_1
+   capture
