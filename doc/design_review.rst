@@ -91,24 +91,27 @@ is the first sign-off of the routed layout of commit d4dd8dc.
      - serious
      - Utilization counts cells after the scan swap. Two macro columns leave a 220 um band and
        three 90 um channels. A port-1 re-read replaced about 2,600 coefficient carry flops.
-     - trial placement run P1, routing runs R12 to R33
-     - open: 48% overflows global route, the outline is at 38%
+     - trial placement run P1, routing runs R12 to R33 and R65 to R72, sign-off run S9
+     - passes: at 47.86% utilization global route has no overflow (R70), and S9 routes it with
+       no violation
    * - D9
      - 109 north pins sat above a 60 um channel that also carried write ports, bus read data and
        bridge wires, about 240 nets against 126 usable tracks.
      - serious
      - The outline is portrait with the north pins above the band, the bus and bridge logic sit in
        the band, and bus reads of the profile use the captured read data.
-     - trial placement run P1, routed run R33
-     - north strip overflow 268 at 48%, routes at 38%
+     - trial placement run P1, routed runs R33 and R70, sign-off run S9
+     - passes: no overflow in the north strip or anywhere at 48% (R70), and S9 routes it with no
+       violation
    * - D10
      - The SRAM's vccd1 stripes are met4 inside a met4 obstruction. Rotated macros turned them
        east-west, parallel to met5, and all eight vccd1 stayed unconnected.
      - serious
      - The macros stand unrotated. Horizontal met5 straps at the chip's pitch cross them and are
        the block's power pins. Signals stay on met1 to met4.
-     - sign-off run S1, grid, ir and lvs checks
-     - passes: 0.10% drop per rail
+     - sign-off runs S1 and S9, grid, ir and lvs checks
+     - passes: 0.184% drop on vccd1 and 0.133% on vssd1 in S9, fed only where the chip's straps
+       join the block's
    * - D11
      - A buf_16 at the slow corner gives 0.046 ns of slew into one SRAM address pin against the
        macro's 0.04 ns limit, so 160 pins failed and repair stopped.

@@ -225,26 +225,32 @@ the top may cross the block on met5. The block routes signals on met1 to met4
 only, which the view check confirms on the GDS.
 
 The static IR drop limit of 3% per rail covers the block's grid and the chip's
-grid together, because their drops add. Sign-off run S8 (commit 940f79c) fed
-every strap of the block at both ends with an ideal supply (the feed points of
+grid together, because their drops add. The IR figures below come from an
+ideal supply at both ends of every met5 strap that reaches the west and the
+east edge, where the chip's straps join the block's (the feed points of
 ``signoff/nlc_power.toml``, which ``scripts/power_sources.py`` takes from the
-routed DEF) and assumed 4 mW per SRAM. The vccd1 strap at y = 25.50 um ends at
-x = 11.12 um and 1,200.52 um, inside the outline, where the chip's straps cannot
-reach it, and it was fed at those ends.
+routed DEF), with 4 mW assumed per SRAM. The first vccd1 strap of the grid, at
+y = 25.50 um, was not carried to the die edges by the grid generator and ends
+at the core edges, x = 10.12 um and 1,201.52 um, where no strap of the chip can
+reach it. It is left out of the feed points and is fed only through the met4
+straps that it crosses. It stays short because carrying it to the edges
+changes the power grid stage, and with it every later stage of the layout.
 
 ======= ============ ============================================================= ===========
 Rail    Static drop  Worst point                                                   Feed points
 ======= ============ ============================================================= ===========
-vccd1   0.168%       3.02 mV at a hold buffer at (509.68, 1020.00) um              78
+vccd1   0.184%       3.31 mV at a register at (15.41, 24.48) um, under the short   76
+                     strap at its west end
 vssd1   0.133%       2.40 mV at a clock buffer at (585.12, 968.32) um              76
 ======= ============ ============================================================= ===========
 
-The block's own drop is thus at most 0.17% per rail, which leaves 2.83% per rail
-to the chip's grid up to the strap ends. The met4 straps stand at 165.6 um, a
-third as many as in run S5, whose drop was 0.10% per rail. The SRAM's power is
-an assumption, so the block's figure is an estimate.
+In run S9 (commit 8b10de9) the block's own drop is thus at most 0.19% per
+rail, which leaves 2.81% per rail to the chip's grid up to the strap ends. The
+met4 straps stand at 165.6 um, a third as many as in run S5, whose drop was
+0.10% per rail. The SRAM's power is an assumption, so the block's figure is an
+estimate.
 
-The power of run S8 was taken on the testbench's workload (``test=workload``,
+The power of run S9 was taken on the testbench's workload (``test=workload``,
 from 4,016 ns to 151,738 ns) at tt_025C_1v80 in the functional mode, with the
 activity of a simulation without cell delays, so glitch power is left out.
 
@@ -262,7 +268,7 @@ Clocks
 ------
 
 =======  =====================  =====  ==========================================
-Clock    func                   shift  Logic
+Clock    func and capture       shift  Logic
 =======  =====================  =====  ==========================================
 dsp_clk  12.8 ns (78.125 MHz)   50 ns  data path, tables, dsp registers, chains 0 to 6
 hclk     20 ns (50 MHz)         50 ns  AHB slave, interrupt, chain 7

@@ -555,6 +555,16 @@ own slack of the timing checks over all three modes (``capture``).
      - 0
      - 0
      - 473,123
+   * - S9
+     - 8b10de9
+     - make signoff from a clean checkout, three modes
+     - SIGNOFF PASS
+     - +0.363
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 473,123
 
 Records
 -------
@@ -574,3 +584,5 @@ Records
    signoff_s8
    release_1_1
    capture
+   signoff_s9
+   release_1_2

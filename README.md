@@ -17,45 +17,49 @@ own timing is already flat.
 
 <img src="doc/images/nlc_routed.png" width="240" alt="routed layout of nlc">
 
-The picture is the layout of run S8 as `make gds` draws it
+The picture is the layout of run S9 as `make gds` draws it
 (`flow/picture_routed.tcl`, `build/flow/reports/routed.png`), scaled to 450 x
 692 pixels with ImageMagick's `convert -resize 450x692 -colors 64`.
 
-**Status: signed off at the specification's 48% outline. `make signoff` from
-a clean checkout of commit 940f79c (run S8) gives SIGNOFF PASS, with
-`signoff/pending` empty, and every project's own check passes. Release 1.1 is
-that commit; `signoff run signoff/nlc.toml --release` on its build passes too.
-The die is 2,336,624 um2 (1,211.64 x 1,928.48 um). Release 1.0 (commit
-ec16126, run S7) was handed over open on slew and setup.**
+**Status: signed off at the specification's 48% outline in three modes, func,
+shift and capture. `make signoff` from a clean checkout of commit 8b10de9 (run
+S9) gives SIGNOFF PASS, with `signoff/pending` empty, and every project's own
+check passes. Release 1.2 is that commit; `signoff run signoff/nlc.toml
+--release` on its build passes too. The die is 2,336,624 um2 (1,211.64 x
+1,928.48 um). Release 1.1 (commit 940f79c, run S8) timed func and shift only.**
 
 ## Targets
 
 Figures name the run that made them; runs are listed in
-[runs/](runs/README.rst). S8 is `make signoff` from a clean checkout of commit
-940f79c, which rebuilt every stage, ran the whole sign-off and the project's
-own checks ([runs/signoff_s8.rst](runs/signoff_s8.rst)). The release record is
-[runs/release_1_1.rst](runs/release_1_1.rst).
+[runs/](runs/README.rst). S9 is `make signoff` from a clean checkout of commit
+8b10de9, which rebuilt every stage, ran the whole sign-off and the project's
+own checks ([runs/signoff_s9.rst](runs/signoff_s9.rst)). The release record is
+[runs/release_1_2.rst](runs/release_1_2.rst), and the work on the test modes is
+in [runs/capture.rst](runs/capture.rst).
 
 | Item | Target | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup at ss_100C_1v60, dsp_clk 78.125 MHz and hclk 50 MHz | slack >= 0 | +0.367 ns (func), +19.765 ns (shift) | S8 | met |
-| Setup at tt_025C_1v80 and ff_n40C_1v95 | slack >= 0 | +1.610 ns and +1.896 ns (func, on scan_out ports) | S8 | met |
-| Hold at ff_n40C_1v95 (and ss, tt) | slack >= 0 | +0.080 ns (+0.435, +0.170), func and shift | S8 | met |
-| Slew, capacitance and fanout | within limits | no pin over a limit at any corner | S8 electrical | met |
-| Latency, input to cancelled output | <= 12 cycles | 11 | S8 bench, latency-check | met |
+| Setup at ss_100C_1v60, dsp_clk 78.125 MHz and hclk 50 MHz | slack >= 0 | +0.363 ns (func and capture), +19.765 ns (shift) | S9 | met |
+| Setup at tt_025C_1v80 and ff_n40C_1v95 | slack >= 0 | +1.611 ns and +1.896 ns (func and capture, on scan_out ports) | S9 | met |
+| Hold at ff_n40C_1v95 (and ss, tt) | slack >= 0 | +0.079 ns (+0.436, +0.169), every mode | S9 | met |
+| Recovery and removal, capture with scan_mode high | slack >= 0 | recovery +1.294 ns from dsp_rst_n at ss, removal +0.234 ns from hresetn at ff | S9 | met |
+| scan_en to scan flip-flops and clock gates, shift at 50 ns | slack >= 0 | +35.644 ns setup at ss, +0.162 ns hold at ff (the router's extraction) | S9 layout report | met |
+| Slew, capacitance and fanout | within limits | no pin over a limit at any corner, in any mode | S9 electrical | met |
+| Latency, input to cancelled output | <= 12 cycles | 11 | S9 bench, latency-check | met |
 | Latency, error to coefficient write | <= 8 cycles | 5 | latency-check | met |
-| Throughput | one subcarrier a cycle | 100% | S8 bench workload | met |
-| Port budgets (fb_ 5.8, eq_ 5.1, err_ 6.4, tm_ 5.1, AHB 10 ns) | as written | sdc, constrained and port skew pass | S8 | met |
-| Static IR drop, 4 mW per SRAM | <= 3% per rail | 0.168% vccd1, 0.133% vssd1 | S8 | met |
-| Signal layers | met1 to met4 | met1 to met4 | S8 routing | met |
+| Throughput | one subcarrier a cycle | 100% | S9 bench workload | met |
+| Port budgets (fb_ 5.8, eq_ 5.1, err_ 6.4, tm_ 5.1, AHB 10 ns) | as written, in func and capture | sdc, constrained and port skew pass | S9 | met |
+| Static IR drop, 4 mW per SRAM, fed where the chip's straps join | <= 3% per rail | 0.184% vccd1, 0.133% vssd1, 76 feed points each | S9 | met |
+| Signal layers | met1 to met4 | met1 to met4 | S9 routing | met |
 | Starting utilization | 48% | 47.86% (the core rounded up to sites and rows) | check-floorplan | met |
-| Die area at RTL freeze | <= 2,337,000 um2 | 2,336,624 um2 (1,211.64 x 1,928.48 um) | S8 goals | met |
+| Die area at RTL freeze | <= 2,337,000 um2 | 2,336,624 um2 (1,211.64 x 1,928.48 um) | S9 goals | met |
 | Aspect ratio, height over width | 1.6 | 1.600 | check-floorplan | met |
-| Cells (about 35,000, ceiling 70,000) | nearest 35,000 by TAPS | 35,137 placed at 48% with TAPS = 8 (P1); 42,483 routed with tree and repair (S8) | P1, S8 | met |
-| 512x32 instances | none | none | check-floorplan, S8 macros | met |
-| DRC, LVS, antenna | clean | clean | S8 | met |
-| Clock-pin slew at tt | <= 150 ps | 135.4 ps | S8 clocks | met |
-| Power, workload | reported | 89.2 mW, 56.1 mW of it in the SRAMs (an estimate) | S8 | |
+| Cells (about 35,000, ceiling 70,000) | nearest 35,000 by TAPS | 35,137 placed at 48% with TAPS = 8 (P1); 42,484 routed with tree and repair (S9) | P1, S9 | met |
+| 512x32 instances | none | none | check-floorplan, S9 macros | met |
+| DRC, LVS, antenna | clean | clean | S9 | met |
+| Clock-pin slew at tt | <= 150 ps | 135.4 ps | S9 clocks | met |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (98 survives, proved to change no output within the specification) | S9 mutants, bridge-proof | met |
+| Power, workload | reported | 89.2 mW, 56.1 mW of it in the SRAMs (an estimate) | S9 | |
 
 The SRAM has a typical Liberty view only, so every figure through a macro
 (its paths, its power and the IR drop) is an estimate.
@@ -64,29 +68,37 @@ The SRAM has a typical Liberty view only, so every figure through a macro
 
 Closed: the specification and register map, the RTL at TAPS = 8, the reference
 model and the twelve-run testbench (bench, 100% line and branch coverage,
-mutants 29 of 30 and 18 of 20), gate-level simulation, the floorplan at the
+mutants 30 of 30 and 19 of 20), gate-level simulation, the floorplan at the
 specification's 48% outline (global route without overflow), placement, clock
 tree, routing, the ECO stage, GDS, LVS, DRC, antennas, the power grid and IR
-drop, crossings, equivalence of the placed and the routed netlist against the
-RTL, setup and hold in both modes at every corner, slew, load and fanout, and
-the hand-off views with their check. Nothing stands in `signoff/pending`.
+drop from the feed points that the chip can make, crossings, equivalence of
+the placed and the routed netlist against the RTL with scan_mode low and high,
+setup, hold, recovery and removal in func, shift and capture at every corner,
+the change of scan_en between shift and capture, slew, load and fanout, and
+the hand-off views with timing models of every mode at every corner and their
+check. Nothing stands in `signoff/pending`.
 
-The slew misses and the setup miss of S7 had one cause: read data,
-forwarding and bus reads of coefficient word 2 crossed macro row C beside a
-full east strip and went round through the band and channel ab on met1 and
-met2, up to 2.9 mm. Bank 0 of word 2 now reads into channel bc, the nets that
-still cross a macro row keep to met3 and met4, and the ECO stage sizes the
-tree builder's clock gate copies and shares a far leaf with a copy of its
-buffer ([runs/closure_48.rst](runs/closure_48.rst), runs R65 to R72).
+Capture is timed as a mode of its own (scan_en low, scan_mode high, the
+functional clocks and budgets), and shift leaves scan_en free so that its
+change is timed at the test period. The reset synchronizer's two registers
+missed removal from dsp_rst_n in capture by 1.07 ns at ss on the layout of
+release 1.1; the ECO stage now puts two delay cells in front of their reset
+pins ([runs/capture.rst](runs/capture.rst)).
 
 Still open, outside sign-off's checks:
 
-- Capture with scan_mode high is not timed as a mode of its own, and the
-  change of scan_en between shift and capture is not timed.
-- Three mutants survive (6, 92 and 98) and need better tests; 68 of 21,403
-  compare points of the rtl check rest on random runs.
+- Mutant 98 (the not-ready term of the bridge's take) survives in sign-off's
+  count. No bench run can catch it, since it acts only with dsp resets shorter
+  than the specified minimum or an hclk slower than about 26 MHz; `make
+  bridge-proof` proves that it changes no output of the bridge under the
+  specified clocks and reset lengths, and the proof covers the bridge alone.
+- 68 of 21,403 compare points of the rtl check rest on random runs.
 - Every figure through an SRAM is an estimate, since the SRAM has a typical
-  view only; the timing models cover func mode only.
+  view only.
+- The lowest vccd1 met5 strap (y = 25.50 um) ends inside the outline; it is fed
+  through the block's own grid and left out of the feed points.
+- In shift, dsp_rst_n's crossing is listed as scheme other on the test
+  protocol (held high through shift), which sign-off takes on its reason.
 - The layout scripts reach three of the router's own commands (extraction
   rules, repair on extracted routes, layers of given nets) through
   `tools/layout_hooks.tcl`, so another router needs its own hook file.
@@ -105,11 +117,17 @@ that gives the frozen outline: core 1,191.4 x 1,906.72 um, die 1,211.64 x
 
 ## Releases
 
-Release 1.1 is commit 940f79c: the RTL of the freeze with commit 1e92a2c, the
-48% floorplan with bank 0 of word 2 reading into channel bc, and the views in
-`views/` built from its layout. `make signoff` from a clean checkout of it
-(S8) gives SIGNOFF PASS, and `signoff run signoff/nlc.toml --release` on that
-build passes ([runs/release_1_1.rst](runs/release_1_1.rst)).
+Release 1.2 is commit 8b10de9: release 1.1 with the capture mode and the
+scan_en change timed, two delay cells in front of the reset synchronizer,
+timing models of func, shift and capture at every corner, feed points only
+where the chip's straps join, and the bench's new checks. `make signoff` from
+a clean checkout of it (S9) gives SIGNOFF PASS, and `signoff run
+signoff/nlc.toml --release` on that build passes
+([runs/release_1_2.rst](runs/release_1_2.rst)).
+
+Release 1.1 was commit 940f79c (S8, [runs/release_1_1.rst](runs/release_1_1.rst)).
+It timed func and shift only, its models covered func only, and its IR figure
+counted a feed at the ends of the short vccd1 strap.
 
 Release 1.0 was commit ec16126. It was handed over with slew and setup open,
 and `signoff run signoff/nlc.toml --release` failed on them
@@ -125,10 +143,11 @@ The project needs the machine's `signoff` command and the tools named in
 | `make ci` | the test command of CI: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its gates and the floorplan check, equivalence of the placed netlist, sign-off's early run on the placed DEF, and the scan, four-state and latency checks |
 | `make layout` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill, the ECO stage and GDS into `build/flow/` |
 | `make signoff` | everything from a clean build to GDS, then the whole sign-off run and the project's own checks |
-| `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC by mode) into `build/views/`, each read back and the Liberty models held to flat timing |
+| `make views` | the hand-off views (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC by mode) into `build/views/`, each read back and the Liberty models held to flat timing |
 | `make route-measure` | the routing demand of the global routes by net class and by region, against track supply, with a picture of the overflow |
-| `make views-commit VIEWS_RUN=S8` | copies the built LEF and Liberty models into `views/`, where sign-off holds them equal to the next build, and rewrites the layout's tables of the integration notes |
-| `make eqcheck-final` | proves the routed netlist equal to the RTL, through the placed netlist |
+| `make views-commit VIEWS_RUN=S9` | copies the built LEF and Liberty models into `views/`, where sign-off holds them equal to the next build, and rewrites the layout's tables of the integration notes |
+| `make eqcheck-final` | proves the routed netlist equal to the RTL, through the placed netlist, with scan_mode low and high |
+| `make bridge-proof` | proves that sign-off's mutant 98 changes no output of the bridge under the specified clocks and resets |
 
 `build/` is a work folder and is never committed. The documents are in
 [doc/](doc/index.rst): the specification, the interface, the floorplan, the
