@@ -567,3 +567,18 @@ signoff:
 	    else \
 	        echo "signoff: $$verdict, feed points unchanged, views and own checks passed"; \
 	    fi
+
+# release 1.3: the ALIGN_COUNT change, as patches in eco/ applied to a copy of the RTL and the bench
+# under $(ECO_DIR), and as an ECO on release 1.2's routed database
+
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources
+
+eco-sources:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done

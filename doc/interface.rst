@@ -383,6 +383,12 @@ register's clock domain.
      - RO
      - 0
      - [15:0] skipped updates, saturating
+   * - 0x034
+     - ALIGN_COUNT
+     - dsp
+     - RO
+     - 0
+     - [15:0] ALIGN events, saturating (release 1.3)
    * - 0x040 to 0x07C
      - MASK0 to MASK15
      - dsp
@@ -395,6 +401,12 @@ register's clock domain.
      - RO
      - 0
      - reported drop state, bit i of DROPw for subcarrier 32w + i
+
+ALIGN_COUNT is present from release 1.3 on. It counts every ALIGN event, in the
+cycle in which the event sets IRQ_STATUS.ALIGN, and stops at 0xFFFF. Like
+SKIP_COUNT it is cleared only by the dsp reset, a write to it gets ERROR, and
+a read is carried over the request channel. In release 1.2 and earlier the
+address is unmapped and gets ERROR.
 
 Unused bits read as zero and are ignored on writes. A refused table write
 leaves TABLE_CMD as it was. The reset of DETECT gives
