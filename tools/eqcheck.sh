@@ -10,6 +10,8 @@ edit=""
 expect=equivalent
 job=""
 golden_database=""
+netlist=""
+golden_netlist=""
 scan_mode=0
 
 fail() {
@@ -28,6 +30,8 @@ while [ $# -gt 0 ]; do
         --expect) expect=$2; shift 2 ;;
         --job) job=$2; shift 2 ;;
         --golden-database) golden_database=$2; shift 2 ;;
+        --netlist) netlist=$2; shift 2 ;;
+        --golden-netlist) golden_netlist=$2; shift 2 ;;
         --scan-mode) scan_mode=$2; shift 2 ;;
         -*) fail "unknown option $1" ;;
         *) break ;;
@@ -38,8 +42,12 @@ macro=sky130_sram_1kbyte_1rw1r_32x256_8
 job=${job:-$tools/eqcheck_job.yaml}
 
 [ $# -gt 0 ] || fail "no RTL given"
-[ -n "$database" ] && [ -n "$macro_dir" ] && [ -n "$out" ] || fail "--database, --macro-dir and --out are required"
-for input in "$database" "$macro_dir/$macro.v" "$job" ${edit:+"$edit"} ${golden_database:+"$golden_database"}; do
+[ -n "$database" ] || [ -n "$netlist" ] || fail "--database or --netlist is required"
+[ -z "$database" ] || [ -z "$netlist" ] || fail "--database and --netlist exclude each other"
+[ -z "$golden_database" ] || [ -z "$golden_netlist" ] || fail "--golden-database and --golden-netlist exclude each other"
+[ -n "$macro_dir" ] && [ -n "$out" ] || fail "--macro-dir and --out are required"
+for input in ${database:+"$database"} ${netlist:+"$netlist"} "$macro_dir/$macro.v" "$job" ${edit:+"$edit"} \
+    ${golden_database:+"$golden_database"} ${golden_netlist:+"$golden_netlist"}; do
     [ -e "$input" ] || fail "missing input $input"
 done
 case $scan_mode in
@@ -76,7 +84,21 @@ export_netlist() {
     fi
 }
 
-export_netlist "$database" net
+# a netlist that gatesyn wrote, its scan outputs kept as wires in the same way
+take_netlist() {
+    sed -e 's/, scan_out);$/);/' -e 's/^  output \[7:0\] scan_out;$/  wire [7:0] scan_out;/' "$1" > "$root/in/$2.v" \
+        || fail "could not copy $1"
+    if grep -q 'output .*scan_out' "$root/in/$2.v" || grep -q ' scan_out[,)]' "$root/in/$2.v" \
+        || ! grep -q '^ *wire \[7:0\] scan_out;$' "$root/in/$2.v"; then
+        fail "the scan outputs were not taken off the netlist $1; its port list has another form"
+    fi
+}
+
+if [ -n "$netlist" ]; then
+    take_netlist "$netlist" net
+else
+    export_netlist "$database" net
+fi
 
 if [ -n "$edit" ]; then
     sed -f "$edit" "$root/in/net.v" > "$root/in/edited.v" || fail "sed could not apply $edit"
@@ -98,6 +120,9 @@ golden="the RTL"
 if [ -n "$golden_database" ]; then
     export_netlist "$golden_database" golden
     golden="the netlist of $golden_database"
+elif [ -n "$golden_netlist" ]; then
+    take_netlist "$golden_netlist" golden
+    golden="the netlist $golden_netlist"
 fi
 
 sed -e "s|@CELL_LIBERTY@|$cell_liberty|" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" -e "s|@SCAN_MODE@|$scan_mode|" \
