@@ -494,6 +494,10 @@ Requests that meet
    * - IRQ_STATUS bit
      - clearing write and a new event in one dsp cycle
      - the event wins and the bit stays set
+   * - SKIP_COUNT, ALIGN_COUNT
+     - bus read and an event near the dsp cycle that takes the read
+     - the order is free, so the read returns the count before or after
+       that event
    * - request channel
      - access in flight and dsp_rst_n
      - ERROR, or OKAY with correct data if the dsp side had answered
