@@ -19,8 +19,11 @@ MACRO_VIEWS := $(MACRO_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
                $(MACRO_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/stages.tcl $(SDC_FLOW) $(MACRO_VIEWS) tools/tools.mk $(LAYOUT_HOOKS)
 
+# the last stage of the layout, which the reports, the GDS and the views read
+FINAL_STAGE ?= 9_eco
+
 export PDK_ROOT ?= /opt/pdk
-export MACRO_DIR SYNTH_DIR FLOW_DIR REPORT_DIR
+export MACRO_DIR SYNTH_DIR FLOW_DIR REPORT_DIR FINAL_STAGE
 export FLOW_SDC := $(SDC_FLOW)
 
 .PHONY: setup synth floorplan pdn scan-swap place check-floorplan check-floorplan-selftest \
@@ -101,10 +104,10 @@ eco: $(FLOW_DIR)/9_eco.odb
 
 # skew, insertion delay and slew of the routed tree on extracted wires, one corner a session
 CLOCK_CORNERS := ss tt ff
-clock-report: $(FLOW_DIR)/9_eco.odb
+clock-report: $(FLOW_DIR)/$(FINAL_STAGE).odb
 	mkdir -p $(REPORT_DIR)
 	@failed=0; for corner in $(CLOCK_CORNERS); do \
-	    CLOCK_CORNER=$$corner CLOCK_DATABASE=$(FLOW_DIR)/9_eco.odb CLOCK_REPORT=$(REPORT_DIR)/clock_$$corner.txt \
+	    CLOCK_CORNER=$$corner CLOCK_DATABASE=$(FLOW_DIR)/$(FINAL_STAGE).odb CLOCK_REPORT=$(REPORT_DIR)/clock_$$corner.txt \
 	        $(LAYOUT_COMMAND) $(LAYOUT_LOG) $(FLOW_DIR)/clock_$$corner.log scripts/clock_report.tcl > /dev/null || failed=1; \
 	    grep -h "^clock" $(REPORT_DIR)/clock_$$corner.txt || { tail -5 $(FLOW_DIR)/clock_$$corner.log; failed=1; }; \
 	done; exit $$failed
@@ -122,23 +125,24 @@ clock-report-selftest: $(FLOW_DIR)/4_place.odb
 # GDS from the routed DEF, the cells' and the SRAM's layouts, and a picture of it
 gds: $(FLOW_DIR)/nlc.gds
 
-$(FLOW_DIR)/nlc.gds: $(FLOW_DIR)/9_eco.odb scripts/merge_gds.py flow/picture_routed.tcl $(MACRO_VIEWS)
-	$(GDS_COMMAND) scripts/merge_gds.py --def $(FLOW_DIR)/9_eco.def --macro-dir $(MACRO_DIR) \
+$(FLOW_DIR)/nlc.gds: $(FLOW_DIR)/$(FINAL_STAGE).odb scripts/merge_gds.py flow/picture_routed.tcl $(MACRO_VIEWS)
+	$(GDS_COMMAND) scripts/merge_gds.py --def $(FLOW_DIR)/$(FINAL_STAGE).def --macro-dir $(MACRO_DIR) \
 	    --out $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	mkdir -p $(REPORT_DIR)
 	$(PICTURE_COMMAND) flow/picture_routed.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
 
 # routed timing at both corners, overflow, router violations, wire length, area and utilization
-layout-report: $(FLOW_DIR)/9_eco.odb
+layout-report: $(FLOW_DIR)/$(FINAL_STAGE).odb
 	mkdir -p $(REPORT_DIR)
-	REPORT_STAGE=9_eco REPORT_MODE=func REPORT_SDC="$(SDC_FUNC)" $(LAYOUT_COMMAND) $(LAYOUT_LOG) \
+	REPORT_STAGE=$(FINAL_STAGE) REPORT_MODE=func REPORT_SDC="$(SDC_FUNC)" $(LAYOUT_COMMAND) $(LAYOUT_LOG) \
 	    $(FLOW_DIR)/layout_report_func.log flow/layout_report.tcl > /dev/null || { tail -20 $(FLOW_DIR)/layout_report_func.log; exit 1; }
-	REPORT_STAGE=9_eco REPORT_MODE=shift REPORT_SDC="$(SDC_SHIFT)" $(LAYOUT_COMMAND) $(LAYOUT_LOG) \
+	REPORT_STAGE=$(FINAL_STAGE) REPORT_MODE=shift REPORT_SDC="$(SDC_SHIFT)" $(LAYOUT_COMMAND) $(LAYOUT_LOG) \
 	    $(FLOW_DIR)/layout_report_shift.log flow/layout_report.tcl > /dev/null || { tail -20 $(FLOW_DIR)/layout_report_shift.log; exit 1; }
-	REPORT_STAGE=9_eco REPORT_MODE=capture REPORT_SDC="$(SDC_CAPTURE)" $(LAYOUT_COMMAND) $(LAYOUT_LOG) \
+	REPORT_STAGE=$(FINAL_STAGE) REPORT_MODE=capture REPORT_SDC="$(SDC_CAPTURE)" $(LAYOUT_COMMAND) $(LAYOUT_LOG) \
 	    $(FLOW_DIR)/layout_report_capture.log flow/layout_report.tcl > /dev/null || { tail -20 $(FLOW_DIR)/layout_report_capture.log; exit 1; }
-	@cat $(REPORT_DIR)/global_route.txt $(REPORT_DIR)/routed_func.txt $(REPORT_DIR)/routed_shift.txt $(REPORT_DIR)/routed_capture.txt
+	@cat $(wildcard $(REPORT_DIR)/global_route.txt) $(REPORT_DIR)/routed_func.txt $(REPORT_DIR)/routed_shift.txt \
+	    $(REPORT_DIR)/routed_capture.txt
 
 layout: cts route finish eco gds clock-report layout-report
 
@@ -218,7 +222,7 @@ eqcheck-selftest: $(FLOW_DIR)/4_place.odb
 # the routed netlist is proved against the placed one, which is proved against the RTL, with scan_mode
 # low and again high, as in capture
 
-EQUIVALENCE_STAGE ?= 9_eco
+EQUIVALENCE_STAGE ?= $(FINAL_STAGE)
 
 .PHONY: eqcheck-final eqcheck-final-selftest
 
@@ -386,7 +390,7 @@ SDC_func := $(SDC_FUNC)
 SDC_shift := $(SDC_SHIFT)
 SDC_capture := $(SDC_CAPTURE)
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_COMMON := $(FLOW_DIR)/9_eco.odb flow/views.tcl flow/corners.tcl flow/stages.tcl flow/settings.tcl $(MACRO_VIEWS) tools/tools.mk \
+VIEW_COMMON := $(FLOW_DIR)/$(FINAL_STAGE).odb flow/views.tcl flow/corners.tcl flow/stages.tcl flow/settings.tcl $(MACRO_VIEWS) tools/tools.mk \
                $(LAYOUT_HOOKS)
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,nlc.gds nlc.lef nlc.v nlc_power.v $(foreach mode,$(VIEW_MODES),nlc_$(mode).sdc) \
               $(foreach corner,$(VIEW_CORNERS),nlc_$(corner).spef $(foreach mode,$(VIEW_MODES),nlc_$(mode)_$(corner).lib)))
@@ -471,7 +475,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 
 # every view present, the LEF's pins in the interface's order and on the floorplan's edges and layers,
 # nothing of the block's signals above met4, each view read back, and the models against flat timing
-views_check = $(GDS_COMMAND) scripts/check_views.py --views $(1) --def $(FLOW_DIR)/9_eco.def \
+views_check = $(GDS_COMMAND) scripts/check_views.py --views $(1) --def $(FLOW_DIR)/$(FINAL_STAGE).def \
     --interface doc/interface.rst --floorplan doc/floorplan.rst --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
 
 views: $(VIEW_FILES) $(VIEW_REPORTS)
@@ -521,10 +525,13 @@ $(error views-commit: name the run that built the layout, as in make views-commi
 endif
 endif
 
+VIEWS_COMMIT_DIR ?= views/release_1_2
+
 views-commit: views clock-report
-	mkdir -p views
-	rm -f views/*.lib
-	cp $(VIEWS_DIR)/nlc.lef $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/nlc_$(mode)_$(corner).lib)) views/
+	mkdir -p $(VIEWS_COMMIT_DIR)
+	rm -f $(VIEWS_COMMIT_DIR)/*.lib
+	cp $(VIEWS_DIR)/nlc.lef $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/nlc_$(mode)_$(corner).lib)) \
+	    $(VIEWS_COMMIT_DIR)/
 	python3 scripts/integration_tables.py --doc doc/integration.rst --run $(VIEWS_RUN) --commit $(VIEWS_COMMIT) --modes $(VIEW_MODES) \
 	    --lef $(VIEWS_DIR)/nlc.lef --reports $(VIEW_CHECK_DIR) --scan-chains $(FLOW_DIR)/scan_chains.txt \
 	    --clock-reports $(foreach corner,$(CLOCK_CORNERS),$(REPORT_DIR)/clock_$(corner).txt)
@@ -538,6 +545,9 @@ SIGNOFF_JOBS := 12
 SIGNOFF_LOG := $(BUILD)/signoff_run.log
 SIGNOFF_STATUS := $(BUILD)/signoff_status
 SIGNOFF_FAILED := $(BUILD)/signoff_failed
+ECO_SIGNOFF_CONFIG := signoff/nlc_eco.toml
+ECO_SIGNOFF_LOG := $(BUILD)/signoff_eco_run.log
+ECO_SIGNOFF_STATUS := $(BUILD)/signoff_eco_status
 SIGNOFF_CHECKS := check-floorplan check-floorplan-selftest clock-report clock-report-selftest scan-sim scan-sim-selftest \
                   xprop-sim xprop-sim-selftest latency-check latency-check-selftest bridge-proof bridge-proof-selftest \
                   views-check-selftest \
@@ -548,8 +558,8 @@ SIGNOFF_CHECKS := check-floorplan check-floorplan-selftest clock-report clock-re
 # make runs the lines that call $(MAKE) even under -n, so those lines hold only the call and the
 # record of its failure
 signoff:
-	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(MACRO_DIR) $(VIEWS_DIR) $(CHECK_DIR)
-	rm -f $(SIGNOFF_LOG) $(SIGNOFF_STATUS) $(SIGNOFF_FAILED)
+	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(MACRO_DIR) $(VIEWS_DIR) $(CHECK_DIR) $(ECO_DIR)
+	rm -f $(SIGNOFF_LOG) $(SIGNOFF_STATUS) $(SIGNOFF_FAILED) $(ECO_SIGNOFF_LOG) $(ECO_SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory -k layout || echo layout >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory views || echo views >> $(SIGNOFF_FAILED)
 	@test -s $(FLOW_DIR)/9_eco.def -a -s $(FLOW_DIR)/nlc.gds \
@@ -560,12 +570,23 @@ signoff:
 	{ $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS); } 2>&1 | tee $(SIGNOFF_LOG)
 	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || echo sign-off >> $(SIGNOFF_FAILED)
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
+	$(MAKE) --no-print-directory eco-views || echo eco-layout >> $(SIGNOFF_FAILED)
+	python3 scripts/power_sources.py --def $(ECO_FLOW_DIR)/$(ECO_STAGE).def --out $(ECO_DIR)/nlc_power.toml \
+	    || echo eco-feed-points >> $(SIGNOFF_FAILED)
+	cmp -s $(ECO_DIR)/nlc_power.toml signoff/nlc_power.toml || echo eco-feed-points-changed >> $(SIGNOFF_FAILED)
+	$(ECO_FROZEN) --out $(ECO_DIR)/nlc_eco_frozen.toml || echo eco-frozen >> $(SIGNOFF_FAILED)
+	cmp -s $(ECO_DIR)/nlc_eco_frozen.toml signoff/nlc_eco_frozen.toml || echo eco-frozen-changed >> $(SIGNOFF_FAILED)
+	{ $(SIGNOFF_RUN) $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); echo $$? > $(ECO_SIGNOFF_STATUS); } 2>&1 | tee $(ECO_SIGNOFF_LOG)
+	@test "$$(cat $(ECO_SIGNOFF_STATUS))" = 0 || echo eco-sign-off >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-checks || echo eco-checks >> $(SIGNOFF_FAILED)
 	@verdict=$$(tail -1 $(SIGNOFF_LOG) | grep -o "^SIGNOFF [A-Z]*"); \
+	    eco_verdict=$$(tail -1 $(ECO_SIGNOFF_LOG) | grep -o "^SIGNOFF [A-Z]*"); \
 	    test -n "$$verdict" || echo sign-off-verdict-missing >> $(SIGNOFF_FAILED); \
+	    test -n "$$eco_verdict" || echo eco-sign-off-verdict-missing >> $(SIGNOFF_FAILED); \
 	    if test -s $(SIGNOFF_FAILED); then \
-	        echo "signoff: FAIL, verdict $${verdict:-missing}, failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; \
+	        echo "signoff: FAIL, verdicts $${verdict:-missing} (1.2) and $${eco_verdict:-missing} (ECO), failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; \
 	    else \
-	        echo "signoff: $$verdict, feed points unchanged, views and own checks passed"; \
+	        echo "signoff: $$verdict (release 1.2) and $$eco_verdict (ECO, release 1.3), feed points and frozen list unchanged, views and own checks passed"; \
 	    fi
 
 # release 1.3: the ALIGN_COUNT change, as patches in eco/ applied to a copy of the RTL and the bench
@@ -582,3 +603,97 @@ eco-sources:
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
+
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_FROZEN = python3 scripts/eco_frozen.py --cells $(ECO_FLOW_DIR)/reports/eco_align_cells.txt \
+    --summary $(ECO_FLOW_DIR)/reports/patch_summary.txt --start $(BASE_FLOW_DIR)/9_eco.def
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_STAGE := 10_align
+BASE_FLOW_DIR := $(BUILD)/flow
+ECO_START := $(BASE_FLOW_DIR)/9_eco.odb
+ECO_DESIGN_FILES := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
+ECO_RTL := $(filter %.sv,$(ECO_DESIGN_FILES))
+ECO_DIFF_DIR := $(ECO_DIR)/diff
+CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# the make of the ECO's own build: the same rules on the ECO's folders and the patched sources
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) FINAL_STAGE=$(ECO_STAGE) \
+    VIEWS_DIR=$(ECO_DIR)/views CHECK_DIR=$(ECO_DIR)/checks EQUIVALENCE_DIR=$(ECO_DIR)/equivalence \
+    RTL="$(ECO_RTL)" DESIGN_FILES="$(ECO_DESIGN_FILES)" SCAN_STAGE=$(ECO_STAGE) VIEWS_COMMIT_DIR=views
+
+# the ECO's [frozen] exceptions and its size bound into signoff/, from the ECO of a clean build
+.PHONY: eco-frozen-commit
+eco-frozen-commit:
+	$(ECO_FROZEN) --out signoff/nlc_eco_frozen.toml
+
+.PHONY: eco-synth eco-diff eco-patch eco-layout eco-views eco-equivalence eco-equivalence-selftest eco-checks
+
+eco-synth: eco-sources
+	$(ECO_MAKE) synth
+
+# the registers whose next state the patch changes, with a counterexample each, from release 1.2's
+# synthesized netlist against the patched one
+$(ECO_DIFF_DIR)/report.json: $(SYNTH_DIR)/nlc.v $(ECO_SYNTH_DIR)/nlc.v
+	$(EQUIVALENCE_LAYOUT_COMMAND) --golden-netlist $(SYNTH_DIR)/nlc.v --netlist $(ECO_SYNTH_DIR)/nlc.v \
+	    --macro-dir $(MACRO_DIR) --out $(ECO_DIFF_DIR) --expect different $(ECO_RTL)
+
+eco-diff: eco-synth
+	$(MAKE) --no-print-directory $(ECO_DIFF_DIR)/report.json
+
+# the patch as lists for the ECO stage: gates copied from the patched netlist, new registers and the
+# registers whose data change
+$(ECO_FLOW_DIR)/patch.tcl: $(BASE_FLOW_DIR)/9_eco.odb $(ECO_SYNTH_DIR)/nlc.v $(ECO_DIFF_DIR)/report.json scripts/eco_patch.py
+	mkdir -p $(ECO_FLOW_DIR)/reports
+	python3 -B scripts/eco_patch.py --routed $(BASE_FLOW_DIR)/nlc_routed.v --synthesized $(ECO_SYNTH_DIR)/nlc.v \
+	    --def $(BASE_FLOW_DIR)/9_eco.def --liberty $(CELL_LIBERTY) $(MACRO_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+	    --counterexamples $(ECO_DIFF_DIR)/report.json --tcl $@ --summary $(ECO_FLOW_DIR)/reports/patch_summary.txt
+
+eco-patch: eco-diff
+	$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/patch.tcl
+
+# the ECO stage on release 1.2's routed database
+$(ECO_FLOW_DIR)/$(ECO_STAGE).sha: FORCE
+	@scripts/stamp.sh $@ $(ECO_START) $(ECO_FLOW_DIR)/patch.tcl flow/eco_align.tcl flow/port_buffers.tcl $(ROUTE_COMMON) \
+	    $(LAYOUT_COMMON)
+
+$(ECO_FLOW_DIR)/$(ECO_STAGE).odb: $(ECO_FLOW_DIR)/$(ECO_STAGE).sha
+	FLOW_DIR=$(ECO_FLOW_DIR) REPORT_DIR=$(ECO_FLOW_DIR)/reports ECO_START=$(ECO_START) ECO_PATCH=$(ECO_FLOW_DIR)/patch.tcl \
+	    $(LAYOUT_COMMAND) $(LAYOUT_LOG) $(ECO_FLOW_DIR)/$(ECO_STAGE).log flow/eco_align.tcl > /dev/null \
+	    || { tail -20 $(ECO_FLOW_DIR)/$(ECO_STAGE).log; exit 1; }
+
+eco-layout: eco-patch
+	$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/$(ECO_STAGE).odb
+	$(ECO_MAKE) gds clock-report layout-report
+
+eco-views: eco-layout
+	$(ECO_MAKE) views
+
+# the ECO's routed netlist against the patched synthesized one, register by register, and that one
+# against the patched RTL, with scan_mode low and high
+ECO_EQUIVALENCE_DIR := $(ECO_DIR)/equivalence
+
+eco-equivalence:
+	$(EQUIVALENCE_COMMAND) --netlist $(ECO_SYNTH_DIR)/nlc.v --macro-dir $(MACRO_DIR) \
+	    --out $(ECO_EQUIVALENCE_DIR)/synthesized $(ECO_RTL)
+	$(EQUIVALENCE_LAYOUT_COMMAND) --golden-netlist $(ECO_SYNTH_DIR)/nlc.v --database $(ECO_FLOW_DIR)/$(ECO_STAGE).odb \
+	    --macro-dir $(MACRO_DIR) --out $(ECO_EQUIVALENCE_DIR)/routed $(ECO_RTL)
+	$(EQUIVALENCE_COMMAND) --scan-mode 1 --netlist $(ECO_SYNTH_DIR)/nlc.v --macro-dir $(MACRO_DIR) \
+	    --out $(ECO_EQUIVALENCE_DIR)/capture_synthesized $(ECO_RTL)
+	$(EQUIVALENCE_LAYOUT_COMMAND) --scan-mode 1 --golden-netlist $(ECO_SYNTH_DIR)/nlc.v \
+	    --database $(ECO_FLOW_DIR)/$(ECO_STAGE).odb --macro-dir $(MACRO_DIR) --out $(ECO_EQUIVALENCE_DIR)/capture_routed $(ECO_RTL)
+
+# one gate of the ECO's routed netlist changes its function, so the proof must find a difference
+eco-equivalence-selftest:
+	$(EQUIVALENCE_LAYOUT_COMMAND) --golden-netlist $(ECO_SYNTH_DIR)/nlc.v --database $(ECO_FLOW_DIR)/$(ECO_STAGE).odb \
+	    --macro-dir $(MACRO_DIR) --out $(ECO_EQUIVALENCE_DIR)/selftest \
+	    --edit tests/cases/eqcheck_output_tied.sed --expect different $(ECO_RTL)
+
+# the project's own checks on the ECO: scan shift through its chains, unknowns after reset and
+# latency on the patched RTL, the clock tree, the views and the bridge's proof
+ECO_CHECKS := scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest latency-check latency-check-selftest \
+              bridge-proof bridge-proof-selftest views-check-selftest
+
+eco-checks:
+	@failed=""; for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || failed="$$failed $$check"; done; \
+	    for check in eco-equivalence eco-equivalence-selftest; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	    test -z "$$failed" || { echo "eco-checks: failed:$$failed"; exit 1; }

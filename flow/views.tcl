@@ -9,7 +9,7 @@ if {[regexp {^(?:spef|func|shift|capture)_(ss|tt|ff)$} $view -> view_corner]} {
     set timing_corners {ss}
 }
 source [file join [file dirname [info script]] corners.tcl]
-read_db $flow_dir/9_eco.odb
+read_db $flow_dir/$::env(FINAL_STAGE).odb
 
 set design [[ord::get_db_block] getName]
 

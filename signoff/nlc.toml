@@ -7,11 +7,11 @@ def = "build/flow/9_eco.def"
 gds = "build/flow/nlc.gds"
 
 [[rebuilt]]
-committed = "views/nlc.lef"
+committed = "views/release_1_2/nlc.lef"
 built = "build/views/nlc.lef"
 
 [[rebuilt]]
-committed = "views/nlc_*.lib"
+committed = "views/release_1_2/nlc_*.lib"
 built = "build/views/nlc_*.lib"
 
 [[macro]]

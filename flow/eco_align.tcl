@@ -1,0 +1,625 @@
+source [file join [file dirname [info script]] corners.tcl]
+read_db $::env(ECO_START)
+
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+keep_crossing_nets_high eco_align
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# the patch: copied gates, new registers with their places in the chains, and changed registers
+source $::env(ECO_PATCH)
+
+proc net_named {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "eco_align: no net $name"
+    }
+    return $net
+}
+
+proc master_named {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "eco_align: no master $name"
+    }
+    return $master
+}
+
+proc connect_pin {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco_align: [$inst getName] has no pin $pin"
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+set start_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set start_insts [$inst getName] [$inst getLocation]
+}
+
+
+# fill holds no wire, so it goes now and comes back around the new cells
+set fill_removed 0
+set fill_names {}
+foreach inst [$block getInsts] {
+    if {[string match {*__fill_*} [[$inst getMaster] getName]]} {
+        lappend fill_names [$inst getName]
+        odb::dbInst_destroy $inst
+        incr fill_removed
+    }
+}
+
+global_route -start_incremental
+set touched [dict create]
+set added {}
+set added_names [dict create]
+
+# loads of the nets that take another function, as they stand before the edits
+set moved_loads {}
+foreach entry $eco_rewired {
+    lassign $entry old_name new_name
+    set loads {}
+    foreach iterm [[net_named $old_name] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength [[net_named $old_name] getBTerms]] > 0 || [llength $loads] == 0} {
+        error "eco_align: net $old_name drives a port or nothing, so its loads cannot move"
+    }
+    lappend moved_loads [list $old_name $new_name $loads]
+}
+
+foreach name $eco_new_nets {
+    if {[$block findNet $name] ne "NULL"} {
+        error "eco_align: net $name exists already"
+    }
+    odb::dbNet_create $block $name
+}
+
+# copied gates, each first placed where its connections lie
+foreach entry $eco_cells {
+    lassign $entry name master_name x y pins
+    set inst [odb::dbInst_create $block [master_named $master_name] $name]
+    foreach {pin net_name} $pins {
+        set net [net_named $net_name]
+        connect_pin $inst $pin $net
+        dict set touched $net_name $net
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+    dict set added_names [$inst getName] 1
+}
+
+# new registers are scan registers, clocked, reset and scan-enabled as the register they follow in
+# the chain, so that they join its tree leaf and its segment of the chain
+foreach entry $eco_registers {
+    lassign $entry name master_name reference_name successor_name scan_net_name pins
+    set twin [scan_twin [master_named $master_name]]
+    set inst [odb::dbInst_create $block $twin $name]
+    set reference [$block findInst $reference_name]
+    set successor [$block findInst $successor_name]
+    if {$reference eq "NULL" || $successor eq "NULL"} {
+        error "eco_align: no register $reference_name or $successor_name"
+    }
+    foreach pin {CLK RESET_B SET_B SCE} {
+        set reference_pin [$reference findITerm $pin]
+        if {[$inst findITerm $pin] eq "NULL"} {
+            continue
+        }
+        if {$reference_pin eq "NULL" || [$reference_pin getNet] eq "NULL"} {
+            error "eco_align: $reference_name has no net on $pin for $name"
+        }
+        set net [$reference_pin getNet]
+        connect_pin $inst $pin $net
+        dict set touched [$net getName] $net
+    }
+    foreach {pin net_name} $pins {
+        set net [net_named $net_name]
+        connect_pin $inst $pin $net
+        dict set touched $net_name $net
+    }
+    set scan_pin [$successor findITerm SCD]
+    set scan_net [$scan_pin getNet]
+    if {[$scan_net getName] ne $scan_net_name} {
+        error "eco_align: $successor_name takes its scan data from [$scan_net getName], not $scan_net_name"
+    }
+    connect_pin $inst SCD $scan_net
+    set output [[$inst findITerm Q] getNet]
+    connect_pin $successor SCD $output
+    dict set touched [$scan_net getName] $scan_net
+    dict set touched [$output getName] $output
+    lassign [$reference getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+    dict set added_names [$inst getName] 1
+}
+
+# changed registers take their new data; the nets they leave may be dead
+set candidates {}
+foreach entry $eco_changed {
+    lassign $entry name pins
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco_align: no register $name"
+    }
+    foreach {pin net_name} $pins {
+        set old [[$inst findITerm $pin] getNet]
+        set net [net_named $net_name]
+        connect_pin $inst $pin $net
+        dict set touched $net_name $net
+        dict set touched [$old getName] $old
+        lappend candidates $old
+    }
+}
+
+# the loads of those nets move to the nets of their new function
+foreach entry $moved_loads {
+    lassign $entry old_name new_name loads
+    set old [net_named $old_name]
+    set net [net_named $new_name]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    dict set touched $old_name $old
+    dict set touched $new_name $net
+    lappend candidates $old
+}
+puts "eco_align: the loads of [llength $moved_loads] nets moved to nets of their new function"
+
+# gates that drive nothing any more go, with the diodes on their nets, back to the registers
+set removed {}
+while {[llength $candidates] > 0} {
+    set net [lindex $candidates 0]
+    set candidates [lrange $candidates 1 end]
+    if {[catch {$net getName}]} {
+        continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set driver ""
+    set loads 0
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[string match {*__diode_*} [$master getName]]} {
+            lappend diodes [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || $driver eq ""} {
+        continue
+    }
+    set driver_master [$driver getMaster]
+    if {[$driver_master isBlock] || [regexp {__(s?e?df|dl|sdlclkp|conb)} [$driver_master getName]]} {
+        continue
+    }
+    foreach iterm [$driver getITerms] {
+        set input [$iterm getNet]
+        if {$input ne "NULL" && [$iterm isInputSignal] && [$input getSigType] ni {POWER GROUND}} {
+            lappend candidates $input
+            dict set touched [$input getName] $input
+        }
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+    foreach diode $diodes {
+        lappend removed [$diode getName]
+        odb::dbInst_destroy $diode
+    }
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+}
+puts "eco_align: [llength $added] cells added, [llength $removed] removed, $fill_removed fill cells taken out"
+
+# only the new cells move: every cell of the start is locked while they are legalized
+proc legalize_new {start_insts} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_insts [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement $::eco_max_displacement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
+
+# nets of the cells that the start lacks, and nets whose pins changed, lose their wires
+proc clear_wires {touched start_insts} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $start_insts [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach {name net} $touched {
+        if {[catch {$net getWire} wire]} {
+            continue
+        }
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+# Each new cell takes the free stretch of row nearest to its place. Cells of the start are obstacles,
+# but for decap cells, which give way where a new cell lands. The legalizer alone
+# moved cells 300 um and more, because the start has few gaps as wide as a scan register
+set eco_search_rows 40
+set rows [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+    set site_width [[$row getSite] getWidth]
+    set row_height [[$row getSite] getHeight]
+}
+set occupied [dict create]
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match {*__decap_*} $master_name] || [dict exists $added_names [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    for {set y [expr {[$box yMin] - ([$box yMin] % $row_height)}]} {$y < [$box yMax]} {incr y $row_height} {
+        dict lappend occupied $y [list [$box xMin] [$box xMax]]
+    }
+}
+dict for {y intervals} $occupied {
+    dict set occupied $y [lsort -integer -index 0 $intervals]
+}
+
+# the nearest start of a stretch of width in row y to x, or an empty list
+proc row_gap {y x width} {
+    upvar #0 occupied occupied rows rows site_width site_width
+    if {![dict exists $rows $y]} {
+        return {}
+    }
+    set intervals [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+    set best {}
+    foreach segment [dict get $rows $y] {
+        lassign $segment row_min row_max
+        set left $row_min
+        foreach interval [concat $intervals [list [list $row_max $row_max]]] {
+            lassign $interval busy_min busy_max
+            if {$busy_max <= $row_min} {
+                continue
+            }
+            set busy_min [expr {min($busy_min, $row_max)}]
+            if {$busy_min - $left >= $width} {
+                set candidate [expr {min(max($x, $left), $busy_min - $width)}]
+                set candidate [expr {$row_min + (($candidate - $row_min + $site_width - 1) / $site_width) * $site_width}]
+                if {$candidate + $width > $busy_min} {
+                    set candidate [expr {$candidate - $site_width}]
+                }
+                if {$candidate >= $left && ($best eq "" || abs($candidate - $x) < abs($best - $x))} {
+                    set best $candidate
+                }
+            }
+            set left [expr {max($left, $busy_max)}]
+            if {$left >= $row_max} {
+                break
+            }
+        }
+    }
+    return $best
+}
+
+# the free stretch of row nearest to x and y for the cell, which is placed there and takes it
+proc place_in_row {inst x y} {
+    upvar #0 occupied occupied rows rows row_height row_height eco_search_rows eco_search_rows
+    set width [[$inst getMaster] getWidth]
+    set row_y [expr {$y - ($y % $row_height)}]
+    set best {}
+    for {set step 0} {$step <= $eco_search_rows} {incr step} {
+        foreach candidate_y [lsort -unique [list [expr {$row_y - $step * $row_height}] [expr {$row_y + $step * $row_height}]]] {
+            set candidate_x [row_gap $candidate_y $x $width]
+            if {$candidate_x eq ""} {
+                continue
+            }
+            set cost [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $candidate_x $candidate_y]
+            }
+        }
+        if {$best ne "" && [lindex $best 0] <= ($step + 1) * $row_height} {
+            break
+        }
+    }
+    if {$best eq ""} {
+        error "eco_align: no free stretch within $eco_search_rows rows of [$inst getName]"
+    }
+    lassign $best cost place_x place_y
+    foreach segment [dict get $rows $place_y] {
+        if {$place_x >= [lindex $segment 0] && $place_x < [lindex $segment 1]} {
+            $inst setOrient [lindex $segment 2]
+        }
+    }
+    $inst setLocation $place_x $place_y
+    $inst setPlacementStatus PLACED
+    dict lappend occupied $place_y [list $place_x [expr {$place_x + $width}]]
+    dict set occupied $place_y [lsort -integer -index 0 [dict get $occupied $place_y]]
+    return $cost
+}
+
+# the stretch that a placed new cell holds is free again
+proc free_stretch {inst} {
+    upvar #0 occupied occupied
+    set box [$inst getBBox]
+    set y [$box yMin]
+    set kept {}
+    foreach interval [dict get $occupied $y] {
+        if {$interval ne [list [$box xMin] [$box xMax]]} {
+            lappend kept $interval
+        }
+    }
+    dict set occupied $y $kept
+}
+
+# decap cells under the given cells go
+proc clear_decaps {cells} {
+    upvar #0 decaps_removed decaps_removed
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match {*__decap_*} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach cell $cells {
+            set cell_box [$cell getBBox]
+            if {[$box xMax] > [$cell_box xMin] && [$box xMin] < [$cell_box xMax]
+                && [$box yMax] > [$cell_box yMin] && [$box yMin] < [$cell_box yMax]} {
+                lappend decaps_removed [$inst getName]
+                odb::dbInst_destroy $inst
+                break
+            }
+        }
+    }
+}
+
+# new registers go first, beside the registers they follow, then the copied gates from their sources
+# on, each beside the new gates that it reads, so that a chain of gates stays together where the
+# room around its first place is taken
+set order {}
+foreach inst $added {
+    if {![string match {eco13_*} [$inst getName]]} {
+        lappend order $inst
+    }
+}
+foreach inst $added {
+    if {[string match {eco13_*} [$inst getName]]} {
+        lappend order $inst
+    }
+}
+set placed_new [dict create]
+set decaps_removed {}
+set far 0
+foreach inst $order {
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] x y
+    set sources {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal] && [dict exists $placed_new [[$other getInst] getName]]} {
+                lappend sources [[$other getInst] getLocation]
+            }
+        }
+    }
+    if {[llength $sources] > 0} {
+        set x [expr {round(([tcl::mathop::+ {*}[lmap place $sources {lindex $place 0}]] + $x) / ([llength $sources] + 1.0))}]
+        set y [expr {round(([tcl::mathop::+ {*}[lmap place $sources {lindex $place 1}]] + $y) / ([llength $sources] + 1.0))}]
+    }
+    if {[place_in_row $inst $x $y] > [dbu 20.0]} {
+        incr far
+    }
+    dict set placed_new [$inst getName] 1
+}
+
+clear_decaps $added
+puts "eco_align: new cells placed in free rows, $far of them over 20 um from their places"
+legalize_new $start_insts
+puts "eco_align: [llength $decaps_removed] decap cells taken out beside the new cells"
+clear_wires $touched $start_insts
+connect_supplies
+global_route -end_incremental
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -droute_time_limit $route_time_limit -output_drc $report_dir/eco_align_drc.rpt
+
+# Copied gates on paths that still miss setup take the next drive of their function, up to 4, each
+# placed again in the free stretch nearest to it, and their nets are routed again. Only gates driven
+# by a copied gate grow, because a larger input slowed the weak gates of the start that drive some
+set eco_size_rounds 3
+for {set round 1} {$round <= $eco_size_rounds} {incr round} {
+    hook_extract_routed $::flow_dir/extraction.rules
+    set slow [dict create]
+    foreach clock {dsp_clk hclk} {
+        foreach path [find_timing_paths -path_group $clock -corner ss -path_delay max -slack_max 0.0 \
+            -group_path_count 200 -endpoint_path_count 5] {
+            set previous ""
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set name [file dirname [get_full_name $pin]]
+                if {[string match {eco13_*} $name] && [string match {eco13_*} $previous]} {
+                    dict set slow $name 1
+                }
+                set previous $name
+            }
+        }
+    }
+    set resized {}
+    global_route -start_incremental
+    foreach name [dict keys $slow] {
+        set inst [$block findInst $name]
+        if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> function drive]} {
+            continue
+        }
+        set larger ""
+        foreach size {2 4} {
+            if {$size > $drive && [$db findMaster ${function}_$size] ne "NULL"} {
+                set larger [$db findMaster ${function}_$size]
+                break
+            }
+        }
+        if {$larger eq ""} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        free_stretch $inst
+        $inst swapMaster $larger
+        place_in_row $inst $x $y
+        lappend resized $inst
+    }
+    puts "eco_align: sizing round $round, [dict size $slow] copied gates on failing paths, [llength $resized] given a larger drive"
+    if {[llength $resized] == 0} {
+        global_route -end_incremental
+        break
+    }
+    clear_decaps $resized
+    set resized_nets [dict create]
+    foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set resized_nets [$net getName] $net
+            }
+        }
+    }
+    legalize_new $start_insts
+    dict for {name net} $resized_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    connect_supplies
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -droute_time_limit $route_time_limit -output_drc $report_dir/eco_align_drc.rpt
+}
+
+# antennas on the new wires get diodes in the free rows, before the fill comes back
+set violations [check_antennas -report_file $report_dir/antenna.rpt]
+for {set round 1} {$violations > 0 && $round <= $antenna_rounds} {incr round} {
+    puts "eco_align: antenna round $round on $violations nets"
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    check_placement
+    connect_supplies
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -droute_time_limit $route_time_limit -output_drc $report_dir/eco_align_drc.rpt
+    set violations [check_antennas -report_file $report_dir/antenna.rpt]
+}
+if {$violations > 0} {
+    error "eco_align: $violations nets still break an antenna rule after $antenna_rounds rounds"
+}
+
+# a cell of the start that went, a diode with its dead net or a fill cell, may have left its name to a
+# new diode
+foreach name [concat $removed $fill_names $decaps_removed] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst rename "eco13_$name"
+    }
+}
+
+filler_placement $fill_cells
+connect_supplies
+
+detailed_route -check_only -output_drc $report_dir/route_drc.rpt
+if {![file exists $report_dir/route_drc.rpt]} {
+    error "eco_align: the router wrote no report of its violations"
+}
+set handle [open $report_dir/route_drc.rpt]
+set router_violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+if {$router_violations > 0} {
+    error "eco_align: $router_violations router violations after the ECO, listed in $report_dir/route_drc.rpt"
+}
+check_placement
+source [file join [file dirname [info script]] port_buffers.tcl]
+check_port_buffers eco_align
+
+# what moved, what came and what went, against the start
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_insts $name] && [$inst getLocation] ne [dict get $start_insts $name]
+        && ![string match {*__fill_*} [[$inst getMaster] getName]]} {
+        incr moved
+        puts "eco_align: [$inst getName] moved"
+    }
+}
+set handle [open $report_dir/eco_align_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $start_insts [$inst getName]] && ![string match {*__fill_*} [[$inst getMaster] getName]]} {
+        puts $handle "added [$inst getName] [[$inst getMaster] getName]"
+    }
+}
+foreach name $removed {
+    puts $handle "removed $name"
+}
+foreach name $decaps_removed {
+    puts $handle "removed $name decap"
+}
+close $handle
+puts "eco_align: $moved cells of the start moved"
+
+# setup at ss and hold at ff on extracted wires. The router's extraction reads the start's own
+# scan_in hold paths within a few picoseconds of zero, where sign-off's reads them 0.08 ns above, so
+# hold fails here only beyond that tolerance and sign-off's timing decides
+set eco_hold_tolerance 0.010
+hook_extract_routed $::flow_dir/extraction.rules
+set failed {}
+foreach clock {dsp_clk hclk} {
+    foreach corner {ss ff} delay {max min} check {setup hold} {
+        set worst [lindex [find_timing_paths -path_group $clock -corner $corner -path_delay $delay -sort_by_slack] 0]
+        if {$worst eq ""} {
+            error "eco_align: no $check path of $clock at $corner"
+        }
+        set slack [get_property $worst slack]
+        puts [format "eco_align: %s %s at %s worst slack %.3f" $clock $check $corner $slack]
+        if {$slack < ($check eq "hold" ? -$eco_hold_tolerance : 0.0)} {
+            report_checks -path_group $clock -corner $corner -path_delay $delay -group_path_count 5 \
+                -format full_clock_expanded > $report_dir/eco_align_failed_${clock}_$check.txt
+            lappend failed "$check of $clock at $corner"
+        }
+    }
+}
+
+save_stage 10_align
+write_verilog $flow_dir/nlc_routed.v
+write_verilog -include_pwr_gnd $flow_dir/nlc_routed_power.v
+if {[llength $failed] > 0} {
+    error "eco_align: [join $failed {, }] fail after the ECO, paths in $report_dir"
+}
