@@ -105,6 +105,10 @@ foreach entry $eco_cells {
     dict set added_names [$inst getName] 1
 }
 
+set eco_scan_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set scan_links 0
+set scan_delays {}
+
 # new registers are scan registers, clocked, reset and scan-enabled as the register they follow in
 # the chain, so that they join its tree leaf and its segment of the chain
 foreach entry $eco_registers {
@@ -140,14 +144,31 @@ foreach entry $eco_registers {
     }
     connect_pin $inst SCD $scan_net
     set output [[$inst findITerm Q] getNet]
-    connect_pin $successor SCD $output
+
+    # the link to the next register is a register's Q beside its neighbour, so it gets a delay cell
+    # for hold in shift
+    incr scan_links
+    set delay [odb::dbInst_create $block [master_named $eco_scan_delay_cell] "eco13_scan_delay_$scan_links"]
+    set delayed [odb::dbNet_create $block "eco13_scan_net_$scan_links"]
+    connect_pin $delay A $output
+    connect_pin $delay X $delayed
+    connect_pin $successor SCD $delayed
+    $delay setLocation {*}[$successor getLocation]
+    $delay setPlacementStatus PLACED
+    lappend scan_delays $delay
     dict set touched [$scan_net getName] $scan_net
     dict set touched [$output getName] $output
+    dict set touched [$delayed getName] $delayed
     lassign [$reference getLocation] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend added $inst
     dict set added_names [$inst getName] 1
+}
+
+foreach delay $scan_delays {
+    lappend added $delay
+    dict set added_names [$delay getName] 1
 }
 
 # changed registers take their new data; the nets they leave may be dead
@@ -444,6 +465,115 @@ foreach inst $order {
     }
     dict set placed_new [$inst getName] 1
 }
+
+# A new register that found room only away from the register it follows takes its clock from the
+# leaf of the same tree that clocks the nearest flip-flop of the start, because a leaf wire stretched
+# that far broke the clock-pin slew, while the leaves of clock gates lie earlier in the tree
+set leaf_sinks {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_insts [$inst getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || ![regexp {__s?e?df} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[regexp {^clknet_leaf_[0-9]+(_.*)$} [[$clock_pin getNet] getName] -> tail]} {
+        lappend leaf_sinks [concat [$inst getLocation] [list $tail [$clock_pin getNet]]]
+    }
+}
+set reclocked 0
+foreach inst $added {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+        continue
+    }
+    set leaf [$clock_pin getNet]
+    if {![regexp {^clknet_leaf_[0-9]+(_.*)$} [$leaf getName] -> tail]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach sink $leaf_sinks {
+        lassign $sink sink_x sink_y sink_tail net
+        if {$sink_tail ne $tail} {
+            continue
+        }
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    set net [lindex $best 1]
+    if {$net ne $leaf} {
+        connect_pin $inst CLK $net
+        dict set touched [$leaf getName] $leaf
+        dict set touched [$net getName] $net
+        incr reclocked
+    }
+}
+puts "eco_align: $reclocked new registers moved to a nearer leaf of their clock tree"
+
+# the new registers of one leaf that lie together get a copy of its buffer beside them, on the same
+# input net, so that the leaf's own wire and slew stay as they were. A copy for each register loaded
+# the nets above the leaves enough to move other registers' clocks outside the spread
+set eco_clock_reach 40.0
+set clock_groups [dict create]
+foreach inst $added {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [string match clknet_leaf_* [[$clock_pin getNet] getName]]} {
+        set leaf [[$clock_pin getNet] getName]
+        lassign [$inst getLocation] x y
+        set group ""
+        dict for {key members} $clock_groups {
+            lassign $key group_leaf group_x group_y
+            if {$group_leaf eq $leaf && abs($group_x - $x) + abs($group_y - $y) <= [dbu $eco_clock_reach]} {
+                set group $key
+                break
+            }
+        }
+        if {$group eq ""} {
+            set group [list $leaf $x $y]
+        }
+        dict lappend clock_groups $group $inst
+    }
+}
+set clock_copies 0
+dict for {key registers} $clock_groups {
+    set leaf [lindex $key 0]
+    set driver ""
+    foreach iterm [[net_named $leaf] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        error "eco_align: leaf $leaf has no buffer to copy"
+    }
+    incr clock_copies
+    set copy [odb::dbInst_create $block [$driver getMaster] "eco13_clock_buffer_$clock_copies"]
+    set copy_net [odb::dbNet_create $block "eco13_clock_net_$clock_copies"]
+    $copy_net setSigType CLOCK
+    connect_pin $copy A [[$driver findITerm A] getNet]
+    connect_pin $copy X $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach register $registers {
+        connect_pin $register CLK $copy_net
+        lassign [$register getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $registers]}]
+    set y [expr {$sum_y / [llength $registers]}]
+    place_in_row $copy $x $y
+    lappend added $copy
+    dict set added_names [$copy getName] 1
+    set parent [[$driver findITerm A] getNet]
+    dict set touched [$parent getName] $parent
+    dict set touched eco13_clock_net_$clock_copies $copy_net
+}
+puts "eco_align: $clock_copies leaf buffers copied beside the new registers"
 
 clear_decaps $added
 puts "eco_align: new cells placed in free rows, $far of them over 20 um from their places"

@@ -55,18 +55,20 @@ def main():
         '[frozen]',
         f'start = "{arguments.start}"',
         'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
-        f'# {figures["registers new"]} new registers join the clock tree; {len(removed)} gates and diodes of the '
-        f'old cones drive nothing and go; {len(decaps)} decap cells give way to new cells',
+        f'# {figures["registers new"]} new registers join the clock tree through copies of their leaf buffers, and '
+        f'{len(removed)} gates and diodes of the old cones drive nothing and go; the {len(decaps)} decap cells that '
+        f'give way to new cells count as fill',
         'except = [',
         '    "u_regs.align_count*",',
+        '    "eco13_clock_buffer_*",',
     ]
-    for name in sorted(removed) + sorted(decaps):
+    for name in sorted(removed):
         lines.append(f'    {quoted(name)},')
     lines += [
         ']',
-        'reason = "the ALIGN_COUNT registers are new and join the clock tree; the gates of the changed registers\' '
-        'old fan-in cones drive nothing after the patch and are removed with the diodes on their nets; '
-        'decap cells are removed where new cells are placed, because the start has no other room there"',
+        'reason = "the ALIGN_COUNT registers are new and join the clock tree through copies of the leaf buffers '
+        'that clock their neighbours; the gates of the changed registers\' old fan-in cones drive nothing after '
+        'the patch and are removed with the diodes on their nets"',
         '',
         '# the patch\'s synthesized size: the new registers and the gates of the changed registers\' fan-in',
         '# cones in the patched netlist, down to registers, ports and macros',

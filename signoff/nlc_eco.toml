@@ -1,4 +1,4 @@
-include = ["signoff/nlc.limits.toml", "signoff/nlc_power.toml"]
+include = ["signoff/nlc.limits.toml", "signoff/nlc_power.toml", "signoff/nlc_eco_frozen.toml"]
 design = "eco/design.json"
 
 [files]
@@ -7,11 +7,11 @@ def = "build/eco/flow/10_align.def"
 gds = "build/eco/flow/nlc.gds"
 
 [[rebuilt]]
-committed = "views/release_1_3/nlc.lef"
+committed = "views/nlc.lef"
 built = "build/eco/views/nlc.lef"
 
 [[rebuilt]]
-committed = "views/release_1_3/nlc_*.lib"
+committed = "views/nlc_*.lib"
 built = "build/eco/views/nlc_*.lib"
 
 [[macro]]
@@ -124,3 +124,21 @@ reason = "dsp response fields, held from before the acknowledge rises until the 
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# release 1.3 is release 1.2's routed layout with the ALIGN_COUNT patch: no cell of the start moves,
+# and the figures of the change are recorded
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "eco_cells_removed"
+value = "cells_removed"
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+
+[[goal]]
+figure = "eco_nets_rerouted"
+value = "nets_rerouted"
