@@ -642,11 +642,13 @@ eco-diff: eco-synth
 
 # the patch as lists for the ECO stage: gates copied from the patched netlist, new registers and the
 # registers whose data change
-$(ECO_FLOW_DIR)/patch.tcl: $(BASE_FLOW_DIR)/9_eco.odb $(ECO_SYNTH_DIR)/nlc.v $(ECO_DIFF_DIR)/report.json scripts/eco_patch.py
+$(ECO_FLOW_DIR)/patch.tcl: $(BASE_FLOW_DIR)/9_eco.odb $(ECO_SYNTH_DIR)/nlc.v $(ECO_DIFF_DIR)/report.json scripts/eco_patch.py \
+        eco/routed_counterexamples.json
 	mkdir -p $(ECO_FLOW_DIR)/reports
 	python3 -B scripts/eco_patch.py --routed $(BASE_FLOW_DIR)/nlc_routed.v --synthesized $(ECO_SYNTH_DIR)/nlc.v \
 	    --def $(BASE_FLOW_DIR)/9_eco.def --liberty $(CELL_LIBERTY) $(MACRO_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
-	    --counterexamples $(ECO_DIFF_DIR)/report.json --tcl $@ --summary $(ECO_FLOW_DIR)/reports/patch_summary.txt
+	    --counterexamples $(ECO_DIFF_DIR)/report.json eco/routed_counterexamples.json --tcl $@ \
+	    --summary $(ECO_FLOW_DIR)/reports/patch_summary.txt
 
 eco-patch: eco-diff
 	$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/patch.tcl
