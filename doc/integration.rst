@@ -476,3 +476,27 @@ static IR drop, which assumes 4 mW a macro. In the view check of run S7 the
 worst setup and hold paths of every port start or end at a standard-cell
 register at every corner, so the arcs of the timing models do not rest on the
 SRAM's view.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 adds ALIGN_COUNT as an ECO on the routed layout of release 1.2
+(``flow/eco_align.tcl``). No cell of release 1.2 moved, and the outline, the
+pins, their shapes and their order are those of release 1.2, as sign-off's
+frozen check holds them. The ECO added 363 cells (the 16 ALIGN_COUNT scan
+registers, the copied gates of the changed logic, 16 delay cells on the new
+scan links, 8 copies of leaf clock buffers, repair buffers and diodes) and
+removed 352 gates and diodes of the old read-data and AHB decode cones. Decap
+cells gave way under the new cells (316), and fill was placed again. Only the
+nets whose pins changed were routed again, on met1 to met4; met5 and the power
+grid are unchanged, so the feed points of release 1.2 apply.
+
+The new registers join dsp_clk's tree through copies of the leaf buffer of the
+nearest flip-flop, on the same input net, and each follows the SKIP_COUNT
+register of its bit in that register's scan chain, so the chains that hold
+SKIP_COUNT grow by the 16 new registers in all, and the chain lengths in the
+scan table above hold for release 1.2 only.
+
+Release 1.3 is not signed off at this point. Its views are not yet built into
+``views/``, which still holds no release 1.3 model; the views of release 1.2
+are in ``views/release_1_2/``.

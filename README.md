@@ -87,6 +87,10 @@ pins ([runs/capture.rst](runs/capture.rst)).
 
 Still open, outside sign-off's checks:
 
+- Release 1.3 (the ALIGN_COUNT ECO) is not signed off; see Releases below. The
+  bench on the patched sources passes with coverage and mutants (30 of 30, 19
+  of 20) in CI. A count that lands one cycle late would still pass the bench,
+  and the order of a count read against an event in the same cycle is free.
 - Mutant 98 (the not-ready term of the bridge's take) survives in sign-off's
   count. No bench run can catch it, since it acts only with dsp resets shorter
   than the specified minimum or an hclk slower than about 26 MHz; `make
@@ -117,6 +121,25 @@ that gives the frozen outline: core 1,191.4 x 1,906.72 um, die 1,211.64 x
 
 ## Releases
 
+Release 1.3 is in progress and not signed off. It is release 1.2 with the
+ALIGN_COUNT register at 0x034 (see the interface's register table), made as a
+functional ECO on release 1.2's routed database: the RTL and bench changes are
+patches in `eco/`, `make eco-layout` builds the ECO stage
+(`flow/eco_align.tcl`) into `build/eco/`, and `signoff/nlc_eco.toml` is its
+sign-off configuration with a `[frozen]` table against release 1.2's routed
+DEF. On the working build of commit 064fe4d (run E12 in
+[runs/eco_align.rst](runs/eco_align.rst)) the stage added 363 cells (bound
+707, the patch's synthesized size), removed 352, moved no start cell, and met
+setup at ss (dsp_clk +0.259 ns, hclk +2.691 ns) and hold at ff (+0.035 ns,
++0.113 ns) on the router's extraction. The routed netlist is proved equal to
+the patched synthesized netlist, which is proved equal to the patched RTL, and
+sign-off's frozen check passes. Not done: the project's clock report fails by
+1 ps (146 ps against its own 145 ps bound, the specification's 150 ps), the
+views of the ECO are not committed, and no `make signoff` of both
+configurations from a clean checkout has run. The frozen design is unchanged,
+so `make` still builds release 1.2 as before, and its views now stand in
+`views/release_1_2/`.
+
 Release 1.2 is commit 8b10de9: release 1.1 with the capture mode and the
 scan_en change timed, two delay cells in front of the reset synchronizer,
 timing models of func, shift and capture at every corner, feed points only
@@ -142,7 +165,8 @@ The project needs the machine's `signoff` command and the tools named in
 |---|---|
 | `make ci` | the test command of CI: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its gates and the floorplan check, equivalence of the placed netlist, sign-off's early run on the placed DEF, and the scan, four-state and latency checks |
 | `make layout` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill, the ECO stage and GDS into `build/flow/` |
-| `make signoff` | everything from a clean build to GDS, then the whole sign-off run and the project's own checks |
+| `make signoff` | everything from a clean build to GDS, then the whole sign-off run and the project's own checks, for release 1.2 and then for the ECO of release 1.3 |
+| `make eco-layout` | the patched sources, their synthesis, the list of changed registers, the patch and the ECO stage on release 1.2's routed database, into `build/eco/` |
 | `make views` | the hand-off views (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC by mode) into `build/views/`, each read back and the Liberty models held to flat timing |
 | `make route-measure` | the routing demand of the global routes by net class and by region, against track supply, with a picture of the overflow |
 | `make views-commit VIEWS_RUN=S9` | copies the built LEF and Liberty models into `views/`, where sign-off holds them equal to the next build, and rewrites the layout's tables of the integration notes |
