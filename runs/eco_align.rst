@@ -117,3 +117,68 @@ S9) and are timed by the stage's own check on the router's extraction.
      - +0.259
      - +2.691
      - met; routed netlist proved equal to the patched netlist
+
+Result of E12
+-------------
+
+E12 is ``make eco-layout`` on the working build of commit 064fe4d, whose
+release 1.2 database is that of run S9. ``signoff run signoff/nlc_eco.toml -j
+6`` on it gave:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 150 s
+   FAIL  electrical   13 of 28 items passed, 145 s
+           fail slew/func/ss_100C_1v60: 789 pins over; worst eco13_28041/A2 2.523 ns (at most 0.5)
+           fail capacitance/func/ss_100C_1v60: 3 pins over; worst rebuffer4243/Y 208.7 fF (at most 115.4)
+   PASS  slack        72 of 72 items passed, 149 s
+   PASS  equiv        6 of 6 items passed, 85 s
+   PASS  rtl          7 of 7 items passed, 360 s
+   PASS  lvs          10 of 10 items passed, 539 s
+   PASS  drc          3 of 3 items passed, 720 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF FAIL nlc_eco (not signed off): 29 passed; failed: electrical, rebuilt, record
+
+``rebuilt`` failed because the ECO's views are not committed, and ``record``
+because the run was not a recording run. The electrical misses come from nets
+of release 1.2 that many copied gates now read (the worst driver carries
+208.7 fF against 115.4 fF at ss) and from the slow inputs behind them. A buffer
+of its own for each start net that three or more copied gates read was tried
+next, and its stage had not ended when the session stopped, so it is not
+judged here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.2 (S9)
+     - ECO E12
+   * - Setup func and capture, ss / tt / ff (ns)
+     - +0.363 / +1.611 / +1.896
+     - +0.265 / +1.598 / +1.889
+   * - Hold func, capture and shift, ss / tt / ff (ns)
+     - +0.436 / +0.169 / +0.079
+     - +0.437 / +0.169 / +0.070
+   * - Setup shift, ss / tt / ff (ns)
+     - +19.765 / +21.336 / +21.957
+     - +19.763 / +21.336 / +21.939
+   * - cells_added / removed / resized / moved
+     - 
+     - 353 / 352 / 0 / 0 (bound on added: 707)
+   * - nets_rerouted
+     - 
+     - 4,408 (the router also moves the wires beside the touched nets)
+
+The patch: 16 new registers, 35 changed registers mended by moving the loads
+of 17 nets, 271 copied gates (of the 691 in the changed registers' cones of
+the patched netlist), 27 buffers on far nets of release 1.2, 16 delay cells on
+the new scan links and 8 copies of leaf clock buffers. Decap cells under new
+cells (316) count as fill for sign-off. The proofs: the patched synthesized
+netlist equals the patched RTL with scan_mode low (``make eco-equivalence``,
+first step), and the routed netlist of E12 equals the patched synthesized
+netlist. The capture steps of ``make eco-equivalence`` were not run to an end
+on E12. The project's clock report on E12 fails by 1 ps (146 ps at tt on
+u_detector.s4_flag, a register of release 1.2, against its own bound of 145
+ps; sign-off's clocks check passes). The ECO's views, its own checks (scan
+shift, four-state, latency) and ``make signoff`` of both configurations from a
+clean checkout were not run.
