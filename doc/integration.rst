@@ -483,10 +483,11 @@ Release 1.3 ECO
 Release 1.3 adds ALIGN_COUNT as an ECO on the routed layout of release 1.2
 (``flow/eco_align.tcl``). No cell of release 1.2 moved, and the outline, the
 pins, their shapes and their order are those of release 1.2, as sign-off's
-frozen check holds them. The ECO added 363 cells (the 16 ALIGN_COUNT scan
-registers, the copied gates of the changed logic, 16 delay cells on the new
-scan links, 8 copies of leaf clock buffers, repair buffers and diodes) and
-removed 352 gates and diodes of the old read-data and AHB decode cones. Decap
+frozen check holds them. In run E12 the ECO added 353 cells by sign-off's
+count (the 16 ALIGN_COUNT scan registers, 271 copied gates of the changed
+logic, 27 buffers, 16 delay cells on the new scan links, 8 copies of leaf
+clock buffers and antenna diodes) and removed 352 gates and diodes of the old
+read-data and AHB decode cones. Decap
 cells gave way under the new cells (316), and fill was placed again. Only the
 nets whose pins changed were routed again, on met1 to met4; met5 and the power
 grid are unchanged, so the feed points of release 1.2 apply.

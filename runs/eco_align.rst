@@ -174,10 +174,9 @@ of 17 nets, 271 copied gates (of the 691 in the changed registers' cones of
 the patched netlist), 27 buffers on far nets of release 1.2, 16 delay cells on
 the new scan links and 8 copies of leaf clock buffers. Decap cells under new
 cells (316) count as fill for sign-off. The proofs: the patched synthesized
-netlist equals the patched RTL with scan_mode low (``make eco-equivalence``,
-first step), and the routed netlist of E12 equals the patched synthesized
-netlist. The capture steps of ``make eco-equivalence`` were not run to an end
-on E12. The project's clock report on E12 fails by 1 ps (146 ps at tt on
+netlist equals the patched RTL, and the routed netlist of E12 equals the
+patched synthesized netlist. ``make eco-equivalence`` on E12 passed all four steps, with scan_mode
+low and high. The project's clock report on E12 fails by 1 ps (146 ps at tt on
 u_detector.s4_flag, a register of release 1.2, against its own bound of 145
 ps; sign-off's clocks check passes). The ECO's views, its own checks (scan
 shift, four-state, latency) and ``make signoff`` of both configurations from a

@@ -128,16 +128,20 @@ patches in `eco/`, `make eco-layout` builds the ECO stage
 (`flow/eco_align.tcl`) into `build/eco/`, and `signoff/nlc_eco.toml` is its
 sign-off configuration with a `[frozen]` table against release 1.2's routed
 DEF. On the working build of commit 064fe4d (run E12 in
-[runs/eco_align.rst](runs/eco_align.rst)) the stage added 363 cells (bound
-707, the patch's synthesized size), removed 352, moved no start cell, and met
-setup at ss (dsp_clk +0.259 ns, hclk +2.691 ns) and hold at ff (+0.035 ns,
-+0.113 ns) on the router's extraction. The routed netlist is proved equal to
-the patched synthesized netlist, which is proved equal to the patched RTL, and
-sign-off's frozen check passes. Not done: the project's clock report fails by
-1 ps (146 ps against its own 145 ps bound, the specification's 150 ps), the
-views of the ECO are not committed, and no `make signoff` of both
-configurations from a clean checkout has run. The frozen design is unchanged,
-so `make` still builds release 1.2 as before, and its views now stand in
+[runs/eco_align.rst](runs/eco_align.rst)) sign-off's figures are 353 cells
+added (bound 707, the patch's synthesized size), 352 removed, none resized or
+moved, and 4,408 nets routed again. Sign-off's slack there: setup +0.265 ns
+at ss in func and capture (+19.763 ns in shift), hold +0.070 ns at ff. The
+routed netlist is proved equal to the patched synthesized netlist, and that
+to the patched RTL, with scan_mode low and high. `signoff run
+signoff/nlc_eco.toml` on E12 gives SIGNOFF FAIL: frozen, slack, equiv, rtl,
+LVS, DRC, IR and goals pass, and electrical fails (789 input pins over the
+slew limit and three drivers over their load at ss, on nets of release 1.2
+that many copied gates read), rebuilt fails because the ECO's views are not
+committed, and record because it was no recording run. The project's clock
+report fails by 1 ps (146 ps against its own bound of 145 ps, the
+specification's 150 ps). No `make signoff` of both configurations from a
+clean checkout has run. The frozen design is unchanged, so `make` still builds release 1.2 as before, and its views now stand in
 `views/release_1_2/`.
 
 Release 1.2 is commit 8b10de9: release 1.1 with the capture mode and the
