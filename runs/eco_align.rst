@@ -60,7 +60,7 @@ S9) and are timed by the stage's own check on the router's extraction.
      - 
      - 
      - stopped: without the start's guides the estimates gave 961 slew misses
-       and the repair overflowed the global route (GRT-0232)
+       and the repair overflowed the global route
    * - E3
      - repair rounds on the extracted routes
      - -2.762
