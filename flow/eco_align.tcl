@@ -45,6 +45,286 @@ proc connect_pin {inst pin net} {
     $iterm connect $net
 }
 
+# Slew and load on extracted wires at the slow corner, with a margin against the router's
+# extraction. A net that the ECO touched and that breaks a limit is mended: a new cell that drives
+# it takes the next drive of its function, and a cell of the start keeps its own loads while the
+# new ones move behind a buffer beside it, and a new driver at its largest drive hands its farther
+# loads to a buffer among them, once. Start nets that many copied gates read went four times over
+# the slew limit without this, and their slow edges carried on to cells downstream.
+# The mending runs in rounds on the placement's estimate (eco_electrical_rounds) and then on the
+# extracted routes (eco_routed_electrical_rounds). Both are 0 here, so the stage builds run E12's
+# layout: in runs E13a to E13e (runs/eco_align.rst) the mending did not converge, the rounds on the
+# routes left router or antenna violations, and the new wires beside the clock nets pushed the
+# project's own clock report further out of its bounds
+set eco_slew_margin 0.2
+set eco_cap_margin 0.1
+set eco_electrical_rounds 0
+set eco_routed_electrical_rounds 0
+set eco_far_loads_um 100.0
+set eco_buffer_reach_um 10.0
+set load_buffers 0
+
+# the pins within the margin of their slew or load limit at ss, from the timing tool's table; with
+# a dict of the start's values, only pins over the limit or worse than in the start by more than
+# eco_electrical_step count
+set eco_electrical_step 0.02
+proc electrical_misses {{start {}}} {
+    global eco_slew_margin eco_cap_margin eco_electrical_step
+    set misses {}
+    foreach {kind margin} [list max_slew $eco_slew_margin max_capacitance $eco_cap_margin] {
+        tee -quiet -variable text [list report_check_types -$kind -corner ss -max_count 5000 -digits 4]
+        set rows 0
+        foreach line [split $text "\n"] {
+            if {[regexp {^\s*(\S+/\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit value slack]} {
+                incr rows
+                set pin [string map {\\ ""} $pin]
+                set before [expr {[dict exists $start $kind,$pin] ? [dict get $start $kind,$pin] : 0.0}]
+                if {$value > $limit || ($value > (1.0 - $margin) * $limit
+                    && $value > $before + $eco_electrical_step * ($kind eq "max_slew" ? 1.0 : 10.0))} {
+                    lappend misses [list $pin $kind $value $limit]
+                }
+            }
+        }
+        if {$rows == 0} {
+            error "eco_align: no row read from the $kind report"
+        }
+    }
+    return $misses
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# the next larger drive of a cell's function, or an empty string
+proc larger_master {master} {
+    if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> function drive]} {
+        return ""
+    }
+    foreach size {2 4 8 12 16} {
+        if {$size > $drive} {
+            set larger [[ord::get_db] findMaster ${function}_$size]
+            if {$larger ne "NULL"} {
+                return $larger
+            }
+        }
+    }
+    return ""
+}
+
+# the touched nets of the misses, and of those the ones to mend now. A slow edge carries on through
+# the gates that it reaches, so only nets whose driver is a register or reads no touched net that
+# misses too are mended in a round; the rest wait for the next
+proc electrical_front {misses} {
+    global block touched start_insts
+    set nets [dict create]
+    set untouched 0
+    foreach miss $misses {
+        lassign $miss pin kind value limit
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco_align: no cell of pin $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco_align: no net on pin $pin"
+        }
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[dict exists $touched [$net getName]] || [string match {eco13_*} [$net getName]]
+            || ![dict exists $start_insts [$inst getName]]} {
+            dict set nets [$net getName] $net
+        } else {
+            incr untouched
+        }
+    }
+    set front [dict create]
+    foreach {name net} $nets {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set upstream 0
+        if {[[$driver getInst] findITerm CLK] eq "NULL"} {
+            foreach iterm [[$driver getInst] getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $nets [[$iterm getNet] getName]]
+                    && ![dict exists $::stuck_nets [[$iterm getNet] getName]]} {
+                    set upstream 1
+                }
+            }
+        }
+        if {!$upstream && ![dict exists $::stuck_nets $name]} {
+            dict set front $name $net
+        }
+    }
+    return [list [dict size $nets] $untouched $front]
+}
+
+# each net of the front mended: a new driver takes its next drive, and a driver of the start keeps
+# its own loads while the new ones move, once, behind a buffer beside it. Returns the cells changed
+# and the nets whose pins changed
+proc mend_electrical {front} {
+    global block start_insts touched added added_names buffered_nets split_nets stuck_nets load_buffers eco_far_loads_um \
+        eco_buffer_reach_um
+    set changed {}
+    set wired [dict create]
+    foreach {name net} $front {
+        set cell [[driver_of $net] getInst]
+        if {![dict exists $start_insts [$cell getName]]} {
+            set larger [larger_master [$cell getMaster]]
+            regexp {_([0-9]+)$} [[$cell getMaster] getName] -> drive
+            set largest [expr {[string match {*__buf_*} [[$cell getMaster] getName]] ? 8 : 4}]
+            if {$larger ne "" && $drive < $largest} {
+                lassign [$cell getLocation] x y
+                free_stretch $cell
+                $cell swapMaster $larger
+                place_in_row $cell $x $y
+                lappend changed $cell
+                foreach iterm [$cell getITerms] {
+                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                        dict set wired [[$iterm getNet] getName] [$iterm getNet]
+                    }
+                }
+                continue
+            }
+
+            # a new driver at its largest drive keeps its nearer loads, and the farther half moves
+            # behind a buffer among them; of fewer than four loads, all move behind a buffer midway.
+            # Once for a net, since halving again strung buffers in a row
+            if {[dict exists $split_nets [$net getName]]} {
+                puts "eco_align: [$net getName] misses still after its loads were split"
+                dict set stuck_nets [$net getName] 1
+                continue
+            }
+            lassign [$cell getLocation] x y
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && ![string match {*__diode_*} [[[$iterm getInst] getMaster] getName]]} {
+                    lassign [[$iterm getInst] getLocation] load_x load_y
+                    lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm $load_x $load_y]
+                }
+            }
+            if {[llength $loads] == 0} {
+                dict set stuck_nets [$net getName] 1
+                continue
+            }
+            set loads [lsort -integer -index 0 $loads]
+            set far_loads [expr {[llength $loads] < 4 ? $loads : [lrange $loads [expr {[llength $loads] / 2}] end]}]
+            set sum_x 0
+            set sum_y 0
+            foreach load $far_loads {
+                incr sum_x [lindex $load 2]
+                incr sum_y [lindex $load 3]
+            }
+            if {[llength $loads] < 4} {
+                set sum_x [expr {($sum_x + $x * [llength $far_loads]) / 2}]
+                set sum_y [expr {($sum_y + $y * [llength $far_loads]) / 2}]
+            }
+            incr load_buffers
+            set buffer [odb::dbInst_create $block [master_named sky130_fd_sc_hd__buf_4] "eco13_load_buffer_$load_buffers"]
+            set buffered [odb::dbNet_create $block "eco13_load_net_$load_buffers"]
+            connect_pin $buffer A $net
+            connect_pin $buffer X $buffered
+            foreach load $far_loads {
+                set iterm [lindex $load 1]
+                $iterm disconnect
+                $iterm connect $buffered
+            }
+            place_in_row $buffer [expr {$sum_x / [llength $far_loads]}] [expr {$sum_y / [llength $far_loads]}]
+            lappend added $buffer
+            dict set added_names [$buffer getName] 1
+            lappend changed $buffer
+            dict set split_nets [$net getName] 1
+            dict set split_nets [$buffered getName] 1
+            dict set touched [$net getName] $net
+            dict set touched [$buffered getName] $buffered
+            dict set wired [$net getName] $net
+            dict set wired [$buffered getName] $buffered
+            continue
+        }
+        if {[dict exists $buffered_nets [$net getName]]} {
+            puts "eco_align: [$net getName] misses still with its new loads behind a buffer"
+            dict set stuck_nets [$net getName] 1
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![dict exists $start_insts [[$iterm getInst] getName]]
+                && ![string match {*__diode_*} [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 0} {
+            puts "eco_align: [$cell getName] drives [$net getName] at its largest drive, with no new loads"
+            dict set stuck_nets [$net getName] 1
+            continue
+        }
+        lassign [$cell getLocation] x y
+        set far 0
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+        }
+        incr load_buffers
+        set sizes [expr {$far > [dbu $eco_far_loads_um] ? {8 4 2} : {4 2}}]
+        set buffer [odb::dbInst_create $block [master_named sky130_fd_sc_hd__buf_[lindex $sizes 0]] "eco13_load_buffer_$load_buffers"]
+        set buffered [odb::dbNet_create $block "eco13_load_net_$load_buffers"]
+        connect_pin $buffer A $net
+        connect_pin $buffer X $buffered
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $buffered
+        }
+        # the strongest buffer that finds room near the driver, since a long wire ahead of the buffer
+        # is what slowed the net
+        foreach size $sizes {
+            if {$size != [lindex $sizes 0]} {
+                free_stretch $buffer
+                $buffer swapMaster [master_named sky130_fd_sc_hd__buf_$size]
+            }
+            if {[place_in_row $buffer $x $y] <= [dbu $eco_buffer_reach_um]} {
+                break
+            }
+        }
+        lappend added $buffer
+        dict set added_names [$buffer getName] 1
+        lappend changed $buffer
+        dict set buffered_nets [$net getName] 1
+        dict set buffered_nets [$buffered getName] 1
+        dict set touched [$net getName] $net
+        dict set touched [$buffered getName] $buffered
+        dict set wired [$net getName] $net
+        dict set wired [$buffered getName] $buffered
+    }
+    return [list $changed $wired]
+}
+set buffered_nets [dict create]
+set split_nets [dict create]
+set stuck_nets [dict create]
+
+# the start's own pins near their limits, so that a round judges what the ECO made worse
+hook_extract_routed $::flow_dir/extraction.rules
+set start_electrical [dict create]
+foreach miss [electrical_misses] {
+    lassign $miss pin kind value limit
+    dict set start_electrical $kind,$pin $value
+}
+estimate_parasitics -placement
+set start_estimated [dict create]
+foreach miss [electrical_misses] {
+    lassign $miss pin kind value limit
+    dict set start_estimated $kind,$pin $value
+}
+puts "eco_align: [dict size $start_electrical] pins of the start lie within the margin of their slew or load limit on extracted wires, [dict size $start_estimated] on the placement's estimate"
+
 set start_insts [dict create]
 foreach inst [$block getInsts] {
     dict set start_insts [$inst getName] [$inst getLocation]
@@ -295,7 +575,7 @@ proc clear_wires {touched start_insts} {
 # Each new cell takes the free stretch of row nearest to its place. Cells of the start are obstacles,
 # but for decap cells, which give way where a new cell lands. The legalizer alone
 # moved cells 300 um and more, because the start has few gaps as wide as a scan register
-set eco_search_rows 40
+set eco_search_rows 80
 set rows [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -575,6 +855,22 @@ dict for {key registers} $clock_groups {
 }
 puts "eco_align: $clock_copies leaf buffers copied beside the new registers"
 
+# slew and load on the placed cells' estimate, mended before the route
+for {set round 1} {$round <= $eco_electrical_rounds} {incr round} {
+    estimate_parasitics -placement
+    set misses [electrical_misses $start_estimated]
+    lassign [electrical_front $misses] touched_misses untouched front
+    puts "eco_align: placed electrical round $round, [llength $misses] pins within the margin, on $touched_misses touched nets of which [dict size $front] are mended now; $untouched on nets of the start alone"
+    if {[dict size $front] == 0} {
+        break
+    }
+    lassign [mend_electrical $front] changed wired
+    puts "eco_align: placed electrical round $round, [llength $changed] cells given a larger drive or added as buffers"
+    if {[llength $changed] == 0} {
+        break
+    }
+}
+
 clear_decaps $added
 puts "eco_align: new cells placed in free rows, $far of them over 20 um from their places"
 legalize_new $start_insts
@@ -584,6 +880,37 @@ connect_supplies
 global_route -end_incremental
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -droute_time_limit $route_time_limit -output_drc $report_dir/eco_align_drc.rpt
+
+# the same on extracted wires after the route, each round routed again
+for {set round 1} {$round <= $eco_routed_electrical_rounds} {incr round} {
+    hook_extract_routed $::flow_dir/extraction.rules
+    set misses [electrical_misses $start_electrical]
+    lassign [electrical_front $misses] touched_misses untouched front
+    puts "eco_align: routed electrical round $round, [llength $misses] pins within the margin, on $touched_misses touched nets of which [dict size $front] are mended now; $untouched on nets of the start alone"
+    if {[dict size $front] == 0} {
+        break
+    }
+    global_route -start_incremental
+    lassign [mend_electrical $front] changed wired
+    puts "eco_align: routed electrical round $round, [llength $changed] cells given a larger drive or added as buffers"
+    if {[llength $changed] == 0} {
+        global_route -end_incremental
+        break
+    }
+    clear_decaps $changed
+    legalize_new $start_insts
+    dict for {name net} $wired {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    connect_supplies
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -droute_time_limit $route_time_limit -output_drc $report_dir/eco_align_drc.rpt
+}
+hook_extract_routed $::flow_dir/extraction.rules
+report_check_types -max_slew -max_capacitance -corner ss -violators > $report_dir/eco_align_electrical.txt
 
 # Copied gates on paths that still miss setup take the next drive of their function, up to 4, each
 # placed again in the free stretch nearest to it, and their nets are routed again. Only gates driven
