@@ -117,6 +117,143 @@ S9) and are timed by the stage's own check on the router's extraction.
      - +0.259
      - +2.691
      - met; routed netlist proved equal to the patched netlist
+   * - E13
+     - the router's own design repair on the touched nets, every other net
+       and every start cell held
+     - 
+     - 
+     - the holds were not honoured: 1,632 buffers in 1,533 nets and 788
+       cells resized, and the global route then stopped on congestion
+   * - E14
+     - own mending rounds on the extracted routes: a new driver one drive up,
+       a start driver's new loads behind a buffer beside it; only nets at the
+       front of a slow cone mended in a round
+     - 
+     - 
+     - 1,487, 1,076, 1,008 and 1,035 pins within 20 % of the slew limit in
+       four rounds; then no free row stretch within 40 rows for a buffer
+   * - E15
+     - only pins worse than in release 1.2 by 20 ps (or 0.2 fF) counted
+     - +0.174
+     - +2.251
+     - 1,492, 1,111, 1,003 and 1,121 pins within 20 % of the slew limit in
+       four rounds, 593 over it at the end; hold -0.002 ns; own clock
+       report out of its spread bound
+   * - E16
+     - eight rounds on the placement's estimate, then one on the routes; each
+       load buffer of the strongest size that finds room within 10 um
+     - +0.191
+     - +2.558
+     - 218 pins over the slew limit on the router's extraction; sign-off
+       (electrical, slack and clocks only): 240 pins over at ss, slack and
+       clocks pass; own clock report out of its spread bound
+   * - E17
+     - a new driver of drive 4 or more hands the farther half of its loads to
+       a buffer, in every round
+     - -0.031
+     - +2.231
+     - five buffers in a row on the count's carry path
+   * - E18
+     - that halving once for a net; three rounds on the routes
+     - +0.198
+     - +2.320
+     - 318 pins over the slew limit on the router's extraction
+   * - E19
+     - buffers up to drive 8; fewer than four loads behind one buffer midway;
+       nets that cannot be mended no longer hold back those after them
+     - 
+     - 
+     - 246 pins over; 6 router violations left after four antenna rounds
+   * - E20
+     - two rounds on the routes
+     - 
+     - 
+     - 234 pins over; 7 nets still break an antenna rule after four rounds
+   * - E21
+     - the mending kept in the stage with no rounds, so that it builds the
+       layout of E12's method
+     - +0.274
+     - +2.691
+     - met; the stage's extra extraction and estimate gave a route that
+       differs slightly from E12's; own clock report passes (145 ps at tt,
+       at its bound)
+
+Why the mending did not converge
+--------------------------------
+
+Three findings from runs E13 to E20, read from their reports and databases:
+
+- The copied gates of the read path stand where their inputs meet, often 100
+  to 200 um from the start registers that they read (one register's net grew
+  from 25 um to 224 um of wire). A buffer beside each such register cures the
+  net, but the rows around the notch's registers are full: the nearest free
+  stretch for a buffer lay up to 184 um away (median 23 um in E15).
+- The slew limit of 0.5 ns leaves little room: after a round on the routes,
+  the router moved other wires, and 73 to 128 pins on nets of release 1.2
+  that the ECO had not touched came within 20 % of the limit.
+- New wires beside the clock nets add coupling capacitance that the extraction
+  counts: with the clock nets' wires unchanged, the root net's wire
+  capacitance rose from 65.6 to 74.7 fF and that of a level-7 net from 57.9 to
+  80.6 fF (database of E16 against release 1.2), and the clock arrival at some
+  of the notch's registers rose by 0.20 to 0.36 ns at ss. The project's clock
+  report then put u_notch.g_word[11].reported_bits[23] 0.400 to 0.406 ns from
+  the mean, against its bound of 0.384 ns (3 % of the period); sign-off's
+  clocks check passed.
+
+Result of E21
+-------------
+
+E21 is ``make eco-layout`` on commit a911b19, whose release 1.2 database
+``make layout`` rebuilt on this machine from the frozen sources. ``signoff run signoff/nlc_eco.toml -j 8`` on it
+gave:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 185 s
+   FAIL  electrical   13 of 28 items passed, 154 s
+           fail slew/func/ss_100C_1v60: 805 pins over; worst eco13_28041/A2 2.465 ns (at most 0.5)
+           fail capacitance/func/ss_100C_1v60: 3 pins over; worst rebuffer4243/Y 203.8 fF (at most 115.4)
+   PASS  slack        72 of 72 items passed, 163 s
+   PASS  clocks       24 of 24 items passed, 245 s
+   PASS  equiv        6 of 6 items passed, 132 s
+   PASS  rtl          7 of 7 items passed, 379 s
+   PASS  lvs          10 of 10 items passed, 423 s
+   PASS  drc          3 of 3 items passed, 622 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF FAIL nlc_eco (not signed off): 29 passed; failed: electrical, rebuilt, record; not applicable: levels, faults
+
+``rebuilt`` failed because the ECO's views are not committed (no
+``views/nlc.lef``), and ``record`` because the run was not a recording run.
+``make eco-equivalence`` on E21 passed all four steps: the patched
+synthesized netlist equals the patched RTL, and the routed netlist equals the
+patched synthesized netlist, each with scan_mode low and high. The project's
+clock report passes at every corner (dsp_clk's worst clock-pin slew 145 ps at
+tt, at its bound of 145 ps; spread 0.366 ns at ss against 0.384 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off; setup and hold include the port checks)
+     - Release 1.2 (S9)
+     - ECO E21
+   * - Setup func and capture, ss / tt / ff (ns)
+     - +0.363 / +1.611 / +1.896
+     - +0.202 / +1.600 / +1.890
+   * - Hold func, capture and shift, ss / tt / ff (ns)
+     - +0.436 / +0.169 / +0.079
+     - +0.435 / +0.166 / +0.050
+   * - Setup shift, ss / tt / ff (ns)
+     - +19.765 / +21.336 / +21.957
+     - +19.764 / +21.338 / +21.945
+   * - cells_added / removed / resized / moved
+     - 
+     - 353 / 352 / 0 / 0 (bound on added: 707)
+   * - nets_rerouted
+     - 
+     - 4,496
+
+.. image:: images/eco_e21_routed.png
+   :width: 400
 
 Result of E12
 -------------
