@@ -483,14 +483,16 @@ Release 1.3 ECO
 Release 1.3 adds ALIGN_COUNT as an ECO on the routed layout of release 1.2
 (``flow/eco_align.tcl``). No cell of release 1.2 moved, and the outline, the
 pins, their shapes and their order are those of release 1.2, as sign-off's
-frozen check holds them. In run E12 the ECO added 353 cells by sign-off's
-count (the 16 ALIGN_COUNT scan registers, 271 copied gates of the changed
+frozen check holds them. In run E21 (commit a911b19), as in E12, the ECO added
+353 cells by sign-off's count (the 16 ALIGN_COUNT scan registers, 271 copied gates of the changed
 logic, 27 buffers, 16 delay cells on the new scan links, 8 copies of leaf
 clock buffers and antenna diodes) and removed 352 gates and diodes of the old
 read-data and AHB decode cones. Decap
-cells gave way under the new cells (316), and fill was placed again. Only the
-nets whose pins changed were routed again, on met1 to met4; met5 and the power
-grid are unchanged, so the feed points of release 1.2 apply.
+cells gave way under the new cells (316), and fill was placed again. The nets
+whose pins changed were routed again on met1 to met4, and the router moved
+wires of neighbouring nets with them (4,496 nets in all by sign-off's count);
+met5 and the power grid are unchanged, so the feed points of release 1.2
+apply.
 
 The new registers join dsp_clk's tree through copies of the leaf buffer of the
 nearest flip-flop, on the same input net, and each follows the SKIP_COUNT
@@ -498,6 +500,8 @@ register of its bit in that register's scan chain, so the chains that hold
 SKIP_COUNT grow by the 16 new registers in all, and the chain lengths in the
 scan table above hold for release 1.2 only.
 
-Release 1.3 is not signed off at this point. Its views are not yet built into
+Release 1.3 is not signed off at this point: on E21, sign-off's electrical
+check finds 805 pins over the slew limit at ss, on nets of release 1.2 that
+many copied gates read and on the gates behind them. Its views are not yet built into
 ``views/``, which still holds no release 1.3 model; the views of release 1.2
 are in ``views/release_1_2/``.

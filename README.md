@@ -127,20 +127,23 @@ functional ECO on release 1.2's routed database: the RTL and bench changes are
 patches in `eco/`, `make eco-layout` builds the ECO stage
 (`flow/eco_align.tcl`) into `build/eco/`, and `signoff/nlc_eco.toml` is its
 sign-off configuration with a `[frozen]` table against release 1.2's routed
-DEF. On the working build of commit 064fe4d (run E12 in
+DEF. On commit a911b19 (run E21 in
 [runs/eco_align.rst](runs/eco_align.rst)) sign-off's figures are 353 cells
 added (bound 707, the patch's synthesized size), 352 removed, none resized or
-moved, and 4,408 nets routed again. Sign-off's slack there: setup +0.265 ns
-at ss in func and capture (+19.763 ns in shift), hold +0.070 ns at ff. The
+moved, and 4,496 nets routed again. Sign-off's slack there: setup +0.202 ns
+at ss in func and capture (+19.764 ns in shift), hold +0.050 ns at ff. The
 routed netlist is proved equal to the patched synthesized netlist, and that
 to the patched RTL, with scan_mode low and high. `signoff run
-signoff/nlc_eco.toml` on E12 gives SIGNOFF FAIL: frozen, slack, equiv, rtl,
-LVS, DRC, IR and goals pass, and electrical fails (789 input pins over the
+signoff/nlc_eco.toml` on E21 gives SIGNOFF FAIL: frozen, slack, clocks, equiv,
+rtl, LVS, DRC, IR and goals pass, and electrical fails (805 pins over the
 slew limit and three drivers over their load at ss, on nets of release 1.2
-that many copied gates read), rebuilt fails because the ECO's views are not
-committed, and record because it was no recording run. The project's clock
-report fails by 1 ps (146 ps against its own bound of 145 ps, the
-specification's 150 ps). No `make signoff` of both configurations from a
+that many copied gates read and on the gates behind them), rebuilt fails
+because the ECO's views are not committed, and record because it was no
+recording run. The project's clock report passes (145 ps at tt, at its own
+bound of 145 ps). The stage holds rounds that mend slew and load (off, with
+no rounds); in runs E13 to E20 they cut sign-off's slew misses to 240 at best
+but did not converge, and their extra wiring beside the clock nets pushed the
+clock report out of its spread bound (see the record). No `make signoff` of both configurations from a
 clean checkout has run. The frozen design is unchanged, so `make` still builds release 1.2 as before, and its views now stand in
 `views/release_1_2/`.
 
