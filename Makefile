@@ -288,21 +288,25 @@ scan-sim-selftest: $(SCAN_NETLIST)
 	    || { echo "scan-sim-selftest: the simulation did not fail on chain $$chain"; exit 1; }
 	@echo "scan-sim-selftest: the simulation failed on the cut chain, as it must"
 
+# the folder that holds rtl/ (the ECO's make names its patched copy), and the design files within it
+SOURCE_ROOT ?= .
+XPROP_FILES = $(patsubst $(SOURCE_ROOT)/%,%,$(DESIGN_FILES))
+
 # four-state simulation of the RTL under $(1) from an unknown state through each reset, with logs in $(2)
-xprop_run = $(SIM_COMMAND) $(addprefix $(1)/,$(DESIGN_FILES)) $(CLOCK_GATE_MODEL) $(SRAM_MODEL) tests/xprop/nlc_xprop_tb.sv \
+xprop_run = $(SIM_COMMAND) $(addprefix $(1)/,$(XPROP_FILES)) $(CLOCK_GATE_MODEL) $(SRAM_MODEL) tests/xprop/nlc_xprop_tb.sv \
         --top nlc_xprop_tb --seed 1 > $(2)/sim.log 2>&1; simulated=$$?; \
     grep -h "^xprop\|FATAL\|ERROR" $(2)/sim.log; \
     test $$simulated -eq 0
 
 xprop-sim:
 	@mkdir -p $(CHECK_DIR)/xprop
-	@$(call xprop_run,.,$(CHECK_DIR)/xprop)
+	@$(call xprop_run,$(SOURCE_ROOT),$(CHECK_DIR)/xprop)
 
 # a copy of the RTL in which hresp has no reset value, so it must be seen unknown
 xprop-sim-selftest:
 	rm -rf $(CHECK_DIR)/xprop_selftest
 	mkdir -p $(CHECK_DIR)/xprop_selftest
-	cp -r rtl $(CHECK_DIR)/xprop_selftest/rtl
+	cp -r $(SOURCE_ROOT)/rtl $(CHECK_DIR)/xprop_selftest/rtl
 	patch -s -p1 -d $(CHECK_DIR)/xprop_selftest < $(XPROP_CASE)
 	@if $(call xprop_run,$(CHECK_DIR)/xprop_selftest,$(CHECK_DIR)/xprop_selftest); then \
 	    echo "xprop-sim-selftest: the check passed an output without reset"; exit 1; fi
@@ -619,7 +623,7 @@ CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 # the make of the ECO's own build: the same rules on the ECO's folders and the patched sources
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) FINAL_STAGE=$(ECO_STAGE) \
     VIEWS_DIR=$(ECO_DIR)/views CHECK_DIR=$(ECO_DIR)/checks EQUIVALENCE_DIR=$(ECO_DIR)/equivalence \
-    RTL="$(ECO_RTL)" DESIGN_FILES="$(ECO_DESIGN_FILES)" SCAN_STAGE=$(ECO_STAGE) VIEWS_COMMIT_DIR=views
+    RTL="$(ECO_RTL)" DESIGN_FILES="$(ECO_DESIGN_FILES)" SOURCE_ROOT=$(ECO_SOURCE) SCAN_STAGE=$(ECO_STAGE) VIEWS_COMMIT_DIR=views
 
 # the ECO's [frozen] exceptions and its size bound into signoff/, from the ECO of a clean build
 .PHONY: eco-frozen-commit

@@ -3,7 +3,8 @@ import re
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM", "dout0", "dout1"}
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e)?df")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp")
-BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$")
+# bufinv is an inverter, and the buffer pattern must not take it by its prefix
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate[a-z0-9]*|dlymetal[a-z0-9]*|clkdlybuf[a-z0-9]*)_[0-9]+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|bufinv)_[0-9]+$")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[[0-9]+\])?|\d+'[bdh][0-9a-fA-FxXzZ]+|\d+|[().,;={}:]|\S")
@@ -134,6 +135,7 @@ class Netlist:
                 ports.append((current, parity))
             for cell, pin in self.loads.get(current, []):
                 master = self.cells[cell]
+                # a buffer or inverter whose output is left open (an antenna load) leads nowhere
                 if BUFFER.match(master) and pin == "A":
                     if "X" in self.pins[cell]:
                         pending.append((self.pins[cell]["X"], parity))
