@@ -497,8 +497,9 @@ apply.
 The new registers join dsp_clk's tree through copies of the leaf buffer of the
 nearest flip-flop, on the same input net, and each follows the SKIP_COUNT
 register of its bit in that register's scan chain, so the chains that hold
-SKIP_COUNT grow by the 16 new registers in all, and the chain lengths in the
-scan table above hold for release 1.2 only.
+SKIP_COUNT grow by the 16 new registers in all (chains 1, 2 and 3 to 986, 983
+and 981 registers in run E21), and the chain lengths in the scan table above
+hold for release 1.2 only.
 
 Release 1.3 is not signed off at this point: on E21, sign-off's electrical
 check finds 805 pins over the slew limit at ss, on nets of release 1.2 that

@@ -252,6 +252,18 @@ tt, at its bound of 145 ps; spread 0.366 ns at ss against 0.384 ns).
      - 
      - 4,496
 
+``make eco-views`` built the ECO's views from E21 (into ``build/eco/views``,
+not committed), and their check passed. ``make eco-checks`` on E21, after the
+fixes of commit fb6500c, passed every step: scan shift through all eight
+chains of the routed ECO netlist (dsp_clk chains of 977, 986, 983, 981, 978,
+978 and 978 registers, and 114 on hclk, each pattern out intact), the
+four-state simulation of the patched RTL, the latency check (11 cycles input
+to output, 5 error to write), the bridge proof, the views' self-test, the four
+proofs and the proof's self-test. Before those fixes the scan tracer lost
+chains 5 and 6 at an inverting buffer of the routed netlist (the simulation
+shifted them intact), and the four-state self-test read the frozen sources
+instead of the patched ones.
+
 .. image:: images/eco_e21_routed.png
    :width: 400
 

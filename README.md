@@ -143,8 +143,10 @@ recording run. The project's clock report passes (145 ps at tt, at its own
 bound of 145 ps). The stage holds rounds that mend slew and load (off, with
 no rounds); in runs E13 to E20 they cut sign-off's slew misses to 240 at best
 but did not converge, and their extra wiring beside the clock nets pushed the
-clock report out of its spread bound (see the record). No `make signoff` of both configurations from a
-clean checkout has run. The frozen design is unchanged, so `make` still builds release 1.2 as before, and its views now stand in
+clock report out of its spread bound (see the record). `make eco-checks` on
+E21 passes (scan shift through all eight chains of the routed ECO netlist,
+four-state, latency, the bridge proof and the four proofs); the ECO's views
+were built and checked but are not committed. The frozen design is unchanged, so `make` still builds release 1.2 as before, and its views now stand in
 `views/release_1_2/`.
 
 Release 1.2 is commit 8b10de9: release 1.1 with the capture mode and the
