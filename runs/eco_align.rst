@@ -177,6 +177,14 @@ S9) and are timed by the stage's own check on the router's extraction.
      - met; the stage's extra extraction and estimate gave a route that
        differs slightly from E12's; own clock report passes (145 ps at tt,
        at its bound)
+   * - E22
+     - E21 with the eight rounds on the placement's estimate and none on the
+       routes (4 threads, so not comparable bit for bit)
+     - +0.206
+     - +2.393
+     - 258 pins over the slew limit on the router's extraction (838 in E21);
+       own clock report out of its bounds: spread 0.402 ns at ss, 152 ps
+       clock-pin slew at tt on a new register made larger
 
 Why the mending did not converge
 --------------------------------
