@@ -272,6 +272,13 @@ chains 5 and 6 at an inverting buffer of the routed netlist (the simulation
 shifted them intact), and the four-state self-test read the frozen sources
 instead of the patched ones.
 
+``make signoff`` from a clean checkout of commit e771a4f rebuilt release 1.2
+(SIGNOFF PASS, 30 passed, every own check passing) and then the ECO, whose DEF
+came out identical to E21's (same SHA-256), with the same sign-off verdict and
+figures as above. Its ECO checks failed scan shift and the four-state
+self-test, the two faults of the checks named above, which commit fb6500c
+mends.
+
 .. image:: images/eco_e21_routed.png
    :width: 400
 

@@ -146,7 +146,12 @@ but did not converge, and their extra wiring beside the clock nets pushed the
 clock report out of its spread bound (see the record). `make eco-checks` on
 E21 passes (scan shift through all eight chains of the routed ECO netlist,
 four-state, latency, the bridge proof and the four proofs); the ECO's views
-were built and checked but are not committed. The frozen design is unchanged, so `make` still builds release 1.2 as before, and its views now stand in
+were built and checked but are not committed. `make signoff` from a clean
+checkout of commit e771a4f (59 minutes) gave SIGNOFF PASS for release 1.2
+(30 passed) with every own check passing, rebuilt the ECO's DEF identical to
+E21's, and gave SIGNOFF FAIL for the ECO as above; its ECO checks failed scan
+shift and the four-state self-test, for the two faults of the checks that
+commit fb6500c mends. The frozen design is unchanged, so `make` still builds release 1.2 as before, and its views now stand in
 `views/release_1_2/`.
 
 Release 1.2 is commit 8b10de9: release 1.1 with the capture mode and the
