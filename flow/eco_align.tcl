@@ -52,14 +52,14 @@ proc connect_pin {inst pin net} {
 # loads to a buffer among them, once. Start nets that many copied gates read went four times over
 # the slew limit without this, and their slow edges carried on to cells downstream.
 # The mending runs in rounds on the placement's estimate (eco_electrical_rounds) and then on the
-# extracted routes (eco_routed_electrical_rounds). Both are 0 here, so the stage builds run E12's
-# layout: in runs E13a to E13e (runs/eco_align.rst) the mending did not converge, the rounds on the
-# routes left router or antenna violations, and the new wires beside the clock nets pushed the
-# project's own clock report further out of its bounds
+# extracted routes (eco_routed_electrical_rounds). On the whole copied cones of runs E13 to E22
+# (runs/eco_align.rst) it did not converge, and the rounds on the routes left router or antenna
+# violations; on the patch gates of run E27 eight rounds on the estimate left a handful of pins, so
+# those rounds run and the ones on the routes do not
 set eco_slew_margin 0.2
 set eco_cap_margin 0.1
-set eco_electrical_rounds 0
-set eco_routed_electrical_rounds 0
+set eco_electrical_rounds 8
+set eco_routed_electrical_rounds 1
 set eco_far_loads_um 100.0
 set eco_buffer_reach_um 10.0
 set load_buffers 0
@@ -173,7 +173,7 @@ proc electrical_front {misses} {
 # and the nets whose pins changed
 proc mend_electrical {front} {
     global block start_insts touched added added_names buffered_nets split_nets stuck_nets load_buffers eco_far_loads_um \
-        eco_buffer_reach_um
+        eco_buffer_reach_um driven_nets
     set changed {}
     set wired [dict create]
     foreach {name net} $front {
@@ -199,9 +199,36 @@ proc mend_electrical {front} {
             # a new driver at its largest drive keeps its nearer loads, and the farther half moves
             # behind a buffer among them; of fewer than four loads, all move behind a buffer midway.
             # Once for a net, since halving again strung buffers in a row
+            # a net that misses still after the split gets a buffer of drive 8 beside its driver,
+            # which takes all its loads, since the wire ahead of the loads is then what is slow
             if {[dict exists $split_nets [$net getName]]} {
-                puts "eco_align: [$net getName] misses still after its loads were split"
-                dict set stuck_nets [$net getName] 1
+                if {[dict exists $driven_nets [$net getName]]} {
+                    puts "eco_align: [$net getName] misses still after its loads were split and given a buffer"
+                    dict set stuck_nets [$net getName] 1
+                    continue
+                }
+                lassign [$cell getLocation] x y
+                incr load_buffers
+                set buffer [odb::dbInst_create $block [master_named sky130_fd_sc_hd__buf_8] "eco13_load_buffer_$load_buffers"]
+                set buffered [odb::dbNet_create $block "eco13_load_net_$load_buffers"]
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal] && ![string match {*__diode_*} [[[$iterm getInst] getMaster] getName]]} {
+                        $iterm disconnect
+                        $iterm connect $buffered
+                    }
+                }
+                connect_pin $buffer A $net
+                connect_pin $buffer X $buffered
+                place_in_row $buffer $x $y
+                lappend added $buffer
+                dict set added_names [$buffer getName] 1
+                lappend changed $buffer
+                foreach split [list $net $buffered] {
+                    dict set split_nets [$split getName] 1
+                    dict set driven_nets [$split getName] 1
+                    dict set touched [$split getName] $split
+                    dict set wired [$split getName] $split
+                }
                 continue
             }
             lassign [$cell getLocation] x y
@@ -308,6 +335,7 @@ proc mend_electrical {front} {
 }
 set buffered_nets [dict create]
 set split_nets [dict create]
+set driven_nets [dict create]
 set stuck_nets [dict create]
 
 # the start's own pins near their limits, so that a round judges what the ECO made worse
@@ -388,6 +416,7 @@ foreach entry $eco_cells {
 set eco_scan_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 set scan_links 0
 set scan_delays {}
+set scan_links_of [dict create]
 
 # new registers are scan registers, clocked, reset and scan-enabled as the register they follow in
 # the chain, so that they join its tree leaf and its segment of the chain
@@ -436,6 +465,7 @@ foreach entry $eco_registers {
     $delay setLocation {*}[$successor getLocation]
     $delay setPlacementStatus PLACED
     lappend scan_delays $delay
+    dict set scan_links_of $name [list $reference $successor $scan_net $delay $delayed]
     dict set touched [$scan_net getName] $scan_net
     dict set touched [$output getName] $output
     dict set touched [$delayed getName] $delayed
@@ -706,8 +736,9 @@ proc clear_decaps {cells} {
 }
 
 # new registers go first, beside the registers they follow, then the copied gates from their sources
-# on, each beside the new gates that it reads, so that a chain of gates stays together where the
-# room around its first place is taken
+# on. A gate that reads new gates moves by the mean of the distances that those were moved from their
+# places, so that a chain of gates stays together where the room around its first place is taken;
+# the places themselves already lie between each gate's sources and loads
 set order {}
 foreach inst $added {
     if {![string match {eco13_*} [$inst getName]]} {
@@ -725,26 +756,195 @@ set far 0
 foreach inst $order {
     set width [[$inst getMaster] getWidth]
     lassign [$inst getLocation] x y
-    set sources {}
+    lassign [list $x $y] intended_x intended_y
+    set shifts {}
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
             continue
         }
         foreach other [[$iterm getNet] getITerms] {
             if {[$other isOutputSignal] && [dict exists $placed_new [[$other getInst] getName]]} {
-                lappend sources [[$other getInst] getLocation]
+                lappend shifts [dict get $placed_new [[$other getInst] getName]]
             }
         }
     }
-    if {[llength $sources] > 0} {
-        set x [expr {round(([tcl::mathop::+ {*}[lmap place $sources {lindex $place 0}]] + $x) / ([llength $sources] + 1.0))}]
-        set y [expr {round(([tcl::mathop::+ {*}[lmap place $sources {lindex $place 1}]] + $y) / ([llength $sources] + 1.0))}]
+    # a gate that drives cells of the start, as a patch gate does, keeps its place beside them, and
+    # what it reads comes to it
+    set start_loads 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isInputSignal] && [dict exists $start_insts [[$other getInst] getName]]} {
+                    incr start_loads
+                }
+            }
+        }
+    }
+    if {[llength $shifts] > 0 && $start_loads == 0} {
+        set x [expr {$x + round([tcl::mathop::+ {*}[lmap shift $shifts {lindex $shift 0}]] / double([llength $shifts]))}]
+        set y [expr {$y + round([tcl::mathop::+ {*}[lmap shift $shifts {lindex $shift 1}]] / double([llength $shifts]))}]
     }
     if {[place_in_row $inst $x $y] > [dbu 20.0]} {
         incr far
     }
-    dict set placed_new [$inst getName] 1
+    lassign [$inst getLocation] placed_x placed_y
+    dict set placed_new [$inst getName] [list [expr {$placed_x - $intended_x}] [expr {$placed_y - $intended_y}]]
 }
+
+# A new register that found room only away from the register it follows in the chain moves in the
+# chain to follow the nearest scan register of the start on the same clock, reset and scan enable, and
+# takes that one's reset and scan enable nets, so that its scan links stay short
+set eco_scan_reach 20.0
+
+# the net at the root of a tree of buffers and inverters, and whether it arrives inverted
+proc net_root {net} {
+    set inverted 0
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[[$driver getInst] getMaster] getName] -> kind]} {
+            return [list [$net getName] $inverted]
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return [list [$net getName] $inverted]
+        }
+        if {[string match *inv $kind]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [$input getNet]
+    }
+}
+
+# the net that reaches the scan input of the register after a register, through buffers and delay
+# cells, and that register; an empty list where there is not exactly one
+proc scan_successor {inst} {
+    set nets [list [[$inst findITerm Q] getNet]]
+    set found {}
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found [list $load $net]
+            } elseif {[regexp {__(buf|bufbuf|clkbuf|dlygate[0-9a-z]*|dlymetal[0-9a-z]*|clkdlybuf[0-9a-z]*)_[0-9]+$} \
+                           [[$load getMaster] getName]]} {
+                lappend nets [[$load findITerm X] getNet]
+            }
+        }
+    }
+    return [expr {[llength $found] == 1 ? [lindex $found 0] : {}}]
+}
+
+proc pin_root {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return ""
+    }
+    return [net_root [$iterm getNet]]
+}
+
+# the clock net at the root of a register's tree, through buffers and clock gates
+set clock_roots [dict create]
+proc clock_domain {inst} {
+    global clock_roots
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return ""
+    }
+    set net [$iterm getNet]
+    set start [$net getName]
+    if {[dict exists $clock_roots $start]} {
+        return [dict get $clock_roots $start]
+    }
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {__(clkbuf|buf)_[0-9]+$} $master]} {
+            set net [[[$driver getInst] findITerm A] getNet]
+        } elseif {[regexp {__s?dlclkp_[0-9]+$} $master]} {
+            set net [[[$driver getInst] findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    dict set clock_roots $start [$net getName]
+    return [$net getName]
+}
+
+set scan_hosts_taken [dict create]
+foreach {name link} $scan_links_of {
+    lassign $link reference successor scan_net delay delayed
+    dict set scan_hosts_taken [$reference getName] 1
+}
+set relinked 0
+foreach {name link} $scan_links_of {
+    lassign $link reference successor scan_net delay delayed
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    lassign [$reference getLocation] reference_x reference_y
+    if {abs($x - $reference_x) + abs($y - $reference_y) <= [dbu $eco_scan_reach]} {
+        continue
+    }
+    set domain [clock_domain $reference]
+    set reset [pin_root $reference RESET_B]
+    set enable [pin_root $reference SCE]
+    set best ""
+    foreach host [$block getInsts] {
+        if {![dict exists $start_insts [$host getName]] || [dict exists $scan_hosts_taken [$host getName]]
+            || [$host findITerm SCD] eq "NULL" || [$host findITerm Q] eq "NULL"} {
+            continue
+        }
+        lassign [$host getLocation] host_x host_y
+        set distance [expr {abs($host_x - $x) + abs($host_y - $y)}]
+        if {$best ne "" && $distance >= [lindex $best 0]} {
+            continue
+        }
+        if {[clock_domain $host] ne $domain || [pin_root $host RESET_B] ne $reset || [pin_root $host SCE] ne $enable} {
+            continue
+        }
+        set next [scan_successor $host]
+        if {$next eq "" || ![dict exists $start_insts [[lindex $next 0] getName]]} {
+            continue
+        }
+        set best [list $distance $host {*}$next]
+    }
+    if {$best eq "" || [lindex $best 0] >= abs($x - $reference_x) + abs($y - $reference_y)} {
+        continue
+    }
+    lassign $best distance host host_successor host_net
+    dict set scan_hosts_taken [$host getName] 1
+
+    # the old link closes, and the new register goes in after its host
+    connect_pin $successor SCD $scan_net
+    connect_pin $inst SCD $host_net
+    connect_pin $host_successor SCD $delayed
+    foreach pin {RESET_B SCE} {
+        if {[$inst findITerm $pin] ne "NULL"} {
+            set old [[$inst findITerm $pin] getNet]
+            set net [[$host findITerm $pin] getNet]
+            connect_pin $inst $pin $net
+            dict set touched [$old getName] $old
+            dict set touched [$net getName] $net
+        }
+    }
+    foreach net [list $scan_net $host_net $delayed] {
+        dict set touched [$net getName] $net
+    }
+    free_stretch $delay
+    place_in_row $delay {*}[$host_successor getLocation]
+    incr relinked
+}
+puts "eco_align: $relinked new registers moved in the scan chain to follow a register of the start beside them"
 
 # A new register that found room only away from the register it follows takes its clock from the
 # leaf of the same tree that clocks the nearest flip-flop of the start, because a leaf wire stretched

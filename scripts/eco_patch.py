@@ -4,13 +4,16 @@
 Both netlists are simulated on the same random values of their registers, ports and macro outputs.
 A register whose next state differs, or which the routed netlist lacks, is changed. The fan-in cone
 of each changed register is copied from the new netlist down to the nets whose values the routed
-netlist already has, and the gates of the routed netlist that then drive nothing are removed. The
+netlist already has, and the gates of the routed netlist that then drive nothing are removed. Where
+a net whose loads move takes a new function that differs from its own only where a condition holds,
+one patch gate of that net, the condition and the value under it stands in for the copied cone. The
 result is a Tcl file of plain lists for the ECO stage, and a summary.
 """
 
 import argparse
 import difflib
 import hashlib
+import itertools
 import re
 import sys
 from collections import defaultdict
@@ -573,6 +576,165 @@ def find_rewires(routed, synthesized, changed, by_value, library, largest_cone=4
     return rewired, mended_all, forbidden
 
 
+# a patch gate serves where the cones it needs copied hold at most this many gates, and its condition
+# and the difference it covers are wide enough in the simulated values that no net matches by chance
+PATCH_LARGEST_CONE = 24
+PATCH_FEWEST_VALUES = 32
+PATCH_CONDITIONS = 40
+START = ('start',)
+
+
+def popcount(value):
+    return bin(value).count('1')
+
+
+def find_patches(routed, synthesized, rewired, by_value, forbidden, new_register_set, library):
+    """A gate for each net whose loads move, which keeps the start's net where a condition is low.
+
+    The new function differs from the start's net only where some net of either netlist is high, and
+    there it equals another net or a constant. One gate of the start's net, that condition and that
+    net then gives the new function, and only the cones of the condition and of the value are copied,
+    not the whole cone of the new function. The gate stands where the start's net is driven.
+    """
+    def reusable(value):
+        return any(candidate not in forbidden for candidate in by_value.get(value, []))
+
+    cones = {}
+
+    def cone(net):
+        if net in cones:
+            return cones[net]
+        gates = set()
+        seen = set()
+        stack = [net]
+        result = gates
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            driver = synthesized.driver.get(current)
+            if driver and driver[0] in new_register_set:
+                continue
+            if reusable(synthesized.value[current]):
+                continue
+            if driver is None or driver[0] == '' or driver[0] in synthesized.registers \
+                    or not is_gate(synthesized, driver[0]):
+                result = None
+                break
+            gates.add(driver[0])
+            if len(gates) > PATCH_LARGEST_CONE:
+                result = None
+                break
+            for pin, direction, input_net in pin_bits(synthesized.netlist, synthesized.netlist.instances[driver[0]]):
+                if direction == 'input':
+                    stack.append(input_net)
+        cones[net] = result
+        return result
+
+    # the cheapest source of each value: a net of the start (free), else a new register's output or a
+    # small cone of the new netlist
+    sources = {}
+    for net in sorted(routed.driver):
+        if net in forbidden:
+            continue
+        value = routed.value[net]
+        if value not in sources:
+            sources[value] = (0, ('routed', net), frozenset())
+    for net in sorted(synthesized.driver):
+        value = synthesized.value[net]
+        if value in sources:
+            continue
+        gates = cone(net)
+        if gates is None:
+            continue
+        sources[value] = (len(gates), net, frozenset(gates))
+    by_cost = sorted(((cost, key if isinstance(key, str) else key[1], value, key, gates)
+                      for value, (cost, key, gates) in sources.items()), key=lambda item: item[:2])
+
+    patches = {}
+    for old_net, target in rewired:
+        start = routed.value[old_net]
+        wanted = synthesized.value[target]
+        difference = start ^ wanted
+        whole = cone(target)
+        whole_cost = len(whole) if whole is not None else None
+        if popcount(difference) < PATCH_FEWEST_VALUES:
+            continue
+        conditions = [item for item in by_cost if item[2] & difference == difference and item[2] != MASK
+                      and popcount(item[2]) >= PATCH_FEWEST_VALUES]
+        conditions.sort(key=lambda item: (item[0], popcount(item[2]), item[1]))
+        best = None
+
+        # where the new function only adds ones to the start's net, or only takes ones away, the
+        # condition may be the AND of up to three nets that each hold wherever the two differ
+        if start & difference == 0 or wanted & difference == 0:
+            adds = start & difference == 0
+            shortlist = conditions[:PATCH_CONDITIONS]
+            # a net of the start with the inverse of the start's net lets three nets take ones away
+            inverse = [net for net in by_value.get(start ^ MASK, []) if net not in forbidden]
+            for count in (1, 2, 3):
+                if not adds and count == 3 and not inverse:
+                    break
+                for group in itertools.combinations(shortlist, count):
+                    product = MASK
+                    for item in group:
+                        product &= item[2]
+                    if product & (~wanted if adds else wanted) & MASK:
+                        continue
+                    gates = set()
+                    for item in group:
+                        gates |= item[4]
+                    keys = [item[3] for item in group]
+                    if adds:
+                        master, names, start_pin = {1: ('sky130_fd_sc_hd__or2', ['B'], 'A'),
+                                                    2: ('sky130_fd_sc_hd__a21o', ['A1', 'A2'], 'B1'),
+                                                    3: ('sky130_fd_sc_hd__a31o', ['A1', 'A2', 'A3'], 'B1')}[count]
+                    elif count < 3:
+                        master, names, start_pin = {1: ('sky130_fd_sc_hd__and2b', ['A_N'], 'B'),
+                                                    2: ('sky130_fd_sc_hd__a21boi', ['A1', 'A2'], 'B1_N')}[count]
+                    else:
+                        master, names, start_pin = ('sky130_fd_sc_hd__a31oi', ['A1', 'A2', 'A3'], None)
+                    pins = dict(zip(names, keys))
+                    if start_pin:
+                        pins[start_pin] = START
+                    else:
+                        pins['B1'] = ('routed', min(inverse))
+                    total = len(gates) + 1
+                    if best is None or total < best[0]:
+                        best = (total, (master, pins), gates)
+
+        for cost, order, condition, condition_key, condition_gates in conditions[:PATCH_CONDITIONS]:
+            under = wanted & condition
+            if under == 0:
+                form = ('sky130_fd_sc_hd__and2b', {'A_N': condition_key, 'B': START})
+                gates = set(condition_gates)
+            elif under == condition:
+                form = ('sky130_fd_sc_hd__or2', {'A': START, 'B': condition_key})
+                gates = set(condition_gates)
+            else:
+                for value_cost, value_order, value, value_key, value_gates in by_cost:
+                    if (value ^ wanted) & condition == 0:
+                        break
+                else:
+                    continue
+                if start & condition == 0:
+                    form = ('sky130_fd_sc_hd__a21o', {'A1': condition_key, 'A2': value_key, 'B1': START})
+                else:
+                    form = ('sky130_fd_sc_hd__mux2', {'S': condition_key, 'A1': value_key, 'A0': START})
+                gates = set(condition_gates) | set(value_gates)
+            total = len(gates) + 1
+            if best is None or total < best[0]:
+                best = (total, form, gates)
+        if best is None or (whole_cost is not None and whole_cost <= best[0]):
+            continue
+        total, (master, pins), gates = best
+        patches[old_net] = {'master': master, 'inputs': {pin: key for pin, key in pins.items() if key != START},
+                            'start_pin': ([pin for pin, key in pins.items() if key == START] or [None])[0],
+                            'gates': gates, 'whole': whole_cost, 'target': target}
+    return patches
+
+
 def def_name(name):
     """The DEF's spelling of a Verilog net or instance name."""
     if name.startswith('\\'):
@@ -652,9 +814,10 @@ def main():
     all_changed = list(changed)
     rewired, rewired_registers, forbidden = find_rewires(routed, synthesized, changed, by_value, library)
     changed = [name for name in changed if name not in rewired_registers]
+    new_register_set = set(new_registers)
+    patches = find_patches(routed, synthesized, rewired, by_value, forbidden, new_register_set, library)
 
     # the cones: a net whose value the routed netlist has is taken from there, else its gate is copied
-    new_register_set = set(new_registers)
     copied = {}
     reused = {}
     cone_cells = set()
@@ -669,7 +832,14 @@ def main():
             if net:
                 stack.append(net)
     for old_net, new_net in rewired:
-        stack.append(new_net)
+        if old_net in patches:
+            for key in patches[old_net]['inputs'].values():
+                if isinstance(key, tuple):
+                    reused[key] = [key[1]]
+                else:
+                    stack.append(key)
+        else:
+            stack.append(new_net)
     while stack:
         net = stack.pop()
         if net in copied or net in reused:
@@ -803,6 +973,18 @@ def main():
     def distance(one, other):
         return (abs(one[0] - other[0]) + abs(one[1] - other[1])) / 1000.0
 
+    # a patch gate stands where the start's net is driven, and the copied gates that feed it near it
+    patch_place = {}
+    for old_net in patches:
+        driver = routed.driver.get(old_net)
+        place = location_of(driver[0]) if driver and driver[0] else None
+        if place is None:
+            fail(f"no place in the DEF for the driver of {old_net}")
+        patch_place[old_net] = place
+        for key in patches[old_net]['inputs'].values():
+            if not isinstance(key, tuple) and copied.get(key):
+                outputs[copied[key]].append(('fixed', place))
+
     anchors = list(fixed.values()) + [position[name] for name in new_registers]
     for name in cone_cells:
         position[name] = mean(anchors)
@@ -902,6 +1084,19 @@ def main():
         for pin, direction, net in pin_bits(synthesized.netlist, instance):
             pins += [pin, tcl(net_for(net, position[name]))]
         cell_lines.append(f"    {{{cell_name[name]} {masters[name]} {position[name][0]} {position[name][1]} {{{' '.join(pins)}}}}}")
+    # a new register whose output runs far, to a patch gate at the start's net or a copied gate, gets
+    # the drive of 4
+    def register_master(name):
+        master = synthesized.netlist.instances[name]['master']
+        output = synthesized.connection(name, 'Q')
+        places = [position[load] for load, load_pin in synthesized.loads.get(output, []) if load in cone_cells]
+        places += [patch_place[old_net] for old_net, patch in patches.items() if output in patch['inputs'].values()]
+        match = re.match(r'^(.*)_(\d+)$', master)
+        if match and places and max(distance(place, position[name]) for place in places) > eco_near_um \
+                and f"{match.group(1)}_4" in library and int(match.group(2)) < 4:
+            return f"{match.group(1)}_4"
+        return master
+
     register_lines = []
     for name in new_registers:
         instance = synthesized.netlist.instances[name]
@@ -911,7 +1106,7 @@ def main():
             if pin in ('CLK', 'RESET_B', 'SET_B'):
                 continue
             pins += [pin, tcl(net_for(net, position[name]))]
-        register_lines.append(f"    {{{tcl(def_name(name))} {instance['master']} {tcl(def_name(reference))} "
+        register_lines.append(f"    {{{tcl(def_name(name))} {register_master(name)} {tcl(def_name(reference))} "
                               f"{tcl(def_name(successor))} {tcl(def_name(scan_net))} {{{' '.join(pins)}}}}}")
     def fixed_of_net(old_net):
         driver = routed.driver.get(old_net)
@@ -925,7 +1120,29 @@ def main():
             pins += ['DE', tcl(net_for(synthesized.connection(name, 'DE'), fixed[name]))]
         changed_lines.append(f"    {{{tcl(def_name(name))} {{{' '.join(pins)}}}}}")
 
-    rewired_lines = [f"    {{{tcl(def_name(old_net))} {tcl(net_for(new_net, fixed_of_net(old_net)))}}}"
+    # each patch gate takes the start's net on one input and drives the net that its loads move to;
+    # it gets the drive of the start's driver, 2 at least
+    patch_lines = []
+    patch_nets = {}
+    for index, old_net in enumerate(sorted(patches), 1):
+        patch = patches[old_net]
+        place = patch_place[old_net]
+        patch_nets[old_net] = f"{arguments.prefix}_patch_net_{index}"
+        size = re.search(r'_(\d+)$', routed.netlist.instances[routed.driver[old_net][0]]['master'])
+        strength = 4 if size and int(size.group(1)) >= 4 else 2
+        pins = [patch['start_pin'], tcl(def_name(old_net))] if patch['start_pin'] else []
+        for pin, key in sorted(patch['inputs'].items()):
+            pins += [pin, tcl(net_for(key, place))]
+        master = f"{patch['master']}_{strength}"
+        if master not in library:
+            fail(f"no cell {master} for a patch gate")
+        output = [pin for pin, (direction, function) in library[master]['pins'].items() if direction == 'output']
+        pins += [output[0], tcl(patch_nets[old_net])]
+        patch_lines.append(f"    {{{arguments.prefix}_patch_{index} {master} {place[0]} {place[1]} "
+                           f"{{{' '.join(pins)}}}}}")
+
+    rewired_lines = [f"    {{{tcl(def_name(old_net))} {tcl(patch_nets[old_net])}}}" if old_net in patches else
+                     f"    {{{tcl(def_name(old_net))} {tcl(net_for(new_net, fixed_of_net(old_net)))}}}"
                      for old_net, new_net in rewired]
 
     lines = ['# generated by scripts/eco_patch.py from the routed and the resynthesized netlist', '']
@@ -934,6 +1151,8 @@ def main():
         lines.append('    ' + tcl(def_name(new_net_name[net])))
     for candidate, (buffer_name, buffer_net, place) in buffers.items():
         lines.append('    ' + tcl(buffer_net))
+    for old_net in sorted(patches):
+        lines.append('    ' + tcl(patch_nets[old_net]))
     lines.append('}')
     lines.append('')
     lines.append('set eco_cells {')
@@ -941,6 +1160,7 @@ def main():
         lines.append(f"    {{{buffer_name} sky130_fd_sc_hd__buf_8 {place[0]} {place[1]} "
                      f"{{A {tcl(def_name(candidate))} X {tcl(buffer_net)}}}}}")
     lines += cell_lines
+    lines += patch_lines
     lines.append('}')
     lines.append('')
     lines.append('set eco_registers {')
@@ -968,13 +1188,22 @@ def main():
         f"copied cells given a stronger drive {sum(1 for name in cone_cells if masters[name] != synthesized.netlist.instances[name]['master'])}",
         f"reused nets {len(reused)}",
         f"buffers on far nets of the start {len(buffers)}",
+        f"nets whose new function is a patch gate on the start's net {len(patches)}",
     ]
     for name in new_registers:
         summary.append(f"new {name} after {references[name][0]}")
     for name in all_changed:
         summary.append(f"changed {name}" + (" (loads moved)" if name in rewired_registers else ""))
     for old_net, new_net in rewired:
-        summary.append(f"loads of {old_net} move to {new_net}")
+        if old_net in patches:
+            patch = patches[old_net]
+            inputs = ', '.join(f"{pin} {key[1] if isinstance(key, tuple) else key}"
+                               for pin, key in sorted(patch['inputs'].items()))
+            start = f"{patch['start_pin']} {old_net}, " if patch['start_pin'] else ''
+            summary.append(f"loads of {old_net} move to a patch gate {patch['master']} ({start}"
+                           f"{inputs}; {len(patch['gates'])} gates copied for it, {patch['whole']} for {new_net})")
+        else:
+            summary.append(f"loads of {old_net} move to {new_net}")
     open(arguments.summary, 'w').write('\n'.join(summary) + '\n')
     print('\n'.join(summary[:5]))
 
