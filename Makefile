@@ -630,7 +630,7 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO
 eco-frozen-commit:
 	$(ECO_FROZEN) --out signoff/nlc_eco_frozen.toml
 
-.PHONY: eco-synth eco-diff eco-patch eco-layout eco-views eco-equivalence eco-equivalence-selftest eco-checks
+.PHONY: eco-synth eco-diff eco-patch eco-layout eco-views eco-views-commit eco-equivalence eco-equivalence-selftest eco-checks
 
 eco-synth: eco-sources
 	$(ECO_MAKE) synth
@@ -673,6 +673,13 @@ eco-layout: eco-patch
 
 eco-views: eco-layout
 	$(ECO_MAKE) views
+
+# the ECO's LEF and timing models into views/, which its sign-off compares with the ones that it
+# builds; release 1.2's stay in views/release_1_2, and the integration notes keep release 1.2's tables
+eco-views-commit: eco-views
+	rm -f views/*.lib views/nlc.lef
+	cp $(ECO_DIR)/views/nlc.lef $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(ECO_DIR)/views/nlc_$(mode)_$(corner).lib)) \
+	    views/
 
 # the ECO's routed netlist against the patched synthesized one, register by register, and that one
 # against the patched RTL, with scan_mode low and high
