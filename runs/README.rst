@@ -21,9 +21,9 @@ there, and the ECO stage's final check otherwise; sign-off's slack and
 electrical figures for them are in ``closure_48``. R73 and R74 give sign-off's
 own slack of the timing checks over all three modes (``capture``). The runs
 E1 to E12 of the release 1.3 ECO started from the routed database of S9, and
-E13 to E21 from the same database rebuilt by ``make layout``; all are listed
+E13 to E29 from the same database rebuilt by ``make layout``; all are listed
 in ``eco_align``, with the stage's own timing on the router's
-extraction.
+extraction. E29 is release 1.3.
 
 .. list-table::
    :header-rows: 1

@@ -26,14 +26,31 @@ Method
    net of release 1.2 to a net of its new function (17 moves mend all 35), and
    the gates of that function are copied from the patched netlist down to nets
    that release 1.2 already has. A move may put at most one gate more in front
-   of a register than release 1.2 has.
+   of a register than release 1.2 has. From run E23 on, where the new function
+   of a moved net differs from the net's own only where a condition holds, one
+   patch gate of the old net, the condition and the value under it takes the
+   place of the copied cone: the conditions and values are nets of release 1.2
+   or small cones of the patched netlist (24 gates at most), found on the same
+   simulated values, and the equivalence proof of the routed netlist settles
+   them. The 16 read-data nets of the bridge become ``a31o`` gates of the old
+   net, two address decodes of release 1.2 and the new register's bit; the
+   AHB decode is still copied (10 gates). A new register whose output runs far
+   gets the drive of 4.
 4. The stage creates the cells and nets, moves the loads, sweeps the gates that
    drive nothing, places every new cell in the free stretch of row nearest to
    it with every start cell locked (decap cells give way), clocks the new
    registers from copies of the leaf buffer of the nearest flip-flop, puts each
    new register into the scan chain after its neighbour with a delay cell on
    the link, routes only the touched nets, sizes up copied gates on failing
-   paths, repairs antennas and fills.
+   paths, repairs antennas and fills. From E24 on a patch gate, and any new gate
+   that drives cells of release 1.2, keeps its place beside them, and other new
+   gates follow only the displacement of the new gates that they read. From
+   E26 on a new register that found room only away from the register it follows
+   moves in the scan chain behind the nearest register of release 1.2 with the
+   same clock root, reset and scan enable. From E27 on eight rounds of the
+   slew and load mending run on the placement's estimate, and from E28 on one
+   on the routes; from E29 on a new driver that still misses after its loads
+   were split gets a buffer of drive 8 beside it.
 
 What failed on the way
 ----------------------
@@ -185,9 +202,138 @@ S9) and are timed by the stage's own check on the router's extraction.
      - 258 pins over the slew limit on the router's extraction (838 in E21);
        own clock report out of its bounds: spread 0.402 ns at ss, 152 ps
        clock-pin slew at tt on a new register made larger
+   * - E23
+     - patch gates in place of copied cones (102 cells added, 15 removed)
+     - +0.276
+     - +2.785
+     - 245 pins over the slew limit at sign-off (805 in E21), one driver over
+       its load; patch gates pulled up to 178 um towards the new registers
+   * - E24
+     - patch gates and gates that drive start cells keep their places; new
+       registers of drive 4
+     - +0.281
+     - +2.832
+     - 193 pin rows over in the stage's report; the new registers found room
+       100 to 200 um from the SKIP_COUNT registers, so their scan links ran
+       that far
+   * - E25
+     - new registers move in the scan chain to a start register beside them
+     - +0.279
+     - +2.825
+     - 166 rows; no register moved, since the clock check compared leaf net
+       names, which only 3 of the candidates shared
+   * - E26
+     - the check compares clock roots through buffers and clock gates, and
+       reset and scan enable roots through buffers and inverters
+     - +0.281
+     - +2.826
+     - 68 rows; all 16 registers moved in the chain; the rest on the counter's
+       own nets and on the AHB decode, whose copied gates found room only
+       40 to 125 um from their loads
+   * - E27
+     - eight mending rounds on the placement's estimate
+     - +0.258
+     - +2.575
+     - 14 pins over at sign-off (worst 0.556 ns), on two nets whose loads had
+       been split once and whose drivers were at their largest drive
+   * - E28
+     - one mending round on the routes as well
+     - +0.258
+     - +2.575
+     - the same two nets left, since the mending stopped at a net split once
+   * - E29
+     - a net that misses after its split gets a buffer of drive 8 beside its
+       driver
+     - +0.288
+     - +2.758
+     - no pin over in the stage's report; SIGNOFF PASS (below)
 
-Why the mending did not converge
---------------------------------
+Result of E29: release 1.3
+--------------------------
+
+E29 is ``make eco-layout`` on commit 6876810 with the release 1.2 database
+that ``make layout`` rebuilt on this machine; its views and frozen list are
+commit 1f49870. ``signoff run signoff/nlc_eco.toml --record -j 8`` on that
+build gave SIGNOFF PASS, and wrote the ECO's figures into
+``runs/signoff.csv`` (commit 8e8c4f3):
+
+.. code-block:: text
+
+   PASS  rebuilt      10 of 10 items passed, 2 s
+   PASS  equiv        6 of 6 items passed, 97 s
+   PASS  electrical   28 of 28 items passed, 116 s
+   PASS  slack        72 of 72 items passed, 122 s
+   PASS  frozen       7 of 7 items passed, 158 s
+   PASS  clocks       24 of 24 items passed, 180 s
+   PASS  lvs          10 of 10 items passed, 352 s
+   PASS  drc          3 of 3 items passed, 511 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS nlc_eco: 31 passed; not applicable: levels, faults, record
+
+(an excerpt: every other check passed as well). The patch: 16 new registers
+(``sdfrtp_4``), 16 ``a31o`` patch gates on the read-data nets, 51 copied gates
+(the count's increment and saturation and the AHB decode), 3 buffers on far
+nets of release 1.2, 16 delay cells on the new scan links, 11 copies of leaf
+clock buffers and 36 buffers of the mending, and one antenna diode; 15 gates
+of the old AHB decode drive nothing and go, and 186 decap cells give way under
+new cells. The proofs (``make eco-equivalence``) pass all four steps: the
+patched synthesized netlist equals the patched RTL, and the routed netlist the
+patched synthesized one, with scan_mode low and high. ``make eco-checks``
+passes: scan shift through all eight chains of the routed ECO netlist (dsp_clk
+chains of 977, 980, 979, 981, 988, 978 and 978 registers, and 114 on hclk,
+each pattern out intact), four-state, latency, the bridge proof, the views'
+self-test and the proof's self-test. The project's clock report passes at
+every corner (worst clock-pin slew 140 ps at tt against its bound of 145 ps,
+spread 0.353 ns at ss against 0.384 ns). The ECO's LEF equals release 1.2's
+but for the antenna areas of two pins whose nets were routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off; setup and hold include the port checks)
+     - Release 1.2 (S9)
+     - ECO E21
+     - ECO E29 (release 1.3)
+   * - Setup func and capture, ss / tt / ff (ns)
+     - +0.363 / +1.611 / +1.896
+     - +0.202 / +1.600 / +1.890
+     - +0.343 / +1.605 / +1.893
+   * - Hold func, capture and shift, ss / tt / ff (ns)
+     - +0.436 / +0.169 / +0.079
+     - +0.435 / +0.166 / +0.050
+     - +0.432 / +0.153 / +0.040
+   * - Setup shift, ss / tt / ff (ns)
+     - +19.765 / +21.336 / +21.957
+     - +19.764 / +21.338 / +21.945
+     - +19.764 / +21.336 / +21.936
+   * - Slew and load at ss
+     - no pin over
+     - 805 pins and 3 drivers over
+     - no pin over
+   * - cells_added / removed / resized / moved
+     - 
+     - 353 / 352 / 0 / 0 (bound on added: 707)
+     - 149 / 15 / 0 / 0 (bound on added: 707)
+   * - nets_rerouted
+     - 
+     - 4,496
+     - 1,401
+   * - Clock-pin slew at tt, IR drop vccd1 / vssd1, power
+     - 135.4 ps, 0.184% / 0.133%, 89.2 mW
+     - 
+     - 135.4 ps, 0.184% / 0.133%, 89.5 mW
+
+The worst hold at ff moves from +0.079 to +0.040 ns, on the scan link from
+u_notch.g_word[10].mask_bits[29] into u_bridge.answer_rdata_held[3], a path
+whose cells the ECO did not touch and whose wires the router moved beside the
+new ones. The stage runs in about two minutes (eight threads).
+
+.. image:: images/eco_e29_routed.png
+   :width: 400
+
+Why the mending did not converge on the copied cones
+----------------------------------------------------
 
 Three findings from runs E13 to E20, read from their reports and databases:
 
