@@ -569,6 +569,17 @@ extraction. E29 is release 1.3.
      - 0
      - 0
      - 473,123
+   * - S10
+     - 8e8c4f3
+     - make signoff from a clean checkout: release 1.2 again, and the ECO of
+       release 1.3 (run E29's stage)
+     - SIGNOFF PASS (both)
+     - +0.343
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 475,118
 
 Records
 -------
@@ -591,3 +602,4 @@ Records
    signoff_s9
    release_1_2
    eco_align
+   release_1_3

@@ -26,7 +26,12 @@ shift and capture. `make signoff` from a clean checkout of commit 8b10de9 (run
 S9) gives SIGNOFF PASS, with `signoff/pending` empty, and every project's own
 check passes. Release 1.2 is that commit; `signoff run signoff/nlc.toml
 --release` on its build passes too. The die is 2,336,624 um2 (1,211.64 x
-1,928.48 um). Release 1.1 (commit 940f79c, run S8) timed func and shift only.**
+1,928.48 um). Release 1.1 (commit 940f79c, run S8) timed func and shift only.
+Release 1.3, release 1.2 with the ALIGN_COUNT register made as a functional
+ECO on its routed database, is commit 8e8c4f3: `make signoff` from a clean
+checkout of it (run S10) gives SIGNOFF PASS for release 1.2 and for the ECO,
+every own check passes, and `signoff run signoff/nlc_eco.toml --release`
+passes.**
 
 ## Targets
 
@@ -35,7 +40,9 @@ Figures name the run that made them; runs are listed in
 8b10de9, which rebuilt every stage, ran the whole sign-off and the project's
 own checks ([runs/signoff_s9.rst](runs/signoff_s9.rst)). The release record is
 [runs/release_1_2.rst](runs/release_1_2.rst), and the work on the test modes is
-in [runs/capture.rst](runs/capture.rst).
+in [runs/capture.rst](runs/capture.rst). The table gives release 1.2's
+figures; release 1.3's (run E29, confirmed by the clean run S10 of commit
+8e8c4f3) stand beside them under Releases.
 
 | Item | Target | Measured | Run | Status |
 |---|---|---|---|---|
@@ -76,7 +83,8 @@ the placed and the routed netlist against the RTL with scan_mode low and high,
 setup, hold, recovery and removal in func, shift and capture at every corner,
 the change of scan_en between shift and capture, slew, load and fanout, and
 the hand-off views with timing models of every mode at every corner and their
-check. Nothing stands in `signoff/pending`.
+check, and release 1.3's ECO with its frozen figures, views and proofs.
+Nothing stands in `signoff/pending`.
 
 Capture is timed as a mode of its own (scan_en low, scan_mode high, the
 functional clocks and budgets), and shift leaves scan_en free so that its
@@ -87,10 +95,10 @@ pins ([runs/capture.rst](runs/capture.rst)).
 
 Still open, outside sign-off's checks:
 
-- Release 1.3 (the ALIGN_COUNT ECO) is not signed off; see Releases below. The
-  bench on the patched sources passes with coverage and mutants (30 of 30, 19
-  of 20) in CI. A count that lands one cycle late would still pass the bench,
-  and the order of a count read against an event in the same cycle is free.
+- Release 1.3 (the ALIGN_COUNT ECO): the bench on the patched sources passes
+  with coverage and mutants (30 of 30, 19 of 20). A count that lands one cycle
+  late would still pass the bench, and the order of a count read against an
+  event in the same cycle is free.
 - Mutant 98 (the not-ready term of the bridge's take) survives in sign-off's
   count. No bench run can catch it, since it acts only with dsp resets shorter
   than the specified minimum or an hclk slower than about 26 MHz; `make
@@ -121,38 +129,35 @@ that gives the frozen outline: core 1,191.4 x 1,906.72 um, die 1,211.64 x
 
 ## Releases
 
-Release 1.3 is in progress and not signed off. It is release 1.2 with the
-ALIGN_COUNT register at 0x034 (see the interface's register table), made as a
-functional ECO on release 1.2's routed database: the RTL and bench changes are
-patches in `eco/`, `make eco-layout` builds the ECO stage
-(`flow/eco_align.tcl`) into `build/eco/`, and `signoff/nlc_eco.toml` is its
-sign-off configuration with a `[frozen]` table against release 1.2's routed
-DEF. On commit a911b19 (run E21 in
-[runs/eco_align.rst](runs/eco_align.rst)) sign-off's figures are 353 cells
-added (bound 707, the patch's synthesized size), 352 removed, none resized or
-moved, and 4,496 nets routed again. Sign-off's slack there: setup +0.202 ns
-at ss in func and capture (+19.764 ns in shift), hold +0.050 ns at ff. The
-routed netlist is proved equal to the patched synthesized netlist, and that
-to the patched RTL, with scan_mode low and high. `signoff run
-signoff/nlc_eco.toml` on E21 gives SIGNOFF FAIL: frozen, slack, clocks, equiv,
-rtl, LVS, DRC, IR and goals pass, and electrical fails (805 pins over the
-slew limit and three drivers over their load at ss, on nets of release 1.2
-that many copied gates read and on the gates behind them), rebuilt fails
-because the ECO's views are not committed, and record because it was no
-recording run. The project's clock report passes (145 ps at tt, at its own
-bound of 145 ps). The stage holds rounds that mend slew and load (off, with
-no rounds); in runs E13 to E20 they cut sign-off's slew misses to 240 at best
-but did not converge, and their extra wiring beside the clock nets pushed the
-clock report out of its spread bound (see the record). `make eco-checks` on
-E21 passes (scan shift through all eight chains of the routed ECO netlist,
-four-state, latency, the bridge proof and the four proofs); the ECO's views
-were built and checked but are not committed. `make signoff` from a clean
-checkout of commit e771a4f (59 minutes) gave SIGNOFF PASS for release 1.2
-(30 passed) with every own check passing, rebuilt the ECO's DEF identical to
-E21's, and gave SIGNOFF FAIL for the ECO as above; its ECO checks failed scan
-shift and the four-state self-test, for the two faults of the checks that
-commit fb6500c mends. The frozen design is unchanged, so `make` still builds release 1.2 as before, and its views now stand in
-`views/release_1_2/`.
+Release 1.3 is commit 8e8c4f3: release 1.2 with the ALIGN_COUNT register at
+0x034 (see the interface's register table), made as a functional ECO on
+release 1.2's routed database. The RTL and bench changes are patches in
+`eco/`, `make eco-layout` builds the ECO stage (`flow/eco_align.tcl`) into
+`build/eco/`, and `signoff/nlc_eco.toml` is its sign-off configuration with a
+`[frozen]` table against release 1.2's routed DEF. Its layout is run E29
+([runs/eco_align.rst](runs/eco_align.rst)), its release record
+[runs/release_1_3.rst](runs/release_1_3.rst). Each changed read-data net takes
+one patch gate of its old net, two of release 1.2's address decodes and the
+new register's bit, in place of a copy of the new read cone.
+
+| Figure (sign-off) | Release 1.2 (S9) | Release 1.3 (E29, S10) |
+|---|---|---|
+| Setup func and capture, ss / tt / ff (ns) | +0.363 / +1.611 / +1.896 | +0.343 / +1.605 / +1.893 |
+| Setup shift, ss / tt / ff (ns) | +19.765 / +21.336 / +21.957 | +19.764 / +21.336 / +21.936 |
+| Hold, every mode, ss / tt / ff (ns) | +0.436 / +0.169 / +0.079 | +0.432 / +0.153 / +0.040 |
+| Slew, capacitance, fanout | no pin over | no pin over |
+| Clock-pin slew at tt | 135.4 ps | 135.4 ps |
+| IR drop vccd1 / vssd1, power | 0.184% / 0.133%, 89.2 mW | 0.184% / 0.133%, 89.5 mW |
+| Cells added / removed / resized / moved | | 149 (bound 707) / 15 / 0 / 0 |
+| Nets routed again | | 1,401 |
+| Cell area | 473,123 um2 | 475,118 um2 |
+
+The routed netlist is proved equal to the patched synthesized netlist, and
+that to the patched RTL, with scan_mode low and high. No cell of release 1.2
+moved, and the pins, the outline and the power grid are unchanged. The ECO's
+LEF and timing models are in `views/` (`make eco-views-commit`), release
+1.2's in `views/release_1_2/`. The frozen design is unchanged, so `make` still
+builds release 1.2 as before.
 
 Release 1.2 is commit 8b10de9: release 1.1 with the capture mode and the
 scan_en change timed, two delay cells in front of the reset synchronizer,
@@ -181,6 +186,8 @@ The project needs the machine's `signoff` command and the tools named in
 | `make layout` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill, the ECO stage and GDS into `build/flow/` |
 | `make signoff` | everything from a clean build to GDS, then the whole sign-off run and the project's own checks, for release 1.2 and then for the ECO of release 1.3 |
 | `make eco-layout` | the patched sources, their synthesis, the list of changed registers, the patch and the ECO stage on release 1.2's routed database, into `build/eco/` |
+| `make eco-views-commit` | the ECO's views built and checked, and its LEF and Liberty models copied into `views/` |
+| `make eco-checks` | the project's own checks on the ECO: scan shift, four-state, latency, the bridge proof, the views' self-test and the four equivalence proofs with their self-test |
 | `make views` | the hand-off views (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC by mode) into `build/views/`, each read back and the Liberty models held to flat timing |
 | `make route-measure` | the routing demand of the global routes by net class and by region, against track supply, with a picture of the overflow |
 | `make views-commit VIEWS_RUN=S9` | copies the built LEF and Liberty models into `views/`, where sign-off holds them equal to the next build, and rewrites the layout's tables of the integration notes |
