@@ -12,12 +12,13 @@ The recording run before it (``signoff run signoff/nlc.toml --record`` on the
 working copy of commit cd12651 with the bench of commit 9bcbbea, on the build of
 R74) passed every check, the lock check included, and wrote
 ``runs/signoff.csv``, which S9's record check compares with. The sign-off
-verdict lines of S9:
+verdict lines of S9 (the lock line shortened: a clean checkout holds no copy
+of the locked limits, so nothing was compared):
 
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         nothing was compared
    PASS  rebuilt      10 of 10 items passed, 6 s
    PASS  size         2 of 2 items passed, 6 s
    PASS  design       14 of 14 items passed, 15 s
