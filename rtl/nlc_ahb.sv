@@ -34,6 +34,7 @@ module nlc_ahb #(
   localparam logic [5:0] WORD_HSTATUS = 6'd3;
   localparam logic [5:0] WORD_STATUS = 6'd5;
   localparam logic [5:0] WORD_SKIP_COUNT = 6'd12;
+  localparam logic [5:0] WORD_ALIGN_COUNT = 6'd13;
   localparam logic [7:0] TAPS_FIELD = 8'(TAPS);
 
   // the longest wait for the dsp side, counted from the address phase
@@ -67,9 +68,9 @@ module nlc_ahb #(
   // address decode
   assign address_phase = hsel && hready && htrans[1];
   assign word = haddr[7:2];
-  assign mapped = (haddr[11:8] == 4'd0) && ((word <= 6'd12) || ((word >= 6'd16) && (word <= 6'd47)));
+  assign mapped = (haddr[11:8] == 4'd0) && ((word <= WORD_ALIGN_COUNT) || ((word >= 6'd16) && (word <= 6'd47)));
   assign read_only = (word == WORD_ID) || (word == WORD_HSTATUS) || (word == WORD_STATUS)
-                     || (word == WORD_SKIP_COUNT) || (word >= 6'd32);
+                     || (word == WORD_SKIP_COUNT) || (word == WORD_ALIGN_COUNT) || (word >= 6'd32);
   assign access_error = (hsize != 3'b010) || (haddr[1:0] != 2'b00) || !mapped || (hwrite && read_only);
   assign local_read = !hwrite && (word <= WORD_HSTATUS);
 

@@ -69,6 +69,7 @@ module nlc_regs #(
   localparam logic [5:0] WORD_TABLE_DATA1 = 6'd10;
   localparam logic [5:0] WORD_TABLE_DATA2 = 6'd11;
   localparam logic [5:0] WORD_SKIP_COUNT = 6'd12;
+  localparam logic [5:0] WORD_ALIGN_COUNT = 6'd13;
 
   localparam logic [2:0]  CONTROL_RESET = 3'b000;
   localparam logic [23:0] DETECT_RESET = 24'h310284;
@@ -94,6 +95,7 @@ module nlc_regs #(
   logic [31:0] table_data1;
   logic [31:0] table_data2;
   logic [15:0] skip_count;
+  logic [15:0] align_count;
   logic [3:0]  sticky;
 
   logic        command_start;
@@ -313,6 +315,14 @@ module nlc_regs #(
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_count <= 16'd0;
+    end else if (event_align && (align_count != 16'hFFFF)) begin
+      align_count <= align_count + 16'd1;
+    end
+  end
+
   // static mask
   assign mask_word = request_address[3:0];
   assign mask_write = register_write && (request_address[5:4] == 2'b01);
@@ -332,6 +342,7 @@ module nlc_regs #(
       WORD_TABLE_DATA1: register_rdata = table_data1;
       WORD_TABLE_DATA2: register_rdata = table_data2;
       WORD_SKIP_COUNT: register_rdata = {16'd0, skip_count};
+      WORD_ALIGN_COUNT: register_rdata = {16'd0, align_count};
       default: begin
         if (request_address[5:4] == 2'b01) begin
           register_rdata = mask_rdata;
