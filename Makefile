@@ -288,7 +288,7 @@ scan-sim-selftest: $(SCAN_NETLIST)
 	    || { echo "scan-sim-selftest: the simulation did not fail on chain $$chain"; exit 1; }
 	@echo "scan-sim-selftest: the simulation failed on the cut chain, as it must"
 
-# the folder that holds rtl/ (the ECO's make names its patched copy), and the design files within it
+# the folder that holds rtl/, and the design files within it
 SOURCE_ROOT ?= .
 XPROP_FILES = $(patsubst $(SOURCE_ROOT)/%,%,$(DESIGN_FILES))
 
@@ -529,7 +529,7 @@ $(error views-commit: name the run that built the layout, as in make views-commi
 endif
 endif
 
-VIEWS_COMMIT_DIR ?= views/release_1_2
+VIEWS_COMMIT_DIR ?= views
 
 views-commit: views clock-report
 	mkdir -p $(VIEWS_COMMIT_DIR)
@@ -549,9 +549,6 @@ SIGNOFF_JOBS := 12
 SIGNOFF_LOG := $(BUILD)/signoff_run.log
 SIGNOFF_STATUS := $(BUILD)/signoff_status
 SIGNOFF_FAILED := $(BUILD)/signoff_failed
-ECO_SIGNOFF_CONFIG := signoff/nlc_eco.toml
-ECO_SIGNOFF_LOG := $(BUILD)/signoff_eco_run.log
-ECO_SIGNOFF_STATUS := $(BUILD)/signoff_eco_status
 SIGNOFF_CHECKS := check-floorplan check-floorplan-selftest clock-report clock-report-selftest scan-sim scan-sim-selftest \
                   xprop-sim xprop-sim-selftest latency-check latency-check-selftest bridge-proof bridge-proof-selftest \
                   views-check-selftest \
@@ -562,8 +559,8 @@ SIGNOFF_CHECKS := check-floorplan check-floorplan-selftest clock-report clock-re
 # make runs the lines that call $(MAKE) even under -n, so those lines hold only the call and the
 # record of its failure
 signoff:
-	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(MACRO_DIR) $(VIEWS_DIR) $(CHECK_DIR) $(ECO_DIR)
-	rm -f $(SIGNOFF_LOG) $(SIGNOFF_STATUS) $(SIGNOFF_FAILED) $(ECO_SIGNOFF_LOG) $(ECO_SIGNOFF_STATUS)
+	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(MACRO_DIR) $(VIEWS_DIR) $(CHECK_DIR)
+	rm -f $(SIGNOFF_LOG) $(SIGNOFF_STATUS) $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k layout || echo layout >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory views || echo views >> $(SIGNOFF_FAILED)
 	@test -s $(FLOW_DIR)/9_eco.def -a -s $(FLOW_DIR)/nlc.gds \
@@ -574,139 +571,10 @@ signoff:
 	{ $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS); } 2>&1 | tee $(SIGNOFF_LOG)
 	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || echo sign-off >> $(SIGNOFF_FAILED)
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
-	$(MAKE) --no-print-directory eco-views || echo eco-layout >> $(SIGNOFF_FAILED)
-	python3 scripts/power_sources.py --def $(ECO_FLOW_DIR)/$(ECO_STAGE).def --out $(ECO_DIR)/nlc_power.toml \
-	    || echo eco-feed-points >> $(SIGNOFF_FAILED)
-	cmp -s $(ECO_DIR)/nlc_power.toml signoff/nlc_power.toml || echo eco-feed-points-changed >> $(SIGNOFF_FAILED)
-	$(ECO_FROZEN) --out $(ECO_DIR)/nlc_eco_frozen.toml || echo eco-frozen >> $(SIGNOFF_FAILED)
-	cmp -s $(ECO_DIR)/nlc_eco_frozen.toml signoff/nlc_eco_frozen.toml || echo eco-frozen-changed >> $(SIGNOFF_FAILED)
-	{ $(SIGNOFF_RUN) $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); echo $$? > $(ECO_SIGNOFF_STATUS); } 2>&1 | tee $(ECO_SIGNOFF_LOG)
-	@test "$$(cat $(ECO_SIGNOFF_STATUS))" = 0 || echo eco-sign-off >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-checks || echo eco-checks >> $(SIGNOFF_FAILED)
 	@verdict=$$(tail -1 $(SIGNOFF_LOG) | grep -o "^SIGNOFF [A-Z]*"); \
-	    eco_verdict=$$(tail -1 $(ECO_SIGNOFF_LOG) | grep -o "^SIGNOFF [A-Z]*"); \
 	    test -n "$$verdict" || echo sign-off-verdict-missing >> $(SIGNOFF_FAILED); \
-	    test -n "$$eco_verdict" || echo eco-sign-off-verdict-missing >> $(SIGNOFF_FAILED); \
 	    if test -s $(SIGNOFF_FAILED); then \
-	        echo "signoff: FAIL, verdicts $${verdict:-missing} (1.2) and $${eco_verdict:-missing} (ECO), failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; \
+	        echo "signoff: FAIL, verdict $${verdict:-missing}, failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; \
 	    else \
-	        echo "signoff: $$verdict (release 1.2) and $$eco_verdict (ECO, release 1.3), feed points and frozen list unchanged, views and own checks passed"; \
+	        echo "signoff: $$verdict, feed points unchanged, views and own checks passed"; \
 	    fi
-
-# release 1.3: the ALIGN_COUNT change, as patches in eco/ applied to a copy of the RTL and the bench
-# under $(ECO_DIR), and as an ECO on release 1.2's routed database
-
-ECO_DIR := $(BUILD)/eco
-ECO_SOURCE := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-.PHONY: eco-sources
-
-eco-sources:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
-
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_FROZEN = python3 scripts/eco_frozen.py --cells $(ECO_FLOW_DIR)/reports/eco_align_cells.txt \
-    --summary $(ECO_FLOW_DIR)/reports/patch_summary.txt --start $(BASE_FLOW_DIR)/9_eco.def
-ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_STAGE := 10_align
-BASE_FLOW_DIR := $(BUILD)/flow
-ECO_START := $(BASE_FLOW_DIR)/9_eco.odb
-ECO_DESIGN_FILES := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
-ECO_RTL := $(filter %.sv,$(ECO_DESIGN_FILES))
-ECO_DIFF_DIR := $(ECO_DIR)/diff
-CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-
-# the make of the ECO's own build: the same rules on the ECO's folders and the patched sources
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) FINAL_STAGE=$(ECO_STAGE) \
-    VIEWS_DIR=$(ECO_DIR)/views CHECK_DIR=$(ECO_DIR)/checks EQUIVALENCE_DIR=$(ECO_DIR)/equivalence \
-    RTL="$(ECO_RTL)" DESIGN_FILES="$(ECO_DESIGN_FILES)" SOURCE_ROOT=$(ECO_SOURCE) SCAN_STAGE=$(ECO_STAGE) VIEWS_COMMIT_DIR=views
-
-# the ECO's [frozen] exceptions and its size bound into signoff/, from the ECO of a clean build
-.PHONY: eco-frozen-commit
-eco-frozen-commit:
-	$(ECO_FROZEN) --out signoff/nlc_eco_frozen.toml
-
-.PHONY: eco-synth eco-diff eco-patch eco-layout eco-views eco-views-commit eco-equivalence eco-equivalence-selftest eco-checks
-
-eco-synth: eco-sources
-	$(ECO_MAKE) synth
-
-# the registers whose next state the patch changes, with a counterexample each, from release 1.2's
-# synthesized netlist against the patched one
-$(ECO_DIFF_DIR)/report.json: $(SYNTH_DIR)/nlc.v $(ECO_SYNTH_DIR)/nlc.v
-	$(EQUIVALENCE_LAYOUT_COMMAND) --golden-netlist $(SYNTH_DIR)/nlc.v --netlist $(ECO_SYNTH_DIR)/nlc.v \
-	    --macro-dir $(MACRO_DIR) --out $(ECO_DIFF_DIR) --expect different $(ECO_RTL)
-
-eco-diff: eco-synth
-	$(MAKE) --no-print-directory $(ECO_DIFF_DIR)/report.json
-
-# the patch as lists for the ECO stage: gates copied from the patched netlist, new registers and the
-# registers whose data change
-$(ECO_FLOW_DIR)/patch.tcl: $(BASE_FLOW_DIR)/9_eco.odb $(ECO_SYNTH_DIR)/nlc.v $(ECO_DIFF_DIR)/report.json scripts/eco_patch.py \
-        eco/routed_counterexamples.json
-	mkdir -p $(ECO_FLOW_DIR)/reports
-	python3 -B scripts/eco_patch.py --routed $(BASE_FLOW_DIR)/nlc_routed.v --synthesized $(ECO_SYNTH_DIR)/nlc.v \
-	    --def $(BASE_FLOW_DIR)/9_eco.def --liberty $(CELL_LIBERTY) $(MACRO_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
-	    --counterexamples $(ECO_DIFF_DIR)/report.json eco/routed_counterexamples.json --tcl $@ \
-	    --summary $(ECO_FLOW_DIR)/reports/patch_summary.txt
-
-eco-patch: eco-diff
-	$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/patch.tcl
-
-# the ECO stage on release 1.2's routed database
-$(ECO_FLOW_DIR)/$(ECO_STAGE).sha: FORCE
-	@scripts/stamp.sh $@ $(ECO_START) $(ECO_FLOW_DIR)/patch.tcl flow/eco_align.tcl flow/port_buffers.tcl $(ROUTE_COMMON) \
-	    $(LAYOUT_COMMON)
-
-$(ECO_FLOW_DIR)/$(ECO_STAGE).odb: $(ECO_FLOW_DIR)/$(ECO_STAGE).sha
-	FLOW_DIR=$(ECO_FLOW_DIR) REPORT_DIR=$(ECO_FLOW_DIR)/reports ECO_START=$(ECO_START) ECO_PATCH=$(ECO_FLOW_DIR)/patch.tcl \
-	    $(LAYOUT_COMMAND) $(LAYOUT_LOG) $(ECO_FLOW_DIR)/$(ECO_STAGE).log flow/eco_align.tcl > /dev/null \
-	    || { tail -20 $(ECO_FLOW_DIR)/$(ECO_STAGE).log; exit 1; }
-
-eco-layout: eco-patch
-	$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/$(ECO_STAGE).odb
-	$(ECO_MAKE) gds clock-report layout-report
-
-eco-views: eco-layout
-	$(ECO_MAKE) views
-
-# the ECO's LEF and timing models into views/, which its sign-off compares with the ones that it
-# builds; release 1.2's stay in views/release_1_2, and the integration notes keep release 1.2's tables
-eco-views-commit: eco-views
-	rm -f views/*.lib views/nlc.lef
-	cp $(ECO_DIR)/views/nlc.lef $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(ECO_DIR)/views/nlc_$(mode)_$(corner).lib)) \
-	    views/
-
-# the ECO's routed netlist against the patched synthesized one, register by register, and that one
-# against the patched RTL, with scan_mode low and high
-ECO_EQUIVALENCE_DIR := $(ECO_DIR)/equivalence
-
-eco-equivalence:
-	$(EQUIVALENCE_COMMAND) --netlist $(ECO_SYNTH_DIR)/nlc.v --macro-dir $(MACRO_DIR) \
-	    --out $(ECO_EQUIVALENCE_DIR)/synthesized $(ECO_RTL)
-	$(EQUIVALENCE_LAYOUT_COMMAND) --golden-netlist $(ECO_SYNTH_DIR)/nlc.v --database $(ECO_FLOW_DIR)/$(ECO_STAGE).odb \
-	    --macro-dir $(MACRO_DIR) --out $(ECO_EQUIVALENCE_DIR)/routed $(ECO_RTL)
-	$(EQUIVALENCE_COMMAND) --scan-mode 1 --netlist $(ECO_SYNTH_DIR)/nlc.v --macro-dir $(MACRO_DIR) \
-	    --out $(ECO_EQUIVALENCE_DIR)/capture_synthesized $(ECO_RTL)
-	$(EQUIVALENCE_LAYOUT_COMMAND) --scan-mode 1 --golden-netlist $(ECO_SYNTH_DIR)/nlc.v \
-	    --database $(ECO_FLOW_DIR)/$(ECO_STAGE).odb --macro-dir $(MACRO_DIR) --out $(ECO_EQUIVALENCE_DIR)/capture_routed $(ECO_RTL)
-
-# one gate of the ECO's routed netlist changes its function, so the proof must find a difference
-eco-equivalence-selftest:
-	$(EQUIVALENCE_LAYOUT_COMMAND) --golden-netlist $(ECO_SYNTH_DIR)/nlc.v --database $(ECO_FLOW_DIR)/$(ECO_STAGE).odb \
-	    --macro-dir $(MACRO_DIR) --out $(ECO_EQUIVALENCE_DIR)/selftest \
-	    --edit tests/cases/eqcheck_output_tied.sed --expect different $(ECO_RTL)
-
-# the project's own checks on the ECO: scan shift through its chains, unknowns after reset and
-# latency on the patched RTL, the clock tree, the views and the bridge's proof
-ECO_CHECKS := scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest latency-check latency-check-selftest \
-              bridge-proof bridge-proof-selftest views-check-selftest
-
-eco-checks:
-	@failed=""; for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || failed="$$failed $$check"; done; \
-	    for check in eco-equivalence eco-equivalence-selftest; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	    test -z "$$failed" || { echo "eco-checks: failed:$$failed"; exit 1; }

@@ -21,7 +21,6 @@ step() {
 
 step tools make tools-present
 step function signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
-step eco-function sh -c 'make eco-sources && signoff run signoff/nlc_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/eco_function'
 step flow make ci-flow
 step equivalence make eqcheck eqcheck-selftest
 step early signoff run signoff/nlc.toml --early build/flow/4_place.def --out build/ci/early

@@ -7,11 +7,11 @@ def = "build/flow/9_eco.def"
 gds = "build/flow/nlc.gds"
 
 [[rebuilt]]
-committed = "views/release_1_2/nlc.lef"
+committed = "views/nlc.lef"
 built = "build/views/nlc.lef"
 
 [[rebuilt]]
-committed = "views/release_1_2/nlc_*.lib"
+committed = "views/nlc_*.lib"
 built = "build/views/nlc_*.lib"
 
 [[macro]]
@@ -124,3 +124,16 @@ reason = "dsp response fields, held from before the acknowledge rises until the 
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# release 1.4: the designed dsp_clk distribution and the gating of registers that hold their value
+[[goal]]
+figure = "clock_latency_ns"
+max = 3.6
+
+[[goal]]
+figure = "clock_power_mw"
+max = 9.0
+
+[[goal]]
+figure = "power_mw"
+max = 87.0

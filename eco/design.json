@@ -1,97 +1,0 @@
-{
-  "top": "nlc",
-  "files": [
-    "build/eco/src/rtl/nlc_sync.sv",
-    "build/eco/src/rtl/nlc_reset_sync.sv",
-    "build/eco/src/rtl/nlc_clock_gate.sv",
-    "build/eco/src/rtl/nlc_sram.sv",
-    "build/eco/src/rtl/nlc_input.sv",
-    "build/eco/src/rtl/nlc_profile_mem.sv",
-    "build/eco/src/rtl/nlc_coef_mem.sv",
-    "build/eco/src/rtl/nlc_detector.sv",
-    "build/eco/src/rtl/nlc_notch.sv",
-    "build/eco/src/rtl/nlc_canceller.sv",
-    "build/eco/src/rtl/nlc_adapter.sv",
-    "build/eco/src/rtl/nlc_regs.sv",
-    "build/eco/src/rtl/nlc_bridge.sv",
-    "build/eco/src/rtl/nlc_ahb.sv",
-    "build/eco/src/rtl/nlc.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "dsp_clk",
-      "period_ns": 12.8,
-      "target_ns": 12.8
-    },
-    {
-      "port": "hclk",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    }
-  ],
-  "reset": {
-    "port": "dsp_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "hresetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "nlc_tb",
-    "files": [
-      "build/eco/src/tb/nlc_model.sv",
-      "build/eco/src/tb/nlc_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=lms",
-      "+test=detector",
-      "+test=mask",
-      "+test=tables",
-      "+test=irq",
-      "+test=malformed",
-      "+test=dsp_reset",
-      "+test=bus_reset",
-      "+test=resets +seed=3",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/src/tb/nlc_model.sv",
-  "macros": [
-    "sky130_sram_1kbyte_1rw1r_32x256_8"
-  ],
-  "platform": "sky130hd",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/nlc_func_clocks.sdc",
-      "constraints/nlc_dsp_ports.sdc",
-      "constraints/nlc_ahb_ports.sdc",
-      "constraints/nlc_scan_ports.sdc",
-      "constraints/nlc_dsp_reset.sdc",
-      "constraints/nlc_crossings.sdc",
-      "constraints/nlc_limits.sdc",
-      "constraints/nlc_derates.sdc",
-      "constraints/nlc_func_mode.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_throughput_pct",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
