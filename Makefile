@@ -86,7 +86,7 @@ $(FLOW_DIR)/6_global_route.sha: $(FLOW_DIR)/5_cts.odb
 $(FLOW_DIR)/7_route.sha: $(FLOW_DIR)/6_global_route.odb
 $(FLOW_DIR)/8_finish.sha: $(FLOW_DIR)/7_route.odb
 
-$(eval $(call layout_stage,5_cts,$(FLOW_DIR)/4_place.odb flow/cts.tcl $(ROUTE_COMMON),flow/cts.tcl))
+$(eval $(call layout_stage,5_cts,$(FLOW_DIR)/4_place.odb flow/cts.tcl flow/clock_distribution.tcl $(ROUTE_COMMON),flow/cts.tcl))
 $(eval $(call layout_stage,6_global_route,$(FLOW_DIR)/5_cts.odb flow/global_route.tcl $(ROUTE_COMMON),flow/global_route.tcl))
 $(eval $(call layout_stage,7_route,$(FLOW_DIR)/6_global_route.odb flow/route.tcl $(ROUTE_COMMON),flow/route.tcl))
 $(eval $(call layout_stage,8_finish,$(FLOW_DIR)/7_route.odb flow/finish.tcl flow/port_buffers.tcl $(ROUTE_COMMON),flow/finish.tcl))

@@ -24,13 +24,20 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] SRAM clock pins held off the tree"
 
-# a clock gate that drives registers spread over the band is clocked about 1.5 ns before them, which
-# its enable loses; copies of each gate beside its own cluster of registers are clocked later. The
-# trees behind the notch state gates span about 600 by 450 um, so tree cells stand at most 300 um apart
+# the upper levels of dsp_clk stand where the floorplan puts them, and the tree builder builds only
+# the clusters below the taps and the gate copies, and the hclk tree
+source [file join [file dirname [info script]] clock_distribution.tcl]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -no_inverters \
-    -max_skew $cts_max_skew -max_slew $cts_max_slew -max_sink_slew $cts_max_sink_slew \
-    -distance_between_buffers $cts_buffer_distance -apply_ndr none -clone_clock_gates
+detailed_placement
+set_dont_touch $clock_upper_cells
+clock_tree_synthesis -clk_nets [concat $clock_cluster_nets hclk] -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -no_inverters -max_skew $cts_max_skew -max_slew $cts_max_slew -max_sink_slew $cts_max_sink_slew \
+    -distance_between_buffers $cts_buffer_distance -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+unset_dont_touch $clock_upper_cells
+balance_taps
+set_dont_touch $clock_upper_cells
 
 # a leaf net of the register tree drives register clock pins and is driven by a tree buffer that
 # a chain of buffers alone joins to dsp_clk, so no clock gate stands between

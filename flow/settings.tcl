@@ -66,6 +66,27 @@ set cts_max_slew 0.17
 set cts_max_sink_slew 0.19
 set cts_buffer_distance 300
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
+# designed upper levels of dsp_clk: taps in eight band segments and the halves of the other spaces, a
+# spine with a node at each space, stages of at most 560 um (0.17 ns of slew at ss), and the stage
+# delay at ss as 0.213 ns plus 0.245 ns a millimetre of wire (clkbuf_16 into clkbuf_16)
+set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_band_segments 8
+set clock_gate_copy_min 2
+set clock_gate_cluster_size 24
+set clock_tap_loads 16
+set clock_tap_span 300.0
+set clock_cluster_span 150.0
+set clock_balance_pad sky130_fd_sc_hd__clkbuf_8
+set clock_balance_pad_delay 0.19
+set clock_driver_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_stage_length 560.0
+set clock_stage_delay {0.25 0.30}
+set clock_pad_delay 0.214
+set clock_branch_offset 12.0
+set clock_branch_taps 4
+set clock_branch_delay 0.35
+set clock_pad_margin 0.3
+set clock_balance_quantile 0.8
 set clock_spread_limit 0.5
 # sign-off's extraction reads clock-pin slew about 1% above the router's, so the clock report holds
 # the specification's 150 ps less 5 ps
