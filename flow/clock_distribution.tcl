@@ -1,5 +1,5 @@
-# the dsp_clk distribution from the pin down to the clock gates and the drivers of ungated registers;
-# sets clock_cluster_nets to the nets below them, which the tree builder builds on
+# the dsp_clk distribution from the pin down to the registers, built from the floorplan and the
+# placed sinks
 
 set block [ord::get_db_block]
 set units [$block getDefUnits]
@@ -103,20 +103,32 @@ proc centre {points} {
     return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
-# sinks as {iterm x y}, halved at the median across their longer side until each part holds at most
-# size sinks within a span (width plus height) of at most span
-proc split_sinks {sinks size {span 1e9}} {
+# estimated load in pF of a net to sinks as {iterm x y}: their pins and a Steiner length of wire
+proc sink_load {sinks} {
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] <= 1 || ([llength $sinks] <= $size && $width + $height <= $span)} {
+    set count [llength $sinks]
+    set wire [expr {0.8 * sqrt($count * $width * $height) + 0.5 * ($width + $height)}]
+    return [expr {$count * $::clock_sink_pin_cap + $wire * $::clock_wire_cap}]
+}
+
+# sinks as {iterm x y}, halved at the median across their longer side until each part holds at most
+# size sinks within a span (width plus height) of at most span and a load of at most load
+proc split_sinks {sinks size {span 1e9} {load 1e9}} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= 1
+            || ([llength $sinks] <= $size && $width + $height <= $span && [sink_load $sinks] <= $load)} {
         return [list $sinks]
     }
     set sorted [lsort -real -index [expr {$width > $height ? 1 : 2}] $sinks]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-        [split_sinks [lrange $sorted $half end] $size $span]]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span $load] \
+        [split_sinks [lrange $sorted $half end] $size $span $load]]
 }
 
 # sinks on dsp_clk: clock gates and ungated registers
@@ -156,7 +168,8 @@ foreach gate $gates {
             lappend leftover {*}$groups($region)
             continue
         }
-        foreach cluster [split_sinks $groups($region) $clock_gate_cluster_size $clock_cluster_span] {
+        foreach cluster [split_sinks $groups($region) $clock_gate_cluster_size $clock_cluster_span \
+                [lindex $clock_leaf_sizes end-1]] {
             lappend clusters [list $region $cluster]
         }
     }
@@ -234,7 +247,8 @@ foreach iterm $ungated {
 set driver_master [[ord::get_db] findMaster $clock_driver_buffer]
 set drivers 0
 foreach region [lsort [array names ungated_groups]] {
-    foreach cluster [split_sinks $ungated_groups($region) $clock_gate_cluster_size $clock_cluster_span] {
+    foreach cluster [split_sinks $ungated_groups($region) $clock_gate_cluster_size $clock_cluster_span \
+            [lindex $clock_leaf_sizes end-1]] {
         set position [centre [lmap member $cluster {lrange $member 1 2}]]
         set driver [odb::dbInst_create $block $driver_master "clock_driver_${region}_$drivers"]
         set driver_net [new_clock_net "clknet_driver_${region}_$drivers"]
@@ -402,17 +416,43 @@ foreach entry $spine_loads {
 }
 puts "clock distribution: [llength $taps] taps, [llength $upper_buffers] spine and pad buffers"
 
-set clock_cluster_nets {}
+# a leaf buffer at the centre of the registers of each gate and driver, sized by their load
+set cluster_outputs {}
 foreach inst [$block getInsts] {
-    set output [$inst findITerm GCLK]
     if {[string match clock_driver_* [$inst getName]]} {
-        set output [$inst findITerm X]
-    }
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend clock_cluster_nets [$output getNet]
+        lappend cluster_outputs [$inst findITerm X]
+    } elseif {[$inst findITerm GCLK] ne "NULL" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend cluster_outputs [$inst findITerm GCLK]
     }
 }
-set clock_cluster_nets [lmap net $clock_cluster_nets {$net getName}]
+set leaf_count 0
+foreach output $cluster_outputs {
+    set net [$output getNet]
+    set members {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend members [list $iterm {*}[pin_location $iterm]]
+        }
+    }
+    set load [sink_load $members]
+    foreach {limit master} $clock_leaf_sizes {
+        if {$load <= $limit} {
+            break
+        }
+    }
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_leaf_$leaf_count"]
+    set leaf_net [new_clock_net "clknet_leaf_$leaf_count"]
+    [$leaf findITerm X] connect $leaf_net
+    foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $leaf_net
+    }
+    [$leaf findITerm A] connect $net
+    place_at $leaf {*}[centre [lmap member $members {lrange $member 1 2}]]
+    incr leaf_count
+}
+puts "clock distribution: $leaf_count leaf buffers"
 set clock_upper_cells [concat [lmap tap $taps {[lindex $tap 0] getName}] [lmap buffer $upper_buffers {$buffer getName}]]
 
 # after the tree: taps whose registers are clocked early wait behind pad buffers for a tap near the

@@ -30,7 +30,9 @@ source [file join [file dirname [info script]] clock_distribution.tcl]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 set_dont_touch $clock_upper_cells
-clock_tree_synthesis -clk_nets [concat $clock_cluster_nets hclk] -root_buf $cts_root_buffer -buf_list $cts_buffers \
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+clock_tree_synthesis -clk_nets hclk -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -no_inverters -max_skew $cts_max_skew -max_slew $cts_max_slew -max_sink_slew $cts_max_sink_slew \
     -distance_between_buffers $cts_buffer_distance -apply_ndr none
 set_propagated_clock [all_clocks]

@@ -71,12 +71,17 @@ set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
 # delay at ss as 0.213 ns plus 0.245 ns a millimetre of wire (clkbuf_16 into clkbuf_16)
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_band_segments 8
-set clock_gate_copy_min 2
+set clock_gate_copy_min 4
+# leaves take the smallest buffer whose load limit, in pF, gives 0.17 ns of slew at ss, with register
+# clock pins at 1.8 fF and wire at 0.18 fF a micron
+set clock_leaf_sizes {0.031 sky130_fd_sc_hd__clkbuf_4 0.054 sky130_fd_sc_hd__clkbuf_8 0.093 sky130_fd_sc_hd__clkbuf_16}
+set clock_sink_pin_cap 0.0018
+set clock_wire_cap 0.00018
 set clock_gate_cluster_size 24
 set clock_tap_loads 16
 set clock_tap_span 300.0
-set clock_cluster_span 150.0
-set clock_balance_pad sky130_fd_sc_hd__clkbuf_8
+set clock_cluster_span 200.0
+set clock_balance_pad sky130_fd_sc_hd__clkbuf_4
 set clock_balance_pad_delay 0.19
 set clock_driver_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_stage_length 560.0
