@@ -122,6 +122,18 @@ clock-report-selftest: $(FLOW_DIR)/4_place.odb
 	@grep "^clock FAIL" $(FLOW_DIR)/clock_selftest.txt
 	@echo "clock-report-selftest: the report failed on the placed design, as it must"
 
+# the dsp_clk tree by level on extracted wires at ss: cells, fanout, wire, stage delay and sign-off's
+# instance power of the same layout
+CLOCK_LEVELS_POWER ?= $(BUILD)/signoff/nlc/power/instances.tsv
+
+.PHONY: clock-levels
+clock-levels: $(FLOW_DIR)/$(FINAL_STAGE).odb
+	mkdir -p $(REPORT_DIR)
+	LEVELS_DATABASE=$< LEVELS_OUTPUT=$(REPORT_DIR)/clock_levels_ss.txt $(LAYOUT_COMMAND) $(LAYOUT_LOG) \
+	    $(FLOW_DIR)/clock_levels.log scripts/clock_levels.tcl > /dev/null || { tail -20 $(FLOW_DIR)/clock_levels.log; exit 1; }
+	python3 scripts/clock_levels.py $(REPORT_DIR)/clock_levels_ss.txt --power $(CLOCK_LEVELS_POWER) > $(REPORT_DIR)/clock_levels.txt
+	@cat $(REPORT_DIR)/clock_levels.txt
+
 # GDS from the routed DEF, the cells' and the SRAM's layouts, and a picture of it
 gds: $(FLOW_DIR)/nlc.gds
 
