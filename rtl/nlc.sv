@@ -152,6 +152,7 @@ module nlc #(
   nlc_coef_mem #(.TAPS(TAPS)) u_coef_mem (
     .clk            (dsp_clk),
     .rst_n          (dsp_reset_n),
+    .scan_en        (scan_en),
     .s1_valid       (s1_valid),
     .s1_index       (s1_index),
     .fetch_data     (fetch_data),
@@ -216,6 +217,7 @@ module nlc #(
   nlc_profile_mem u_profile_mem (
     .clk          (dsp_clk),
     .rst_n        (dsp_reset_n),
+    .scan_en      (scan_en),
     .s1_valid     (s1_valid),
     .s1_index     (s1_index),
     .s3_valid     (s3_valid),

@@ -3,6 +3,7 @@ module nlc_coef_mem #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        s1_valid,
   input  logic [8:0]  s1_index,
@@ -54,6 +55,7 @@ module nlc_coef_mem #(
   logic [7:0]       port0_row;
   logic [95:0]      port0_wdata;
   logic [1:0][95:0] port0_rdata;
+  logic             port0_capture;
 
   // port 1: the stream fetch wins, and the re-read goes only to the other bank
   assign reread_issued = reread_request && !(s1_valid && (s1_index[0] == reread_index[0]));
@@ -124,6 +126,8 @@ module nlc_coef_mem #(
     end
   end
 
+  // port 0 read data lands in COMMAND_READ and is taken in COMMAND_READ_DATA
+  assign port0_capture = (command_state == COMMAND_READ);
   assign coef_cmd_done = (command_state == COMMAND_READ_DATA) || (command_state == COMMAND_WRITE_DONE);
   assign coef_cmd_rdata = port0_rdata[command_bank];
 
@@ -134,6 +138,7 @@ module nlc_coef_mem #(
   // macros, three words a bank
   nlc_sram u_bank0_word0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable[0]),
     .read_row     (read_row[0]),
     .read_data    (read_data[0][31:0]),
@@ -141,11 +146,13 @@ module nlc_coef_mem #(
     .port0_write  (port0_write),
     .port0_row    (port0_row),
     .port0_wdata  (port0_wdata[31:0]),
+    .port0_capture (port0_capture),
     .port0_rdata  (port0_rdata[0][31:0])
   );
 
   nlc_sram u_bank0_word1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable[0]),
     .read_row     (read_row[0]),
     .read_data    (read_data[0][63:32]),
@@ -153,11 +160,13 @@ module nlc_coef_mem #(
     .port0_write  (port0_write),
     .port0_row    (port0_row),
     .port0_wdata  (port0_wdata[63:32]),
+    .port0_capture (port0_capture),
     .port0_rdata  (port0_rdata[0][63:32])
   );
 
   nlc_sram u_bank0_word2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable[0]),
     .read_row     (read_row[0]),
     .read_data    (read_data[0][95:64]),
@@ -165,11 +174,13 @@ module nlc_coef_mem #(
     .port0_write  (port0_write),
     .port0_row    (port0_row),
     .port0_wdata  (port0_wdata[95:64]),
+    .port0_capture (port0_capture),
     .port0_rdata  (port0_rdata[0][95:64])
   );
 
   nlc_sram u_bank1_word0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable[1]),
     .read_row     (read_row[1]),
     .read_data    (read_data[1][31:0]),
@@ -177,11 +188,13 @@ module nlc_coef_mem #(
     .port0_write  (port0_write),
     .port0_row    (port0_row),
     .port0_wdata  (port0_wdata[31:0]),
+    .port0_capture (port0_capture),
     .port0_rdata  (port0_rdata[1][31:0])
   );
 
   nlc_sram u_bank1_word1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable[1]),
     .read_row     (read_row[1]),
     .read_data    (read_data[1][63:32]),
@@ -189,11 +202,13 @@ module nlc_coef_mem #(
     .port0_write  (port0_write),
     .port0_row    (port0_row),
     .port0_wdata  (port0_wdata[63:32]),
+    .port0_capture (port0_capture),
     .port0_rdata  (port0_rdata[1][63:32])
   );
 
   nlc_sram u_bank1_word2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable[1]),
     .read_row     (read_row[1]),
     .read_data    (read_data[1][95:64]),
@@ -201,6 +216,7 @@ module nlc_coef_mem #(
     .port0_write  (port0_write),
     .port0_row    (port0_row),
     .port0_wdata  (port0_wdata[95:64]),
+    .port0_capture (port0_capture),
     .port0_rdata  (port0_rdata[1][95:64])
   );
 

@@ -1,6 +1,7 @@
 module nlc_profile_mem (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        s1_valid,
   input  logic [8:0]  s1_index,
@@ -124,6 +125,7 @@ module nlc_profile_mem (
 
   nlc_sram u_bank0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable[0]),
     .read_row     (read_row[0]),
     .read_data    (read_data[0]),
@@ -131,11 +133,13 @@ module nlc_profile_mem (
     .port0_write  (1'b1),
     .port0_row    (port0_row[0]),
     .port0_wdata  (port0_wdata[0]),
+    .port0_capture (1'b0),
     .port0_rdata  (port0_rdata[0])
   );
 
   nlc_sram u_bank1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable[1]),
     .read_row     (read_row[1]),
     .read_data    (read_data[1]),
@@ -143,6 +147,7 @@ module nlc_profile_mem (
     .port0_write  (1'b1),
     .port0_row    (port0_row[1]),
     .port0_wdata  (port0_wdata[1]),
+    .port0_capture (1'b0),
     .port0_rdata  (port0_rdata[1])
   );
 
