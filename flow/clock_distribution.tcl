@@ -168,8 +168,7 @@ foreach gate $gates {
             lappend leftover {*}$groups($region)
             continue
         }
-        foreach cluster [split_sinks $groups($region) $clock_gate_cluster_size $clock_cluster_span \
-                [lindex $clock_leaf_sizes end-1]] {
+        foreach cluster [split_sinks $groups($region) $clock_gate_cluster_size $clock_cluster_span] {
             lappend clusters [list $region $cluster]
         }
     }
@@ -247,8 +246,7 @@ foreach iterm $ungated {
 set driver_master [[ord::get_db] findMaster $clock_driver_buffer]
 set drivers 0
 foreach region [lsort [array names ungated_groups]] {
-    foreach cluster [split_sinks $ungated_groups($region) $clock_gate_cluster_size $clock_cluster_span \
-            [lindex $clock_leaf_sizes end-1]] {
+    foreach cluster [split_sinks $ungated_groups($region) $clock_gate_cluster_size $clock_cluster_span] {
         set position [centre [lmap member $cluster {lrange $member 1 2}]]
         set driver [odb::dbInst_create $block $driver_master "clock_driver_${region}_$drivers"]
         set driver_net [new_clock_net "clknet_driver_${region}_$drivers"]
@@ -434,23 +432,25 @@ foreach output $cluster_outputs {
             lappend members [list $iterm {*}[pin_location $iterm]]
         }
     }
-    set load [sink_load $members]
-    foreach {limit master} $clock_leaf_sizes {
-        if {$load <= $limit} {
-            break
+    foreach cluster [split_sinks $members $clock_leaf_registers $clock_leaf_span [lindex $clock_leaf_sizes end-1]] {
+        set load [sink_load $cluster]
+        foreach {limit master} $clock_leaf_sizes {
+            if {$load <= $limit} {
+                break
+            }
         }
+        set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_leaf_$leaf_count"]
+        set leaf_net [new_clock_net "clknet_leaf_$leaf_count"]
+        [$leaf findITerm X] connect $leaf_net
+        foreach member $cluster {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        [$leaf findITerm A] connect $net
+        place_at $leaf {*}[centre [lmap member $cluster {lrange $member 1 2}]]
+        incr leaf_count
     }
-    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_leaf_$leaf_count"]
-    set leaf_net [new_clock_net "clknet_leaf_$leaf_count"]
-    [$leaf findITerm X] connect $leaf_net
-    foreach member $members {
-        set iterm [lindex $member 0]
-        $iterm disconnect
-        $iterm connect $leaf_net
-    }
-    [$leaf findITerm A] connect $net
-    place_at $leaf {*}[centre [lmap member $members {lrange $member 1 2}]]
-    incr leaf_count
 }
 puts "clock distribution: $leaf_count leaf buffers"
 set clock_upper_cells [concat [lmap tap $taps {[lindex $tap 0] getName}] [lmap buffer $upper_buffers {$buffer getName}]]

@@ -31,7 +31,6 @@ detailed_placement
 # route into the report and says so (GRT-1279), so that report is not read then
 file delete $congestion_file
 tee -variable route_messages [list global_route -end_incremental -congestion_report_file $congestion_file]
-set earlier_markers [regexp {GRT-1279} $route_messages]
 
 # antennas on the global routes; the SRAM view states the gate area of its inputs
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
@@ -39,23 +38,41 @@ check_placement
 connect_supplies
 
 # overflow, read from the router's report gcell by gcell
-set overflow 0
-set entries 0
-if {!$earlier_markers && ![file exists $congestion_file] && [regexp {GRT-0115} $route_messages]} {
-    error "global route: the route ended with congestion but wrote no report"
+proc route_overflow {congestion_file route_messages} {
+    set overflow 0
+    set entries 0
+    set earlier_markers [regexp {GRT-1279} $route_messages]
+    if {!$earlier_markers && ![file exists $congestion_file] && [regexp {GRT-0115} $route_messages]} {
+        error "global route: the route ended with congestion but wrote no report"
+    }
+    if {!$earlier_markers && [file exists $congestion_file]} {
+        set handle [open $congestion_file]
+        set text [read $handle]
+        close $handle
+        set entries [regexp -all {violation type:} $text]
+        set values [regexp -all -inline {congestion:(\d+)} $text]
+        if {[llength $values] != 2 * $entries} {
+            error "congestion report has $entries entries, of which [expr {[llength $values] / 2}] were read"
+        }
+        foreach {all value} $values {
+            incr overflow $value
+        }
+    }
+    return [list $overflow $entries]
 }
-if {!$earlier_markers && [file exists $congestion_file]} {
-    set handle [open $congestion_file]
-    set text [read $handle]
-    close $handle
-    set entries [regexp -all {violation type:} $text]
-    set values [regexp -all -inline {congestion:(\d+)} $text]
-    if {[llength $values] != 2 * $entries} {
-        error "congestion report has $entries entries, of which [expr {[llength $values] / 2}] were read"
-    }
-    foreach {all value} $values {
-        incr overflow $value
-    }
+lassign [route_overflow $congestion_file $route_messages] overflow entries
+
+# the incremental route after repair can leave a few gcells over; a whole route of every net, with
+# the repaired netlist placed, cleared such a rest
+if {$overflow > $route_overflow_limit} {
+    puts "global route: overflow $overflow on $entries gcells after repair, routing every net again"
+    file delete $congestion_file
+    tee -variable route_messages [list global_route -allow_congestion -congestion_iterations $route_full_iterations \
+        -congestion_report_file $congestion_file]
+    lassign [route_overflow $congestion_file $route_messages] overflow entries
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    check_placement
+    connect_supplies
 }
 
 estimate_parasitics -global_routing

@@ -77,10 +77,12 @@ set clock_gate_copy_min 4
 set clock_leaf_sizes {0.031 sky130_fd_sc_hd__clkbuf_4 0.054 sky130_fd_sc_hd__clkbuf_8 0.093 sky130_fd_sc_hd__clkbuf_16}
 set clock_sink_pin_cap 0.0018
 set clock_wire_cap 0.00018
-set clock_gate_cluster_size 24
+set clock_gate_cluster_size 72
+set clock_leaf_registers 24
+set clock_leaf_span 120.0
 set clock_tap_loads 16
-set clock_tap_span 300.0
-set clock_cluster_span 200.0
+set clock_tap_span 200.0
+set clock_cluster_span 250.0
 set clock_balance_pad sky130_fd_sc_hd__clkbuf_4
 set clock_balance_pad_delay 0.19
 set clock_driver_buffer sky130_fd_sc_hd__clkbuf_4
@@ -135,6 +137,7 @@ set route_layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
 # the long upper nets of the gated trees broke the slew limit once routed
 set clock_min_routing_layer met3
 set route_overflow_limit 0
+set route_full_iterations 100
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set antenna_rounds 4
