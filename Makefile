@@ -144,6 +144,17 @@ $(FLOW_DIR)/nlc.gds: $(FLOW_DIR)/$(FINAL_STAGE).odb scripts/merge_gds.py flow/pi
 	$(PICTURE_COMMAND) flow/picture_routed.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
 
+# the dsp_clk wires over the floorplan, by level of the distribution
+CELL_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+
+.PHONY: clock-picture
+clock-picture: $(REPORT_DIR)/clock_nets.png
+
+$(REPORT_DIR)/clock_nets.png: $(FLOW_DIR)/$(FINAL_STAGE).odb scripts/picture_clock.py $(MACRO_VIEWS)
+	mkdir -p $(REPORT_DIR)
+	$(GDS_COMMAND) scripts/picture_clock.py --def $(FLOW_DIR)/$(FINAL_STAGE).def --lef $(CELL_LEF_DIR)/techlef/sky130_fd_sc_hd__nom.tlef \
+	    --lef $(CELL_LEF_DIR)/lef/sky130_fd_sc_hd.lef --lef $(MACRO_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef --out $@
+
 # routed timing at both corners, overflow, router violations, wire length, area and utilization
 layout-report: $(FLOW_DIR)/$(FINAL_STAGE).odb
 	mkdir -p $(REPORT_DIR)
@@ -156,7 +167,7 @@ layout-report: $(FLOW_DIR)/$(FINAL_STAGE).odb
 	@cat $(wildcard $(REPORT_DIR)/global_route.txt) $(REPORT_DIR)/routed_func.txt $(REPORT_DIR)/routed_shift.txt \
 	    $(REPORT_DIR)/routed_capture.txt
 
-layout: cts route finish eco gds clock-report layout-report
+layout: cts route finish eco gds clock-report clock-picture layout-report
 
 # routing demand by net class and by region against track supply, on the global routes
 MEASURE_DIR := $(REPORT_DIR)/route_measure
