@@ -131,6 +131,30 @@ proc split_sinks {sinks size {span 1e9} {load 1e9}} {
         [split_sinks [lrange $sorted $half end] $size $span $load]]
 }
 
+# sinks halved further until a gate or driver drives at most clock_cluster_leaves leaves
+proc split_by_leaves {sinks} {
+    set leaves [llength [split_sinks $sinks $::clock_leaf_registers $::clock_leaf_span [lindex $::clock_leaf_sizes end-1]]]
+    if {$leaves <= $::clock_cluster_leaves || [llength $sinks] <= 1} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width > $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_leaves [lrange $sorted 0 [expr {$half - 1}]]] \
+        [split_by_leaves [lrange $sorted $half end]]]
+}
+
+proc cluster_sinks {sinks} {
+    set clusters {}
+    foreach cluster [split_sinks $sinks $::clock_gate_cluster_size $::clock_cluster_span] {
+        lappend clusters {*}[split_by_leaves $cluster]
+    }
+    return $clusters
+}
+
 # sinks on dsp_clk: clock gates and ungated registers
 set clock_net [$block findNet dsp_clk]
 set gates {}
@@ -168,7 +192,7 @@ foreach gate $gates {
             lappend leftover {*}$groups($region)
             continue
         }
-        foreach cluster [split_sinks $groups($region) $clock_gate_cluster_size $clock_cluster_span] {
+        foreach cluster [cluster_sinks $groups($region)] {
             lappend clusters [list $region $cluster]
         }
     }
@@ -246,7 +270,7 @@ foreach iterm $ungated {
 set driver_master [[ord::get_db] findMaster $clock_driver_buffer]
 set drivers 0
 foreach region [lsort [array names ungated_groups]] {
-    foreach cluster [split_sinks $ungated_groups($region) $clock_gate_cluster_size $clock_cluster_span] {
+    foreach cluster [cluster_sinks $ungated_groups($region)] {
         set position [centre [lmap member $cluster {lrange $member 1 2}]]
         set driver [odb::dbInst_create $block $driver_master "clock_driver_${region}_$drivers"]
         set driver_net [new_clock_net "clknet_driver_${region}_$drivers"]
@@ -262,6 +286,31 @@ foreach region [lsort [array names ungated_groups]] {
     }
 }
 puts "clock distribution: [llength $ungated] ungated registers behind $drivers drivers"
+
+# each SRAM clock pin gets a driver and a leaf buffer of its own beside the pin, outside the macro's
+# keep-out, so that the macro is clocked at the depth of the registers around it
+set sram_count 0
+foreach iterm $macro_clock_pins {
+    lassign [pin_location $iterm] x y
+    set box [[$iterm getInst] getBBox]
+    set middle [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set outside [expr {$y > $middle ? [um [$box yMax]] + $macro_halo + 1.36 : [um [$box yMin]] - $macro_halo - 1.36}]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$sram_count"]
+    set leaf_net [new_clock_net "sram_clock_$sram_count"]
+    [$leaf findITerm X] connect $leaf_net
+    $iterm connect $leaf_net
+    place_at $leaf $x $outside
+    set region [region_of $x $outside]
+    set driver [odb::dbInst_create $block $driver_master "clock_driver_sram_$sram_count"]
+    set driver_net [new_clock_net "clknet_driver_sram_$sram_count"]
+    [$driver findITerm X] connect $driver_net
+    [$leaf findITerm A] connect $driver_net
+    place_at $driver $x $outside
+    lappend region_sinks($region) [list [$driver findITerm A] $x $outside]
+    puts [format "clock distribution: %s/%s behind %s in %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$leaf getName] $region]
+    incr sram_count
+}
 
 # taps at the centre of their loads, each with at most clock_tap_loads of a region's loads
 set taps {}
@@ -417,7 +466,9 @@ puts "clock distribution: [llength $taps] taps, [llength $upper_buffers] spine a
 # a leaf buffer at the centre of the registers of each gate and driver, sized by their load
 set cluster_outputs {}
 foreach inst [$block getInsts] {
-    if {[string match clock_driver_* [$inst getName]]} {
+    if {[string match clock_driver_sram_* [$inst getName]]} {
+        continue
+    } elseif {[string match clock_driver_* [$inst getName]]} {
         lappend cluster_outputs [$inst findITerm X]
     } elseif {[$inst findITerm GCLK] ne "NULL" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
         lappend cluster_outputs [$inst findITerm GCLK]

@@ -5,8 +5,7 @@ load_constraints
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# the SRAM clock pins leave the clock net, so that the tree builder does not give them an early
-# tree of their own; they join the register tree below once it stands
+# the SRAM clock pins leave the clock net, and the distribution gives each a leaf of its own
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -40,91 +39,6 @@ estimate_parasitics -placement
 unset_dont_touch $clock_upper_cells
 balance_taps
 set_dont_touch $clock_upper_cells
-
-# a leaf net of the register tree drives register clock pins and is driven by a tree buffer that
-# a chain of buffers alone joins to dsp_clk, so no clock gate stands between
-proc ungated_from {net port} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        if {[$net getName] eq $port} {
-            return 1
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "" || ![regexp {__clkbuf_|__buf_} [[[$driver getInst] getMaster] getName]]} {
-            return 0
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return 0
-}
-
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![string match *clk* [$net getName]]} {
-        continue
-    }
-    set driver ""
-    set registers 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {__s?e?df} [[[$iterm getInst] getMaster] getName]]} {
-            incr registers
-        }
-    }
-    if {$driver eq "" || $registers == 0} {
-        continue
-    }
-    if {![regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} {
-        continue
-    }
-    if {[ungated_from $net dsp_clk]} {
-        lappend leaves [list $net [[$driver getInst] getLocation]]
-    }
-}
-if {[llength $leaves] == 0} {
-    error "cts: no ungated leaf net of dsp_clk"
-}
-
-# each SRAM clock pin gets a leaf buffer of its own beside the pin, fed from the net that feeds the
-# nearest register leaf, so it sits at the depth and latency of the registers around it
-set count 0
-foreach iterm $macro_clock_pins {
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-        lassign $leaf net location
-        set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    foreach candidate [$best getITerms] {
-        if {[$candidate isOutputSignal]} {
-            set parent [[[$candidate getInst] findITerm A] getNet]
-        }
-    }
-    set inst [$iterm getInst]
-    set box [$inst getBBox]
-    set outside [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + [dbu $macro_halo] : [$box yMin] - [dbu $macro_halo] - [dbu 2.72]}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$count"]
-    $buffer setLocation $x $outside
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "sram_clock_$count"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm X] connect $net
-    $iterm connect $net
-    puts [format "cts: %s/%s behind %s on %s" [$inst getName] [[$iterm getMTerm] getName] \
-        [$buffer getName] [$parent getName]]
-    incr count
-}
 
 # port delays follow the tree from here on
 set ::clock_tree_built 1
