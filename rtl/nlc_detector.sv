@@ -66,6 +66,7 @@ module nlc_detector (
   logic [4:0]  drain_subband;
   logic [29:0] drain_sum;
   logic        drain_clk;
+  logic        threshold_clk;
   logic        drain_threshold;
   logic        drain_writing;
   logic [2:0]  drain_pair;
@@ -202,16 +203,20 @@ module nlc_detector (
     drain_sum <= next_sum;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge drain_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_valid <= 16'd0;
+    end else begin
+      drain_valid <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       drain_threshold <= 1'b0;
       drain_writing <= 1'b0;
       drain_pair <= 3'd0;
     end else begin
-      if (drain_load) begin
-        drain_valid <= fill_valid;
-      end
       drain_threshold <= drain_load;
       if (drain_threshold) begin
         drain_writing <= 1'b1;
@@ -230,12 +235,17 @@ module nlc_detector (
   assign on_full_product = mean * on_ratio;
 
   // four times an average exceeds the product exactly when the average exceeds its bits 33:2, so bits 1:0 are not kept
-  always_ff @(posedge clk) begin
-    if (drain_threshold) begin
-      on_product <= on_full_product[33:2];
-      off_product <= mean * off_ratio;
-      drain_hit_limit <= hit_limit;
-    end
+  nlc_clock_gate u_threshold_gate (
+    .clk       (clk),
+    .enable    (drain_threshold),
+    .scan_en   (scan_en),
+    .gated_clk (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
+    on_product <= on_full_product[33:2];
+    off_product <= mean * off_ratio;
+    drain_hit_limit <= hit_limit;
   end
 
   assign drain_complete = (drain_valid == 16'hFFFF);
