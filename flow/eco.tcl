@@ -371,8 +371,57 @@ foreach pin $reset_sync_pins {
 puts "eco: [llength $delay_cells] delay cells in front of the reset synchronizer"
 set touched_nets [dict merge $touched_nets [legalize_edits $delay_cells]]
 
+# the repair takes back a last round that brings new violations, and can leave a driver over the
+# slew limit, mostly an and-or-invert cell whose stacked pull-up is weak for its wire; such a driver
+# takes the next drive of its function, and its row neighbours make room
+hook_extract_routed $::flow_dir/extraction.rules
+set upsized {}
+foreach pin [get_pins -hierarchical -filter "direction==output"] {
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+        continue
+    }
+    set slew [expr {max($rise, $fall)}]
+    if {$slew <= $routed_max_transition} {
+        continue
+    }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [lsearch -exact $upsized $inst] >= 0} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> family drive] || [regexp {clkbuf|clkp|dly} $master]} {
+        continue
+    }
+    set larger ""
+    foreach step {2 4 8} {
+        set candidate [[ord::get_db] findMaster $family[expr {$drive * $step}]]
+        if {$candidate ne "NULL"} {
+            set larger $candidate
+            break
+        }
+    }
+    if {$larger eq ""} {
+        puts [format "eco: %s (%s) drives %.3f ns of slew and has no larger drive" [$inst getName] $master $slew]
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched_nets [$net getName] $net
+        }
+    }
+    $inst swapMaster $larger
+    lappend upsized $inst
+    puts [format "eco: %s %s to %s for %.3f ns of slew" [$inst getName] $master [$larger getName] $slew]
+}
+if {[llength $upsized] > 0} {
+    set touched_nets [dict merge $touched_nets [legalize_edits $upsized]]
+}
+
 # the new masters' pin shapes differ, so the nets on them are routed again
-puts "eco: $swapped instances swapped, [dict size $touched_nets] nets to route again"
+puts "eco: $swapped instances swapped, [llength $upsized] drivers sized up, [dict size $touched_nets] nets to route again"
 route_touched $touched_nets
 
 # antennas on the new wires get diodes, in the room of the fill, which comes back after each round
