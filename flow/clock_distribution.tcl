@@ -104,14 +104,17 @@ proc centre {points} {
 }
 
 # estimated load in pF of a net to sinks as {iterm x y}: their pins and a Steiner length of wire
-proc sink_load {sinks} {
+proc sink_load {sinks {pin_cap ""}} {
+    if {$pin_cap eq ""} {
+        set pin_cap $::clock_sink_pin_cap
+    }
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set count [llength $sinks]
     set wire [expr {0.8 * sqrt($count * $width * $height) + 0.5 * ($width + $height)}]
-    return [expr {$count * $::clock_sink_pin_cap + $wire * $::clock_wire_cap}]
+    return [expr {$count * $pin_cap + $wire * $::clock_wire_cap}]
 }
 
 # sinks as {iterm x y}, halved at the median across their longer side until each part holds at most
@@ -312,13 +315,20 @@ foreach iterm $macro_clock_pins {
     incr sram_count
 }
 
-# taps at the centre of their loads, each with at most clock_tap_loads of a region's loads
+# taps at the centre of their loads, each with at most clock_tap_loads of a region's loads and sized
+# by their load as the leaves are
 set taps {}
 foreach region [lsort [array names region_sinks]] {
     set index 0
     foreach members [split_sinks $region_sinks($region) $clock_tap_loads $clock_tap_span] {
         set position [centre [lmap member $members {lrange $member 1 2}]]
-        set tap [odb::dbInst_create $block $tree_master "clock_tap_${region}_$index"]
+        set load [sink_load $members $clock_tap_pin_cap]
+        foreach {limit master} $clock_leaf_sizes {
+            if {$load <= $limit} {
+                break
+            }
+        }
+        set tap [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_tap_${region}_$index"]
         set tap_net [new_clock_net "clknet_tap_${region}_$index"]
         [$tap findITerm X] connect $tap_net
         foreach member $members {
@@ -433,7 +443,7 @@ foreach entry $spine {
             set driver $buffer
         }
         set branches {}
-        foreach group [split_sinks $zone $clock_branch_taps] {
+        foreach group [split_sinks $zone $clock_branch_taps $clock_branch_span] {
             set branch [new_buffer {*}[centre [lmap tap $group {lrange $tap 1 2}]]]
             drive $branch [lmap tap $group {lindex $tap 0}]
             lappend branches $branch

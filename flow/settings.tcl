@@ -71,7 +71,7 @@ set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
 # delay at ss as 0.213 ns plus 0.245 ns a millimetre of wire (clkbuf_16 into clkbuf_16)
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_band_segments 8
-set clock_gate_copy_min 4
+set clock_gate_copy_min 1
 # leaves take the smallest buffer whose load limit, in pF, gives 0.17 ns of slew at ss, with register
 # clock pins at 1.8 fF and wire at 0.18 fF a micron
 set clock_leaf_sizes {0.031 sky130_fd_sc_hd__clkbuf_4 0.054 sky130_fd_sc_hd__clkbuf_8 0.093 sky130_fd_sc_hd__clkbuf_16}
@@ -81,6 +81,8 @@ set clock_gate_cluster_size 72
 set clock_leaf_registers 24
 set clock_leaf_span 120.0
 set clock_tap_loads 16
+# clock pins of gates and drivers
+set clock_tap_pin_cap 0.0043
 set clock_tap_span 200.0
 set clock_cluster_span 250.0
 set clock_balance_pad sky130_fd_sc_hd__clkbuf_4
@@ -92,6 +94,7 @@ set clock_stage_delay {0.25 0.30}
 set clock_pad_delay 0.214
 set clock_branch_offset 12.0
 set clock_branch_taps 4
+set clock_branch_span 400.0
 set clock_branch_delay 0.35
 set clock_pad_margin 0.3
 set clock_balance_quantile 0.8
