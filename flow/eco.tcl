@@ -395,8 +395,11 @@ foreach pin [get_pins -hierarchical -filter "direction==output"] {
         continue
     }
     set larger ""
-    foreach step {2 4 8} {
-        set candidate [[ord::get_db] findMaster $family[expr {$drive * $step}]]
+    foreach size {1 2 4 6 8 12 16} {
+        if {$size <= $drive} {
+            continue
+        }
+        set candidate [[ord::get_db] findMaster $family$size]
         if {$candidate ne "NULL"} {
             set larger $candidate
             break
