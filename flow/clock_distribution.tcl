@@ -187,7 +187,8 @@ foreach gate $gates {
         lappend groups([region_of {*}$location]) [list $iterm {*}$location]
     }
     # each region's registers in clusters of at most clock_gate_cluster_size, halved across their
-    # longer side; a cluster under clock_gate_copy_min joins the nearest copy
+    # longer side; registers of a region with fewer than clock_gate_copy_min join the nearest cluster,
+    # and then every cluster is halved until it needs at most clock_cluster_leaves leaves
     set clusters {}
     set leftover {}
     foreach region [array names groups] {
@@ -195,15 +196,38 @@ foreach gate $gates {
             lappend leftover {*}$groups($region)
             continue
         }
-        foreach cluster [cluster_sinks $groups($region)] {
+        foreach cluster [split_sinks $groups($region) $clock_gate_cluster_size $clock_cluster_span] {
             lappend clusters [list $region $cluster]
         }
     }
     if {[llength $clusters] == 0} {
-        set clusters [list [list "" [concat {*}[lmap region [array names groups] {set groups($region)}]]]]
+        set clusters [list [list "" $leftover]]
         set leftover {}
     }
-    set clusters [lsort -integer -decreasing -index 2 [lmap cluster $clusters {
+    foreach member $leftover {
+        lassign $member iterm x y
+        set best 0
+        set best_distance ""
+        set index 0
+        foreach entry $clusters {
+            lassign [centre [lmap sink [lindex $entry 1] {lrange $sink 1 2}]] cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lset clusters $best 1 [concat [lindex $clusters $best 1] [list $member]]
+    }
+    set parts {}
+    foreach entry $clusters {
+        lassign $entry region members
+        foreach part [split_by_leaves $members] {
+            lappend parts [list $region $part]
+        }
+    }
+    set clusters [lsort -integer -decreasing -index 2 [lmap cluster $parts {
         list {*}$cluster [llength [lindex $cluster 1]]
     }]]
 
@@ -243,23 +267,6 @@ foreach gate $gates {
         incr index
     }
 
-    # registers of thin regions go to the nearest server of their gate
-    foreach member $leftover {
-        lassign $member iterm x y
-        set best ""
-        set best_distance 0
-        foreach server $servers {
-            set distance [expr {abs([lindex $server 2] - $x) + abs([lindex $server 3] - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $server
-                set best_distance $distance
-            }
-        }
-        if {[lindex $best 1] ne $gated_net} {
-            $iterm disconnect
-            $iterm connect [lindex $best 1]
-        }
-    }
 }
 puts "clock distribution: [llength $gates] clock gates, $copies copies"
 

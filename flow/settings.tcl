@@ -71,13 +71,13 @@ set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
 # delay at ss as 0.213 ns plus 0.245 ns a millimetre of wire (clkbuf_16 into clkbuf_16)
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_band_segments 8
-set clock_gate_copy_min 1
+set clock_gate_copy_min 4
 # leaves take the smallest buffer whose load limit, in pF, gives 0.17 ns of slew at ss, with register
-# clock pins at 1.8 fF and routed clock wire, on met3 and met4 with vias down to the pins, at 0.3 fF
-# a micron
+# clock pins at 1.8 fF and routed clock wire, on met3 and met4 with vias down to the pins, at
+# 0.24 fF a micron
 set clock_leaf_sizes {0.031 sky130_fd_sc_hd__clkbuf_4 0.054 sky130_fd_sc_hd__clkbuf_8 0.093 sky130_fd_sc_hd__clkbuf_16}
 set clock_sink_pin_cap 0.0018
-set clock_wire_cap 0.0003
+set clock_wire_cap 0.00024
 set clock_gate_cluster_size 72
 set clock_leaf_registers 24
 set clock_leaf_span 120.0
