@@ -89,7 +89,7 @@ set clock_cluster_span 250.0
 set clock_balance_pad sky130_fd_sc_hd__clkbuf_4
 set clock_balance_pad_delay 0.19
 set clock_driver_buffer sky130_fd_sc_hd__clkbuf_8
-set clock_cluster_leaves 3
+set clock_cluster_leaves 4
 set clock_stage_length 560.0
 set clock_stage_delay {0.25 0.30}
 set clock_pad_delay 0.214
