@@ -343,30 +343,35 @@ foreach inst [$block getInsts] {
 if {[llength $reset_sync_pins] != 2} {
     error "eco: [llength $reset_sync_pins] reset synchronizer registers found, not 2"
 }
-set reset_net [[lindex $reset_sync_pins 0] getNet]
-if {[[lindex $reset_sync_pins 1] getNet] ne $reset_net} {
-    error "eco: the reset synchronizer registers take their resets from different nets"
-}
-dict set touched_nets [$reset_net getName] $reset_net
-lassign [[[lindex $reset_sync_pins 0] getInst] getLocation] reset_x reset_y
+# the repair may have given the two registers buffers of their own on the reset, so each reset net
+# that reaches them gets its own chain
 set delay_cells {}
-set driven $reset_net
-set index 0
-foreach master_name $reset_sync_delay_cells {
-    incr index
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "reset_sync_delay_$index"]
-    set net [odb::dbNet_create $block "reset_sync_delay_net_$index"]
-    [$cell findITerm A] connect $driven
-    [$cell findITerm X] connect $net
-    $cell setLocation $reset_x $reset_y
-    $cell setPlacementStatus PLACED
-    lappend delay_cells $cell
-    dict set touched_nets [$net getName] $net
-    set driven $net
-}
+set chains [dict create]
 foreach pin $reset_sync_pins {
-    $pin disconnect
-    $pin connect $driven
+    dict lappend chains [[$pin getNet] getName] $pin
+}
+set index 0
+dict for {reset_name pins} $chains {
+    set reset_net [$block findNet $reset_name]
+    dict set touched_nets $reset_name $reset_net
+    lassign [[[lindex $pins 0] getInst] getLocation] reset_x reset_y
+    set driven $reset_net
+    foreach master_name $reset_sync_delay_cells {
+        incr index
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "reset_sync_delay_$index"]
+        set net [odb::dbNet_create $block "reset_sync_delay_net_$index"]
+        [$cell findITerm A] connect $driven
+        [$cell findITerm X] connect $net
+        $cell setLocation $reset_x $reset_y
+        $cell setPlacementStatus PLACED
+        lappend delay_cells $cell
+        dict set touched_nets [$net getName] $net
+        set driven $net
+    }
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $driven
+    }
 }
 puts "eco: [llength $delay_cells] delay cells in front of the reset synchronizer"
 set touched_nets [dict merge $touched_nets [legalize_edits $delay_cells]]

@@ -124,7 +124,7 @@ set eco_clock_slew 0.20
 set eco_inner_clock_slew 0.30
 set eco_late_clock 0.34
 set clock_late_derate 1.05
-set eco_clock_rounds 2
+set eco_clock_rounds 0
 # clock pins farther than this from the largest leaf buffer that drives them too slowly go to a copy
 # of that buffer
 set eco_split_distance 150.0
