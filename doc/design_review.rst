@@ -16,6 +16,12 @@ redesign on the 48% outline with placement seeds 1 and 2 (runs R53 and R54). The
 error-to-write bound, the port budgets at the mouths of channel bc, the bank conflicts and the power
 grid were worked through the redesign without a fault.
 
+The ``dsp_clk`` distribution of release 1.4 was reviewed in the same way before its first layout run,
+from the requirements and the plan of ``doc/floorplan.rst`` alone, and gave rows C1 to C6. The
+reviewed plan was a binary tree of taps over 18 regions, fed by a trunk from the pin. The structure
+that the rows led to is the one that ``doc/floorplan.rst`` now describes, and its trials are listed in
+``runs/clock_1_4.rst``.
+
 The tests are runs of the top-level testbench, which all pass in the bench
 check of sign-off. The physical runs are listed in ``runs/``. Sign-off run S1
 is the first sign-off of the routed layout of commit d4dd8dc.
@@ -216,4 +222,63 @@ is the first sign-off of the routed layout of commit d4dd8dc.
        prints the sizes as placed, which ``doc/floorplan.rst`` gives. The shares were chosen with
        the placed sizes in the runs that measured them.
      - floorplan stage log
+     - closed
+   * - C1
+     - The binary tree's nodes each drive two legs, so a node with legs of 480 um reads 0.47 ns
+       and 0.26 ns of slew at ss, not the one-leg 0.33 ns. Its root legs of 551 um need
+       repeaters, and the taps are reached at 2.75 to 2.88 ns, which with the tap and the trees
+       below it gives a mean insertion of 3.61 to 4.04 ns against the goal of 3.6 ns.
+     - serious
+     - The binary tree gave way to a spine down the band with a node at each space, padded zones
+       and branch buffers (trial T2 onwards). The first trial of the reviewed plan read 4.63 ns on
+       the placement's estimate (T1).
+     - T1, T2, runs B3 and B4
+     - open: 3.557 ns in run B4, whose layout fails other checks
+   * - C2
+     - Trees built separately are not balanced. In one band segment the ungated registers, a copy
+       of a small gate and a copy of a large one reach their registers 0.35, 0.76 and 1.53 ns after
+       the tap at ss, a spread of 1.18 ns against the 0.768 ns that the bound allows.
+     - serious
+     - Ungated registers sit behind a driver of their own, so that every register is one leaf
+       below a gate or a driver, and every gate copy serves one cluster of at most 24 registers.
+       After the tree, each tap is brought to the 80th percentile of the taps' mean arrivals by pad
+       buffers, from the estimated arrivals.
+     - T3, T5, T8, runs B3 and B4 (clock report)
+     - open: B3 and B4 spread 1.31 and 0.99 ns at ss, where one gate drove five or six leaves
+   * - C3
+     - A gate with no region holding 8 of its registers gets no copy, so its registers have no
+       nearest copy. Leftover registers may join a copy 620 um away in another region, and a copy
+       that keeps a small gate's size (``sdlclkp_1``) reads 0.69 ns of slew at ss.
+     - moderate
+     - The gate itself always serves its largest cluster, registers of a region with fewer than
+       four of them join the nearest cluster of their gate before the clusters are split so that
+       each gate drives at most four leaves, and copies keep the synthesized gate
+       (``sdlclkp_4``).
+     - T7, runs B4 and B8
+     - open: the copies drive at most four leaves since B8, but a gate copy still read 0.72 ns of slew at ss in B8
+   * - C4
+     - Halving 18 taps never gives a node with one child, so the rule that pads shallow branches
+       never applies, and 4 taps sit one level deeper than the other 14 (0.387 ns at ss).
+     - moderate
+     - Balance is by delay, not depth. The zones are padded by the stage model and the taps by
+       their estimated arrivals.
+     - T2, T5, T8
+     - closed: no binary tree in the final plan
+   * - C5
+     - The SRAM clock pins hang on the net above the nearest ungated leaf, which in the reviewed
+       plan lies 0.34 to 1.0 ns before the register mean at ss. Eight of the pins stand at the outer
+       corners of the macros, up to 430 um from the nearest ungated leaf.
+     - serious
+     - The net above an ungated leaf is now the output of a cluster driver, so the SRAM buffer is
+       a leaf beside a register leaf. The clock report bounds every SRAM pin as it bounds the
+       registers.
+     - run B4 (clock report)
+     - closed: SRAM pins within 0.352 ns of the register mean at ss in B4 (bound 0.384)
+   * - C6
+     - The channels and strips were cut at the band's centre line, so they overlapped the band's
+       segments, and a register at (560, 936) belonged to two regions.
+     - minor
+     - A sink inside the band belongs to its segment, and any other sink to the half of the space
+       nearest to it.
+     - flow/clock_distribution.tcl
      - closed

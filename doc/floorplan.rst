@@ -157,32 +157,120 @@ The placement stage and the finish stage both check that every load of an input 
 of every output port is a cell with one input and one output (a buffer, inverter or delay cell), and
 stop otherwise. Antenna diodes on a port net are not counted.
 
-Clock tree
-----------
+Clock distribution
+------------------
 
-Each clock gets its own tree from its north pin, built from ``sky130_fd_sc_hd__clkbuf_4``, ``_8`` and
-``_16`` without inverters, with a root buffer of ``clkbuf_16``. The tree builder aims at a slew of
-0.17 ns at the slow corner, limits register clock pins to 0.19 ns there, and holds the skew to
-0.25 ns. Tree cells stand at most 300 um apart. The trees behind the clock gates of the notch state
-table drive registers spread over about 600 by 450 um, and without that spacing their upper nets
-reached 0.61 ns of slew at the slow corner once routed, against the constraints' 0.5 ns. The
-spacing deepens the tree to about 14 levels. At the 48% outline the mean insertion delay of
-``dsp_clk`` is 4.68 ns at the slow corner (2.66 ns at the typical one). Clock nets are routed on met3
-and met4 only, whose resistance the estimates of the tree assume.
+``dsp_clk`` enters at its north pin, 75 um west of the band's centre line, and reaches 6,861
+registers, 58 clock gates and 16 SRAM clock pins. Release 1.3 left the whole tree to the tree builder,
+which clocked the registers 5.25 ns after the pin at the slow corner and spent 12 mW on it. Release
+1.4 builds the upper levels by script from the floorplan and leaves only the clusters below them to
+the tree builder. ``hclk`` keeps the tree builder's tree, since it clocks 114 registers near its pin.
 
-The SRAM clock pins (``clk0`` and ``clk1`` of every macro) are taken off ``dsp_clk`` before the tree is
-built, because the tree builder would otherwise give them an early tree of their own. Once the
-register tree stands, each pin gets a ``clkbuf_4`` of its own beside it. That buffer is fed from the
-net that feeds the nearest ungated register leaf, so the macro is clocked at the depth and latency of
-the registers around it.
+Sinks
+~~~~~
 
-A clock gate (``sky130_fd_sc_hd__sdlclkp``) is clocked ahead of its registers by the delay of the
-tree behind it. A gate whose registers are spread over the band was clocked about 1.4 ns before
-them, which its enable path loses, and at 36% utilization such an enable missed setup by 0.395 ns
-after routing. The tree builder therefore copies each gate once for each cluster of its registers
-and places the copy beside them. The copies shorten the trees behind the gates, but the worst gate
-is still clocked about 1.5 ns before the register that launches its enable, and these enables and
-the notch state reads are the worst setup paths of the 48% layout.
+The registers lie where the logic of each unit is placed. Most of them are behind the clock gates
+of the RTL, and the large gates (``u_input``, ``u_canceller``, ``u_adapter``, ``u_detector`` drain)
+each drive 500 to 1,100 registers spread over half the core or more.
+
+=================== ==================== ================== ===================
+Space               Ungated registers    Gated registers    SRAM clock pins
+=================== ==================== ================== ===================
+Band                325                  3,909
+North strip         8                    581                 2
+Channel cd          274                  52                  4
+Channel bc          304                  503                 4
+Channel ab          264                  328                 4
+South strip         7                    306                 2
+=================== ==================== ================== ===================
+
+Figures are from the placed design of release 1.4's netlist. SRAM clock pins lie at the corners of
+the macros, on the channel edges.
+
+Stage delay
+~~~~~~~~~~~
+
+A ``clkbuf_16`` driving another through a straight wire at the slow corner (``ss_100C_1v60``), with
+the estimates of the flow (met4, extraction rules of the router):
+
+======== ============ ============ ==============
+Wire     Stage delay  Input slew   Delay per mm
+======== ============ ============ ==============
+200 um   0.261 ns     0.095 ns     1.31 ns
+300 um   0.288 ns     0.120 ns     0.96 ns
+400 um   0.314 ns     0.140 ns     0.79 ns
+500 um   0.333 ns     0.157 ns     0.67 ns
+600 um   0.361 ns     0.181 ns     0.60 ns
+======== ============ ============ ==============
+
+Longer stages cost less per mm, but above 500 um the slew passes the tree builder's aim of 0.17 ns.
+Stages of the upper levels are therefore at most 500 um long.
+
+Structure
+~~~~~~~~~
+
+``flow/clock_distribution.tcl`` builds the distribution from the pin down to the registers, and the
+tree builder builds only the ``hclk`` tree. The script finds the macros, the band and the spaces
+between the macro rows by query, and the sinks from the placed netlist.
+
+1. The core is cut into regions. The band is cut into eight segments of equal height. Outside the
+   band, each strip and channel is cut into a west and an east half. A sink in the band belongs to
+   its segment, and any other sink to the half of the space nearest to it.
+2. In each region, the registers of each clock gate are halved across their longer side until every
+   cluster holds at most 72 registers within a span (width plus height) of 250 um. The gate itself
+   serves its largest cluster, and every other cluster gets a copy of the gate with the same enable
+   and test enable, placed at the centre of its registers. A cluster is halved further until its
+   registers need at most three leaves (step 3), so that the gate drives at most three leaf
+   buffers. Ungated registers are clustered in the same way, and each of their clusters gets a
+   ``clkbuf_8`` driver in place of a gate, so that every register lies one leaf below a gate or a
+   driver.
+3. The registers of each gate, copy or driver are halved again into leaves of at most 24 registers
+   within 120 um. A leaf buffer at the centre of each takes the smallest of ``clkbuf_4``, ``_8``
+   and ``_16`` whose load limit (0.031, 0.054 and 0.093 pF, 0.17 ns of slew at ss) holds the
+   leaf's estimated load, its pins at 1.8 fF and a Steiner estimate of its wire at 0.3 fF a
+   micron, the routed value of clock wire on met3 and met4 with its vias down to the pins. A leaf
+   over the largest limit is halved again.
+4. The gates and drivers of each region are grouped into groups of at most 16 within 200 um. A
+   tap at the centre of each group drives it, sized like a leaf with clock pins of 4.3 fF.
+5. A ``clkbuf_16`` beside the pin starts a spine down the band's centre line, with a ``clkbuf_16``
+   node at the centre height of channels cd, bc and ab and of the south strip. Its stages are at
+   most 560 um long.
+6. Each tap belongs to the zone of the space whose centre height is nearest to it. The taps of the
+   south zone hang on the last spine node. In every other zone a chain of pad buffers stands beside
+   the spine node, and its last pad drives branch buffers, each at the centre of at most four taps
+   within 400 um.
+   The number of pads makes up the spine's later arrival at the south node, less the branch stage
+   (0.35 ns) and a margin of 0.3 ns, at 0.214 ns a pad, and is at least one.
+7. After the distribution stands, the arrivals are estimated on the placement. Each tap whose registers
+   are clocked early gets ``clkbuf_4`` pads at its input (0.19 ns each), until the mean arrival of
+   its registers matches the 80th percentile of the taps' means.
+8. The SRAM clock pins are taken off the clock before the distribution is built. Each gets a
+   ``clkbuf_4`` leaf beside the pin, outside the macro's keep-out, and a driver of its own, which
+   joins the tap of its region like a gate, so that the macro is clocked at the depth of the
+   registers around it.
+
+The enables of the gate copies are the gates' own enable nets, which the copies share, so these
+nets are buffered (``repair_design``) before the timing repair after the clock stage.
+
+The upper levels (spine, pads, branches and taps) are kept from resizing.
+``hclk`` keeps the tree builder's tree.
+
+Expected insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine reaches its south node in five stages of about 0.4 ns (1.6 ns from the pin buffer's
+input), because each stage drives about 480 um of wire and the next zone's first pad. Below the
+south node come the tap (about 0.4 ns), the gate (about 0.4 ns) and the cluster tree (one level in
+most clusters). On the placement's estimate, with the 5% late derate of the constraints, the
+structure of trial T8 gave a mean of 3.36 ns at the slow corner, registers from 3.04 to 3.68 ns and
+SRAM clock pins from 3.26 to 3.67 ns. Routed and extracted, runs B3 and B4 read 3.48 and 3.44 ns
+(sign-off's ``clock_latency_ns`` 3.61 and 3.56 ns), against 4.91 ns for the tree builder's tree of
+run B0. The trees behind the gates are built only below clusters of at
+most 24 registers, against up to 1,083 behind one gate in release 1.3, where the gates were clocked
+up to 1.5 ns ahead of their registers.
+
+Timing after the tree
+~~~~~~~~~~~~~~~~~~~~~
 
 After the tree the constraints are read again, so that the port delays count from the mean clock
 arrival at the registers. Setup is then repaired at the slow corner (``ss_100C_1v60``) with a margin
@@ -200,21 +288,15 @@ about 1% above the router's (150.28 ps against 149 ps on the same layout); on th
 it read 135.4 ps where the router read 140 ps, so the gap has either sign. Given a placed design
 without a tree, the report fails.
 
-Once routed at the 48% outline, the inner nets of the gated trees of the notch state table read 0.3
-to 0.46 ns of slew at the slow corner, a clock pin read 147 ps at the typical corner and a notch
-register lay 0.411 ns after the mean. The ECO stage therefore measures the extracted tree in up to
-two rounds. A leaf net slower than 0.20 ns at the slow corner, an inner net slower than 0.30 ns and
-the clock path of a register more than 0.34 ns after the mean each get the next larger clock buffer,
-and only the resized buffers and their row neighbours move. On the layout of run S7 this resized 42
-buffers and left the worst register 0.321 ns from the mean and the worst clock pin at 135 ps.
-The tree builder's copies of a clock gate keep the gate's size, so a copy that is too slow takes the
-next larger gate (``sdlclkp_1`` to ``_2`` to ``_4``): one copy of a detector slot gate drove two tree
-buffers 90 um away with 0.552 ns of slew at ss in run R70. A leaf net whose driver is already the
-largest clock buffer, and whose clock pins lie partly more than 150 um from it, gives those far pins
-to a copy of the driver placed beside it on the same input net, so that each copy drives part of the
-wire and the registers keep their arrival. On the layout of run S8 the rounds resized 20 buffers
-and gates and copied one leaf buffer, whose ten registers had read 147 ps at tt, and left the worst
-register 0.334 ns from the mean at ss and the worst clock pin at 140 ps at tt.
+The ECO stage measures the extracted tree in up to two rounds. A leaf net slower than 0.20 ns at
+the slow corner, an inner net slower than 0.30 ns and the clock path of a register more than
+0.34 ns after the mean each get the next larger clock buffer or gate, and only the resized cells and
+their row neighbours move. A leaf net whose driver is already the largest clock buffer, and whose
+clock pins lie partly more than 150 um from it, gives those far pins to a copy of the driver placed
+beside it on the same input net. These rounds were written for the tree builder's tree of release
+1.2, where they resized 20 to 42 cells. On the distribution above they resized 87 clock cells in run
+B5, whose leaves had been sized for too little wire, and 56 in run B8, and both runs then missed
+setup by 1.4 to 2.2 ns, so ``eco_clock_rounds`` is 0 for this distribution (``runs/clock_1_4.rst``).
 
 Routing
 -------

@@ -477,35 +477,12 @@ worst setup and hold paths of every port start or end at a standard-cell
 register at every corner, so the arcs of the timing models do not rest on the
 SRAM's view.
 
-Release 1.3 ECO
----------------
+Release 1.4 work
+----------------
 
-Release 1.3 adds ALIGN_COUNT as an ECO on the routed layout of release 1.2
-(``flow/eco_align.tcl``). No cell of release 1.2 moved, and the outline, the
-pins, their shapes and their order are those of release 1.2, as sign-off's
-frozen check holds them; the delivered LEF (``views/nlc.lef``) differs from
-release 1.2's only in the antenna areas of two pins whose nets were routed
-again. In run E29 (commit 6876810, views commit 1f49870) the ECO added 149
-cells by sign-off's count: the 16 ALIGN_COUNT scan registers, 16 patch gates
-on the read-data nets of the bridge, 51 copied gates (the count's increment
-and saturation, and the AHB decode of the new address), 39 buffers, 16 delay
-cells on the new scan links, 11 copies of leaf clock buffers and one antenna
-diode. It removed 15 gates of the old AHB decode. Decap cells gave way under
-the new cells (186), and fill was placed again. The nets whose pins changed
-were routed again on met1 to met4, and the router moved wires of neighbouring
-nets with them (1,401 nets in all by sign-off's count); met5 and the power
-grid are unchanged, so the feed points of release 1.2 apply.
-
-The new registers join dsp_clk's tree through copies of the leaf buffer of the
-nearest flip-flop, on the same input net. Each follows, in the scan chain, the
-register of release 1.2 nearest to the place where it found room, with a
-delay cell on the link to the next one, so the dsp_clk chains hold 977, 980,
-979, 981, 988, 978 and 978 registers in release 1.3 (114 on hclk), and the
-chain lengths in the scan table above hold for release 1.2 only.
-
-Release 1.3's timing models (func, shift and capture at every corner) are in
-``views/``, each written in a session that loads its own corner alone, and
-release 1.2's in ``views/release_1_2/``. Sign-off's slack of release 1.3
-(E29): setup +0.343 ns at ss in func and capture (+19.764 ns in shift), hold
-+0.040 ns at ff in every mode, against +0.363 and +0.079 ns for release 1.2;
-the record is ``runs/eco_align.rst``.
+The notes above, the views in ``views/`` and the generated tables are those of releases 1.2 and
+1.3. The work towards release 1.4 on main changes the clock arrival that the top sees: on the
+routed runs B3 and B4 the ``dsp_clk`` insertion delay at ss was 3.4 to 3.5 ns against 4.9 ns,
+and the outline, pins and power grid are unchanged. No layout of that work has passed sign-off, so
+no view of it is delivered, and a top must keep to release 1.3's views until one is
+(``runs/clock_1_4.rst``).

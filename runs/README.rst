@@ -23,7 +23,9 @@ own slack of the timing checks over all three modes (``capture``). The runs
 E1 to E12 of the release 1.3 ECO started from the routed database of S9, and
 E13 to E29 from the same database rebuilt by ``make layout``; all are listed
 in ``eco_align``, with the stage's own timing on the router's
-extraction. E29 is release 1.3.
+extraction. E29 is release 1.3. B0 to B9 are the runs of release 1.4
+(``clock_1_4``); their WNS and hold are sign-off's where it ran and the
+router's at the stage reached otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -580,6 +582,106 @@ extraction. E29 is release 1.3.
      - 0
      - 0
      - 475,118
+   * - B0
+     - 1e6948c
+     - merged RTL (ALIGN_COUNT) on release 1.3's flow, stock clock tree
+     - sign-off slack, clocks, electrical, power
+     - -0.274
+     - 
+     - +0.103
+     - 0
+     - 0
+     - 
+   * - B1
+     - 871e32c
+     - designed dsp_clk distribution, first layout (trial T8)
+     - global route
+     - 
+     - 
+     - 
+     - 136,753
+     - 
+     - 
+   * - B2
+     - da7bcd0
+     - leaves built by script and sized by load (T13)
+     - global route
+     - 
+     - 
+     - 
+     - 11
+     - 
+     - 
+   * - B3
+     - 5619202
+     - shorter leaves and taps, SRAM wrapper clock gates in the RTL
+     - sign-off slack, clocks, electrical, power
+     - +0.130
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 
+   * - B4
+     - c3a76a1
+     - at most three leaves a gate, SRAM pins with own drivers, ECO upsizing
+     - sign-off slack, clocks, electrical, power
+     - -0.034
+     - 
+     - +0.095
+     - 0
+     - 0
+     - 
+   * - B5
+     - 5ae8453
+     - taps sized by load, a copy for every group, detector gates in the RTL
+     - ECO stage (stopped)
+     - -1.378
+     - 
+     - 
+     - 0
+     - 626
+     - 
+   * - B6
+     - 07f1668
+     - leaves sized for 0.3 fF a micron
+     - global route
+     - -2.521
+     - 
+     - +0.098
+     - 8
+     - 
+     - 
+   * - B7
+     - 9ef6f31
+     - thin regions join the nearest cluster before the leaf split
+     - global route
+     - +0.067
+     - 
+     - +0.090
+     - 488
+     - 
+     - 
+   * - B8
+     - 8284651
+     - up to four leaves a gate or driver
+     - ECO stage (stopped)
+     - -2.070
+     - 
+     - -0.114
+     - 0
+     - 
+     - 
+   * - B9
+     - 61210f5
+     - no clock rounds in the ECO stage, reset chains per net
+     - TBD
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -603,3 +705,4 @@ Records
    release_1_2
    eco_align
    release_1_3
+   clock_1_4

@@ -1,0 +1,249 @@
+Release 1.4: dsp_clk distribution
+==================================
+
+Release 1.4 lays out the RTL with ALIGN_COUNT merged and replaces the tree builder's ``dsp_clk``
+tree with the distribution of ``doc/floorplan.rst``. Run B0 is the merged RTL on the unchanged flow
+of release 1.3. The trials T1 to T14 were judged on the placement's estimate after the clock stage,
+with the 5% late derate of the constraints, and the runs B1 to B3 went on to routing.
+
+Run B0: the merged RTL on the release 1.3 flow
+----------------------------------------------
+
+Commit 1e6948c, ``make layout`` in 27 minutes, then sign-off's slack, clocks, electrical, power and
+IR checks on the routed layout.
+
+================================ ==========================
+Figure                           B0
+================================ ==========================
+Setup slack at ss (func)         -0.274 ns
+Hold slack at ff                 +0.103 ns
+Pins over the slew limit at ss   50
+``clock_latency_ns``             5.040 ns
+Clock report mean at ss, tt, ff  4.914, 2.796, 1.913 ns
+Clock power                      12.07 mW
+Sequential power                 13.99 mW
+Total power                      89.57 mW
+================================ ==========================
+
+The worst setup path ends at a copy of a notch state gate
+(``u_profile_mem.s3_index[0]`` to ``clone_1_u_notch_g_word_2__u_state_gate_u_cell/GATE``), and the
+slew misses are on long data nets at the slow corner. The flow that closed release 1.2 therefore
+does not close the merged RTL as it stands.
+
+The tree of B0 by level
+-----------------------
+
+``make clock-levels`` on the routed database of B0, with sign-off's instance power of the same
+layout. Delays are rising arrivals at ss on extracted wires, midway between early and late so that
+the derate cancels. Power is at tt on the workload.
+
+===== ===== ================================== ======= ========= ======== =========
+Level Cells Cells by size                      Fanout  Wire (um) Stage    Power (uW)
+===== ===== ================================== ======= ========= ======== =========
+1-3   3     clkbuf_16 3                        1.0-2.0 1,011     0.35 ns  104
+4-8   42    mostly clkbuf_16 and clkbuf_8      1.3-2.3 6,824     0.31 ns  788
+9-12  258   clkbuf_16 84, _8 59, _4 76, gates  1.4-2.1 37,759    0.32 ns  2,647
+13    237   clkbuf_16 69, _8 41, _4 80, gates  2.6     32,945    0.33 ns  1,778
+14    563   clkbuf_16 218, _8 185, _4 134      10.2    69,158    0.32 ns  5,212
+15-16 156   clkbuf_8 96, _16 38, _4 20         8.1     19,488    0.31 ns  1,176
+Total 1,259                                    6.5     167,451   0.32 ns  11,704
+===== ===== ================================== ======= ========= ======== =========
+
+The mean insertion at ss is 4.914 ns, and nearly every register lies 13 to 16 levels below the pin.
+It divides as follows:
+
+- The run from the north pin to the first branching, three ``clkbuf_16`` over 760 um, takes
+  1.345 ns, of which 0.264 ns is the port's driver and wire up to the first buffer.
+- About five levels (1.6 ns) lie between the first branching and the clock gates.
+- A gate takes 0.35 ns, and the tree behind an original gate another 5.0 levels (1.61 ns). The
+  tree builder's 60 clones stand deeper (output at 3.94 ns) with 3.2 levels (1.04 ns) behind them.
+- 175 buffers drive a single load over less than 50 um. They exist to delay the ungated registers
+  to the depth of the gated ones, and cost 0.456 ns of the mean and 0.93 mW.
+- The 16 SRAM clock buffers take one stage of 0.295 ns and lie at 4.832 to 5.141 ns against the
+  register mean of 4.914 ns. They draw 0.12 mW.
+
+The leaf level holds 45% of the tree's power. The ``hclk`` tree has 25 buffers for 114 registers
+and draws 0.37 mW, 0.4% of the block, so it keeps the tree builder's tree.
+
+Register clock power
+--------------------
+
+The register power of B0 by unit, summed over sign-off's instance power (total of internal,
+switching and leakage). The ungated groups were measured on the workload for the share of cycles in
+which their value changes.
+
+================ ========= ====== ======== ============ ==================
+Unit             Registers Gated  Ungated  Power (mW)   Of it ungated (mW)
+================ ========= ====== ======== ============ ==================
+u_adapter        1,117     1,083  34       3.567        0.140
+u_input          810       786    24       3.025        0.100
+u_canceller      1,044     1,020  24       2.720        0.113
+u_coef_mem       589       0      589      1.848        1.848
+u_detector       1,333     1,094  239      1.534        1.005
+u_profile_mem    154       0      154      0.562        0.562
+u_bridge         94        0      94       0.281        0.281
+u_regs           224       160    64       0.252        0.236
+u_ahb            60        0      60       0.141        0.141
+u_notch          1,548     1,536  12       0.056        0.045
+u_dsp_reset_sync 2         0      2        0.007        0.007
+Total            6,975     5,679  1,296    13.992       4.478
+================ ========= ====== ======== ============ ==================
+
+======================================== ===== ========== ====== ===================================
+Ungated group                            Regs  Changes    mW     Decision
+======================================== ===== ========== ====== ===================================
+SRAM wrappers' ``forward_data``          256   1.7-45%    0.830  gated by the read-write collision
+Coefficient wrappers' ``port0_rdata``    192   0%         0.596  gated by the command read state
+Coefficient wrappers' ``read_data``      192   2-2.6%     0.599  not gated: loads after 80% of cycles
+Profile wrappers' ``read_data``          64    38%        0.232  not gated: loads after 40% of
+                                                                 cycles, about 0.16 mW to gain
+Detector products and drain limit        70    5%         0.277  not gated: 0.35 mW at best, behind
+                                                                 a new enable in the detector
+Bridge held answers and request fields   72    0%         0.223  not gated: crossing registers,
+                                                                 whose qualified scheme stays as it
+                                                                 is proved
+SKIP_COUNT and ALIGN_COUNT               32    0%         0.118  not gated: 0.16 mW at best
+Detector ``pending_sub`` and drain valid 42    0%         0.155  not gated: 0.2 mW at best
+Sums, samples, ports, error pipes        222   77-100%    0.89   not gated: load in most cycles
+Other groups                             151   -          0.51   not gated: each under 0.04 mW
+======================================== ===== ========== ====== ===================================
+
+A register that is clocked without changing costs about 4.75 uW with its share of the clock net,
+and a closed gate about 3.8 uW. The two groups gated in the RTL (commit 8e8e7b9) are the largest
+that load in few cycles, and the one module that holds them serves all eight macros. The other
+groups save less than 0.4 mW each, several of them need new enable logic, and the bridge's
+registers belong to the proved crossing schemes. The bench never makes a read and a write of one
+row meet in a cycle, so it does not reach the forwarding path, before or after the change.
+Sign-off's design, bench, coverage and mutant checks passed on the gated RTL
+(``fn_gating``), with the known survivor of the bridge.
+
+Trials of the distribution
+--------------------------
+
+Each trial ran the clock stage of the flow on the placed design of the merged RTL, with
+``flow/clock_distribution.tcl`` as it then stood. Insertion is the mean register arrival at ss on
+the placement's estimate with the late derate. Spread is the earliest and latest register.
+
+===== ============================================================== ========= ============ =====================
+Trial Structure                                                      Insertion Spread       Clock cells
+===== ============================================================== ========= ============ =====================
+T1    plan as reviewed: binary tree over 18 region taps, gate copies 4.63 ns   3.38-5.52    1,369 hold buffers
+      per region, tree builder below taps and gates
+T2    spine with a node at each space, zone branches, pads by model  4.20 ns   3.22-5.08
+T3    drivers for ungated registers, gate copies per cluster of 48,  3.77 ns   3.30-4.21    183 copies
+      taps drive gates directly, no branch
+T4    zone nets given to the tree builder                            4.14 ns   3.63-4.83
+T5    taps of at most 16 loads, measured pads to the latest tap      3.85 ns   3.59-4.56
+T6    branches among the taps, zone pads less the branch stage       3.74 ns   3.37-4.40
+T7    clusters within 150 um, copies for any two registers           3.72 ns   3.49-4.10    639 copies
+T8    zone pads with 0.3 ns margin, taps to the 80th percentile      3.36 ns   3.04-3.68    941 clkbuf_16 (B1)
+T9    gates as leaves, at most 8 registers within 40 um              3.28 ns   3.06-3.88    1,878 copies, slew
+                                                                                            up to 0.88 ns
+T10   clusters of 32 within 150 um                                   3.27 ns   2.97-3.74    914 clkbuf_16
+T11   the tree builder's roots sized from the buffer list            3.30 ns   2.98-3.74    672 clkbuf_16
+T12   leaves built by script, sized by register count                3.29 ns   3.01-4.05    slew p99 0.34 ns
+T13   leaves sized by estimated load                                 3.30 ns   2.99-3.64    332/280/329
+                                                                                            clkbuf_16/8/4 (B2)
+T14   gates per 72 registers within 250 um, leaves of 24 within      3.36 ns   2.99-3.85    298 copies
+      200 um
+===== ============================================================== ========= ============ =====================
+
+T1 to T8 brought the insertion down by removing stages (the binary tree, the branch level, the
+trees below gates) and by balancing by delay rather than depth. T8's gate copies shared their
+enable nets unbuffered, and run B1 stopped at global routing: the setup repair of the clock stage
+started from -21.2 ns at the copies' enables, resized 22,446 cells and left 136,753 of overflow. The
+enable nets are since buffered by ``repair_design`` before the timing repair.
+
+From T9 on, the clock cells were counted against the power goal. At B0's mean power for each cell
+(``clkbuf_16`` 15.2 uW, ``clkbuf_8`` 8.8, ``clkbuf_4`` 4.8, gates 2.4), T8's cells would draw about
+14 mW and T13's about 10 mW, against B0's 12.1 mW. The tree builder's own trees below the gates put
+a ``clkbuf_16`` at the root of each, so from T12 the script builds the leaves itself, each sized by
+its estimated load, and the tree builder builds only ``hclk``.
+
+Run B2 (T13, commit da7bcd0) stopped at global routing with 11 gcells over by one or two tracks, in
+the north strip east of the band and in channel cd east, all in horizontal layers. The north-east
+strip then held 80% of cells against 75% in B0, with 2,391 um2 of clock cells against 1,256. A whole
+route of every net after the repair left 9. On the same placement, three variants of the clock
+stage, each routed globally with three threads, gave:
+
+======= ================================================================ ==========
+Variant Clustering                                                       Overflow
+======= ================================================================ ==========
+A       gate copies of 72 registers within 250 um, leaves of 24 within   780
+        200 um, taps of 16 loads within 300 um
+B       as B2                                                            47
+C       as A, leaves within 120 um and taps within 200 um                0
+======= ================================================================ ==========
+
+The overflow of B2 and B moved with the thread count, so it stood at the edge. Shorter leaves and
+taps keep the clock's horizontal wire in the strips short, and C became the clustering of run B3.
+
+Runs B3 to B8
+-------------
+
+Each run is ``make layout`` of the commit named, and B3 and B4 were then judged by sign-off's slack,
+clocks, electrical and power checks. Setup and hold are sign-off's where it ran, and the router's
+otherwise.
+
+===== ======= ============================================================= ==========================================
+Run   Commit  Change                                                        Result
+===== ======= ============================================================= ==========================================
+B3    5619202 variant C, SRAM wrappers' clock gates in the RTL              routed; insertion 3.610 ns, setup
+                                                                            +0.130 ns, 87.98 mW (clock 11.61,
+                                                                            sequential 12.59); 176 pins over the slew
+                                                                            limit, a register 0.87 ns after the mean
+B4    c3a76a1 at most three leaves a gate or driver, drivers clkbuf_8,      routed; insertion 3.557 ns, setup
+              SRAM pins with a driver and leaf of their own, driver          -0.034 ns at a notch state gate copy,
+              upsizing in the ECO stage (667b5fd)                            88.55 mW (clock 12.33); 163 pins over the
+                                                                            slew limit, clock pins to 247 ps at tt
+B5    5ae8453 taps sized by load, a copy for every register group, branches ECO stage stopped: its clock rounds
+              within 400 um, detector gates in the RTL (d541dce)            resized 87 cells, setup fell to -1.38 ns
+                                                                            and 626 route violations were left
+B6    07f1668 leaves sized for 0.3 fF a micron                              global route: overflow 8, setup -2.52 ns
+                                                                            at notch state gate enables
+B7    9ef6f31 thin regions join the nearest cluster before the leaf split,  global route: overflow 488 over the east
+              copies where a region holds four registers, 0.24 fF a micron  edge of the north-west macro
+B8    8284651 up to four leaves a gate or driver                            routed, setup +0.218 ns; ECO stage stopped:
+                                                                            its clock rounds left setup at -2.07 ns,
+                                                                            and the routed repair had buffered the
+                                                                            reset synchronizer's resets apart
+B9    61210f5 no clock rounds in the ECO stage, a delay chain for each      routed, setup +0.217 ns after the routed
+              reset net of the synchronizer                                 repair; ECO stage stopped at -5.84 ns
+                                                                            after 11 drivers were sized up and 625
+                                                                            nets routed again
+===== ======= ============================================================= ==========================================
+
+B3 showed the cost of a gate driving many leaves: the profile wrapper's new forwarding gate drove six
+leaves across the macro's width at 0.74 ns of slew, and its registers lay 0.87 ns after the mean. Its
+clock power by level was:
+
+========================================= ====== ==========
+Cells                                     Count  Power (mW)
+========================================= ====== ==========
+Leaves (clkbuf_16, _8, _4)                909    5.16
+Taps and their pads                       132    2.31
+Clock gates and their copies (sdlclkp_4)  387    1.82
+Spine, zone pads and branches (clkbuf_16) 29     1.21
+Drivers of ungated registers and SRAMs    46     0.67
+``hclk`` tree                             25     0.37
+========================================= ====== ==========
+
+Against B0, the leaves draw 1.2 mW less, but the taps and the 387 gate copies, which are clocked in
+every cycle, draw more than the upper levels that they replace. The distribution cut the insertion
+delay by 1.4 ns, and the clock power by 0.5 mW only.
+
+B5 to B7 show how near the edge the north strip and the notch state gates stand. More gate copies
+lengthen the gates' shared enable nets, whose paths from the profile memory through the notch
+decision are the longest of the block, and B6 missed setup by 2.5 ns there at global route. B7's
+overflow lay over the east edge of the north-west macro, among the notch state nets, their repair
+buffers and the clock leaves of the north strip.
+
+B9's failing path after the ECO runs from ``u_profile_mem.s3_index[0]`` to ``u_notch.tm_index[6]``
+through an ``a22oi_1`` of 4.59 ns and a ``buf_2`` of 2.91 ns, on nets that the stage had routed
+again; the cause was not found before the session ended. No run of release 1.4 reached a layout
+that passes sign-off, so release 1.4 is not released, the views stay those of release 1.3, and main
+holds the flow of B9.
+
+What was not done: the clean-checkout ``make signoff``, the views and the release run of release
+1.4, the level table of a release 1.4 tree with its power by level (only B3's power by cell kind
+above), and the register power table on the gated RTL. The insertion goal was met by B4 only.

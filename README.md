@@ -16,22 +16,28 @@ top-level owner as a hardened partition. Because it is a single level, its
 own timing is already flat.
 
 <img src="doc/images/nlc_routed.png" width="240" alt="routed layout of nlc">
+<img src="doc/images/nlc_clock_b4.png" width="240" alt="dsp_clk wires of run B4">
 
-The picture is the layout of run S9 as `make gds` draws it
-(`flow/picture_routed.tcl`, `build/flow/reports/routed.png`), scaled to 450 x
-692 pixels with ImageMagick's `convert -resize 450x692 -colors 64`.
+The first picture is the signed-off layout of run S9 (release 1.2) as `make
+gds` draws it (`flow/picture_routed.tcl`), scaled to 450 x 692 pixels with
+ImageMagick's `convert -resize 450x692 -colors 64`. The second is the
+`dsp_clk` distribution of release 1.4's run B4 as `scripts/picture_clock.py`
+draws it from the routed DEF at a width of 450 pixels: spine, pads and
+branches red, the taps' nets orange, the gates' and drivers' nets to their
+leaves blue, the leaves green, SRAM clock leaves purple and `hclk` grey.
 
-**Status: signed off at the specification's 48% outline in three modes, func,
-shift and capture. `make signoff` from a clean checkout of commit 8b10de9 (run
-S9) gives SIGNOFF PASS, with `signoff/pending` empty, and every project's own
-check passes. Release 1.2 is that commit; `signoff run signoff/nlc.toml
---release` on its build passes too. The die is 2,336,624 um2 (1,211.64 x
-1,928.48 um). Release 1.1 (commit 940f79c, run S8) timed func and shift only.
-Release 1.3, release 1.2 with the ALIGN_COUNT register made as a functional
-ECO on its routed database, is commit 8e8c4f3: `make signoff` from a clean
-checkout of it (run S10) gives SIGNOFF PASS for release 1.2 and for the ECO,
-every own check passes, and `signoff run signoff/nlc_eco.toml --release`
-passes.**
+**Status: release 1.2 (commit 8b10de9, run S9) and release 1.3 (commit
+8e8c4f3, run S10) are signed off. Release 1.4 is not.** On main, ALIGN_COUNT
+is merged into the RTL, the `dsp_clk` tree is the designed distribution of
+`doc/floorplan.rst`, and three groups of registers have new clock gates. No
+layout of the release 1.4 work has passed sign-off: the best routed runs (B3
+and B4) cut the insertion delay from 5.04 to 3.56 ns and the power from 89.57
+to 87.98 mW, but each still fails the slew limit on some data nets, and B4
+misses setup by 0.034 ns at a gate enable. The latest commits of the flow
+(run B9) stop in the ECO stage with a setup miss of 5.8 ns on a rerouted net.
+`make layout` on main therefore does not complete, and `make signoff`
+fails; the figures in the Targets table are release 1.2's, and release 1.4's
+runs are in [runs/clock_1_4.rst](runs/clock_1_4.rst).
 
 ## Targets
 
@@ -83,8 +89,24 @@ the placed and the routed netlist against the RTL with scan_mode low and high,
 setup, hold, recovery and removal in func, shift and capture at every corner,
 the change of scan_en between shift and capture, slew, load and fanout, and
 the hand-off views with timing models of every mode at every corner and their
-check, and release 1.3's ECO with its frozen figures, views and proofs.
-Nothing stands in `signoff/pending`.
+check, and release 1.3's ECO with its frozen figures, views and proofs, all
+for releases 1.2 and 1.3. On main, the RTL with ALIGN_COUNT and the new clock
+gates passes sign-off's design, bench, coverage and mutant checks.
+
+Open on main (release 1.4):
+
+- No routed layout passes sign-off. The slew limit fails on data nets that the
+  routed repair leaves (50 pins in B0 already, 163 to 176 in B3 and B4), setup
+  fails by 0.034 ns at a notch state gate copy's enable in B4, clusters whose
+  gate drove too many leaves broke the clock bounds in B3 and B4, and the
+  latest flow (B9) stops in its ECO stage. `make layout` and `make signoff`
+  fail on main.
+- The goals of clock power (best 11.61 mW, B3, against 9.0) and total power
+  (best 87.98 mW, B3, against 87.0) stand in `signoff/pending` with their
+  cause. The insertion goal (3.6 ns) was met by B4 (3.557 ns) on a layout that
+  fails other checks, so it is not listed.
+- The views in `views/` are still release 1.3's, and the integration notes'
+  tables are release 1.2's.
 
 Capture is timed as a mode of its own (scan_en low, scan_mode high, the
 functional clocks and budgets), and shift leaves scan_en free so that its
@@ -127,37 +149,50 @@ netlist as before. At freeze the standard-cell area after the scan swap is
 that gives the frozen outline: core 1,191.4 x 1,906.72 um, die 1,211.64 x
 1,928.48 um.
 
+The release 1.4 work changed the RTL three times: commit 8903e46 merges
+ALIGN_COUNT (release 1.3's functional change), commit 8e8e7b9 gates the SRAM
+wrappers' forwarding and port-0 read registers, and commit d541dce gates the
+detector's threshold registers and drain flags, the last two by the register
+power table of the workload in [runs/clock_1_4.rst](runs/clock_1_4.rst).
+
 ## Releases
 
-Release 1.3 is commit 8e8c4f3: release 1.2 with the ALIGN_COUNT register at
-0x034 (see the interface's register table), made as a functional ECO on
-release 1.2's routed database. The RTL and bench changes are patches in
-`eco/`, `make eco-layout` builds the ECO stage (`flow/eco_align.tcl`) into
-`build/eco/`, and `signoff/nlc_eco.toml` is its sign-off configuration with a
-`[frozen]` table against release 1.2's routed DEF. Its layout is run E29
-([runs/eco_align.rst](runs/eco_align.rst)), its release record
-[runs/release_1_3.rst](runs/release_1_3.rst). Each changed read-data net takes
-one patch gate of its old net, two of release 1.2's address decodes and the
-new register's bit, in place of a copy of the new read cone.
+Release 1.4 is not released. Its work merges ALIGN_COUNT into the RTL (commit
+8903e46, release 1.3's functional change), replaces the tree builder's
+`dsp_clk` tree with the distribution of the floorplan document (spine, zones,
+taps, clock gates copied per cluster, leaves by load), and gates the SRAM
+wrappers' forwarding and port-0 read registers and the detector's threshold
+registers, by the register power table of the workload
+([runs/clock_1_4.rst](runs/clock_1_4.rst)). Run B0 is the merged RTL laid
+out with release 1.3's flow unchanged, which fails sign-off too.
 
-| Figure (sign-off) | Release 1.2 (S9) | Release 1.3 (E29, S10) |
-|---|---|---|
-| Setup func and capture, ss / tt / ff (ns) | +0.363 / +1.611 / +1.896 | +0.343 / +1.605 / +1.893 |
-| Setup shift, ss / tt / ff (ns) | +19.765 / +21.336 / +21.957 | +19.764 / +21.336 / +21.936 |
-| Hold, every mode, ss / tt / ff (ns) | +0.436 / +0.169 / +0.079 | +0.432 / +0.153 / +0.040 |
-| Slew, capacitance, fanout | no pin over | no pin over |
-| Clock-pin slew at tt | 135.4 ps | 135.4 ps |
-| IR drop vccd1 / vssd1, power | 0.184% / 0.133%, 89.2 mW | 0.184% / 0.133%, 89.5 mW |
-| Cells added / removed / resized / moved | | 149 (bound 707) / 15 / 0 / 0 |
-| Nets routed again | | 1,401 |
-| Cell area | 473,123 um2 | 475,118 um2 |
+| Figure (sign-off, func) | B0: release 1.3 flow | B3 | B4 |
+|---|---|---|---|
+| `clock_latency_ns` (goal <= 3.6) | 5.040 | 3.610 | 3.557 |
+| dsp_clk insertion at ss / tt / ff, mean (clock report) | 4.914 / 2.796 / 1.913 | 3.475 / 1.976 / 1.356 | 3.438 / 1.958 / 1.345 |
+| dsp_clk skew at ss / tt / ff | 0.470 / 0.282 / 0.204 | 1.310 / 0.724 / 0.499 | 0.986 / 0.523 / 0.345 |
+| Clock power (goal <= 9.0 mW) | 12.07 | 11.61 | 12.33 |
+| Sequential / combinational / SRAM power (mW) | 13.99 / 7.45 / 56.06 | 12.59 / 7.73 / 56.06 | 12.61 / 7.56 / 56.06 |
+| Total power (goal <= 87.0 mW) | 89.57 | 87.98 | 88.55 |
+| Setup at ss / tt / ff (ns) | -0.274 / +1.252 / +1.664 | +0.130 / +1.531 / +1.863 | -0.034 / +1.528 / +1.857 |
+| Hold at ss / tt / ff (ns) | +0.436 / +0.200 / +0.103 | +0.345 / +0.168 / +0.090 | +0.276 / +0.159 / +0.095 |
+| Pins over the slew limit at ss | 50 | 176 | 163 |
+| Worst clock-pin slew at tt | 125.6 ps | 142.5 ps | 247.0 ps |
+| Clock buffers, both clocks (clkbuf_16 / _8 / _4), and clock gates | 437 / 408 / 321, 118 | 273 / 300 / 570, 319 | 259 / 353 / 562, 386 |
 
-The routed netlist is proved equal to the patched synthesized netlist, and
-that to the patched RTL, with scan_mode low and high. No cell of release 1.2
-moved, and the pins, the outline and the power grid are unchanged. The ECO's
-LEF and timing models are in `views/` (`make eco-views-commit`), release
-1.2's in `views/release_1_2/`. The frozen design is unchanged, so `make` still
-builds release 1.2 as before.
+B0 is commit 1e6948c, B3 commit 5619202, B4 commit c3a76a1 with the ECO
+upsizing of 667b5fd; each figure is from sign-off's slack, clocks,
+electrical and power checks on that run's routed layout. The skew of B3 and
+B4 is the spread of every register, their worst outliers being clusters
+whose gate drove too many leaves.
+
+Release 1.3 is commit 8e8c4f3: release 1.2 with ALIGN_COUNT made as a
+functional ECO on release 1.2's routed database (run E29,
+[runs/eco_align.rst](runs/eco_align.rst),
+[runs/release_1_3.rst](runs/release_1_3.rst)). The ECO's patches, stage and
+configuration have left main, since the change is now in the RTL; `make
+signoff` in a checkout of commit 8e8c4f3 rebuilds release 1.2 and then
+release 1.3, as run S10 did.
 
 Release 1.2 is commit 8b10de9: release 1.1 with the capture mode and the
 scan_en change timed, two delay cells in front of the reset synchronizer,
@@ -183,14 +218,13 @@ The project needs the machine's `signoff` command and the tools named in
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its gates and the floorplan check, equivalence of the placed netlist, sign-off's early run on the placed DEF, and the scan, four-state and latency checks |
-| `make layout` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill, the ECO stage and GDS into `build/flow/` |
-| `make signoff` | everything from a clean build to GDS, then the whole sign-off run and the project's own checks, for release 1.2 and then for the ECO of release 1.3 |
-| `make eco-layout` | the patched sources, their synthesis, the list of changed registers, the patch and the ECO stage on release 1.2's routed database, into `build/eco/` |
-| `make eco-views-commit` | the ECO's views built and checked, and its LEF and Liberty models copied into `views/` |
-| `make eco-checks` | the project's own checks on the ECO: scan shift, four-state, latency, the bridge proof, the views' self-test and the four equivalence proofs with their self-test |
+| `make layout` | synthesis, floorplan, power grid, scan, placement, the clock distribution, routing, fill, the ECO stage, GDS and the clock picture into `build/flow/` |
+| `make signoff` | everything from a clean build to GDS and the views, then the whole sign-off run and the project's own checks |
 | `make views` | the hand-off views (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC by mode) into `build/views/`, each read back and the Liberty models held to flat timing |
+| `make clock-levels` | the `dsp_clk` tree by level at ss on extracted wires, with sign-off's instance power of the same layout |
+| `make clock-picture` | the `dsp_clk` wires over the floorplan, by level of the distribution |
 | `make route-measure` | the routing demand of the global routes by net class and by region, against track supply, with a picture of the overflow |
-| `make views-commit VIEWS_RUN=S9` | copies the built LEF and Liberty models into `views/`, where sign-off holds them equal to the next build, and rewrites the layout's tables of the integration notes |
+| `make views-commit VIEWS_RUN=S11` | copies the built LEF and Liberty models into `views/`, where sign-off holds them equal to the next build, and rewrites the layout's tables of the integration notes |
 | `make eqcheck-final` | proves the routed netlist equal to the RTL, through the placed netlist, with scan_mode low and high |
 | `make bridge-proof` | proves that sign-off's mutant 98 changes no output of the bridge under the specified clocks and resets |
 
