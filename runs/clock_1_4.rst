@@ -240,7 +240,9 @@ buffers and the clock leaves of the north strip.
 
 B9's failing path after the ECO runs from ``u_profile_mem.s3_index[0]`` to ``u_notch.tm_index[6]``
 through an ``a22oi_1`` of 4.59 ns and a ``buf_2`` of 2.91 ns, on nets that the stage had routed
-again; the cause was not found before the session ended. No run of release 1.4 reached a layout
+again; the cause was not found. The ECO stage run again on B9's finished database without the driver
+upsizing (a scratch run, not a commit) sized up nothing and routed 356 nets again, and then stopped
+on one net that still broke an antenna rule after four rounds, before its timing check. No run of release 1.4 reached a layout
 that passes sign-off, so release 1.4 is not released, the views stay those of release 1.3, and main
 holds the flow of B9.
 
