@@ -675,13 +675,13 @@ router's at the stage reached otherwise.
    * - B9
      - 61210f5
      - no clock rounds in the ECO stage, reset chains per net
-     - TBD
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - ECO stage (stopped)
+     - -5.841
+     -
+     -
+     - 0
+     -
+     -
 
 Records
 -------
