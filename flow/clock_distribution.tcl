@@ -134,16 +134,19 @@ proc split_sinks {sinks size {span 1e9} {load 1e9}} {
         [split_sinks [lrange $sorted $half end] $size $span $load]]
 }
 
-# sinks halved further until a gate or driver drives at most clock_cluster_leaves leaves
+# sinks halved further until a gate or driver drives at most clock_cluster_leaves leaves within a
+# span of clock_cluster_span, since registers that join the nearest cluster from a region of their
+# own can stretch it across a macro row (run B9: gate copies with 600 to 700 um of wire to their
+# leaves, at 0.6 to 0.74 ns of slew)
 proc split_by_leaves {sinks} {
     set leaves [llength [split_sinks $sinks $::clock_leaf_registers $::clock_leaf_span [lindex $::clock_leaf_sizes end-1]]]
-    if {$leaves <= $::clock_cluster_leaves || [llength $sinks] <= 1} {
-        return [list $sinks]
-    }
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {($leaves <= $::clock_cluster_leaves && $width + $height <= $::clock_cluster_span) || [llength $sinks] <= 1} {
+        return [list $sinks]
+    }
     set sorted [lsort -real -index [expr {$width > $height ? 1 : 2}] $sinks]
     set half [expr {[llength $sorted] / 2}]
     return [concat [split_by_leaves [lrange $sorted 0 [expr {$half - 1}]]] \

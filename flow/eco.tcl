@@ -378,7 +378,44 @@ set touched_nets [dict merge $touched_nets [legalize_edits $delay_cells]]
 
 # the repair takes back a last round that brings new violations, and can leave a driver over the
 # slew limit, mostly an and-or-invert cell whose stacked pull-up is weak for its wire; such a driver
-# takes the next drive of its function, and its row neighbours make room
+# takes the next drive of its function where that fits in place: the larger cell keeps its left or
+# right edge, and only fill and decap cells give way. No other cell moves, since legalizing the larger
+# cells among locked neighbours moved cells by up to 1.3 mm and left setup at -5.84 ns (run B9)
+proc footprint_free {inst master left} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    set width [$master getWidth]
+    set x1 [expr {$left ? [$box xMin] : [$box xMax] - $width}]
+    set x2 [expr {$x1 + $width}]
+    set row_ok 0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= $x1 && [$row_box xMax] >= $x2} {
+            set row_ok 1
+            break
+        }
+    }
+    if {!$row_ok} {
+        return ""
+    }
+    set blocking_fill {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box xMax] <= $x1 || [$other_box xMin] >= $x2 || [$other_box yMax] <= [$box yMin]
+                || [$other_box yMin] >= [$box yMax]} {
+            continue
+        }
+        if {[regexp {__(fill|decap)_} [[$other getMaster] getName]]} {
+            lappend blocking_fill $other
+            continue
+        }
+        return ""
+    }
+    return [list $x1 $blocking_fill]
+}
 hook_extract_routed $::flow_dir/extraction.rules
 set upsized {}
 foreach pin [get_pins -hierarchical -filter "direction==output"] {
@@ -414,18 +451,39 @@ foreach pin [get_pins -hierarchical -filter "direction==output"] {
         puts [format "eco: %s (%s) drives %.3f ns of slew and has no larger drive" [$inst getName] $master $slew]
         continue
     }
+    set place [footprint_free $inst $larger 1]
+    if {$place eq ""} {
+        set place [footprint_free $inst $larger 0]
+    }
+    if {$place eq ""} {
+        puts [format "eco: %s (%s) drives %.3f ns of slew, and %s has no room in place" [$inst getName] $master $slew [$larger getName]]
+        continue
+    }
+    lassign $place new_x fill_cells_in_way
+    foreach fill $fill_cells_in_way {
+        odb::dbInst_destroy $fill
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set touched_nets [$net getName] $net
         }
     }
-    $inst swapMaster $larger
+    lassign [$inst getLocation] old_x old_y
+    if {![$inst swapMaster $larger]} {
+        error "eco: [$inst getName] did not take [$larger getName]"
+    }
+    if {[$inst getOrient] in {R0 MX}} {
+        $inst setLocation $new_x $old_y
+    } else {
+        error "eco: [$inst getName] stands in orientation [$inst getOrient]"
+    }
     lappend upsized $inst
-    puts [format "eco: %s %s to %s for %.3f ns of slew" [$inst getName] $master [$larger getName] $slew]
+    puts [format "eco: %s %s to %s in place for %.3f ns of slew" [$inst getName] $master [$larger getName] $slew]
 }
 if {[llength $upsized] > 0} {
-    set touched_nets [dict merge $touched_nets [legalize_edits $upsized]]
+    check_placement
+    filler_placement $fill_cells
 }
 
 # the new masters' pin shapes differ, so the nets on them are routed again
