@@ -473,11 +473,8 @@ foreach pin [get_pins -hierarchical -filter "direction==output"] {
     if {![$inst swapMaster $larger]} {
         error "eco: [$inst getName] did not take [$larger getName]"
     }
-    if {[$inst getOrient] in {R0 MX}} {
-        $inst setLocation $new_x $old_y
-    } else {
-        error "eco: [$inst getName] stands in orientation [$inst getOrient]"
-    }
+    # the location is the lower left corner of the cell's box in every orientation
+    $inst setLocation $new_x $old_y
     lappend upsized $inst
     puts [format "eco: %s %s to %s in place for %.3f ns of slew" [$inst getName] $master [$larger getName] $slew]
 }
@@ -490,14 +487,74 @@ if {[llength $upsized] > 0} {
 puts "eco: $swapped instances swapped, [llength $upsized] drivers sized up, [dict size $touched_nets] nets to route again"
 route_touched $touched_nets
 
-# antennas on the new wires get diodes, in the room of the fill, which comes back after each round
+# nets that the antenna report lists with a violated ratio
+proc antenna_nets {report} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set nets {}
+    set net ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} {
+            set net $name
+        } elseif {[string match *VIOLATED* $line] && $net ne "" && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# antennas on the new wires get diodes, in the room of the fill, which comes back after each round.
+# The decap cells beside the gates of a violating net give way too, since the diodes found no room
+# beside a clock gate's enable pin among them; and a net that still violates after a round is routed
+# again from its guides
 set violations [check_antennas -report_file $report_dir/antenna.rpt]
 for {set round 1} {$violations > 0 && $round <= $antenna_rounds} {incr round} {
-    puts "eco: antenna round $round on $violations nets"
-    foreach inst [$block getInsts] {
-        if {[string match {*__fill_*} [[$inst getMaster] getName]]} {
-            odb::dbInst_destroy $inst
+    set nets [antenna_nets $report_dir/antenna.rpt]
+    if {[llength $nets] == 0} {
+        error "eco: the antenna report names no violating net of the $violations counted"
+    }
+    puts "eco: antenna round $round on $violations nets: [join $nets {, }]"
+    set reach [dbu $eco_fill_reach]
+    set boxes {}
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: antenna net $name is not in the design"
         }
+        foreach iterm [$net getITerms] {
+            lappend boxes [[$iterm getInst] getBBox]
+        }
+    }
+    set cleared 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match {*__fill_*} $master]} {
+            odb::dbInst_destroy $inst
+            continue
+        }
+        if {![string match {*__decap_*} $master]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach pin_box $boxes {
+            if {abs([$box xMin] - [$pin_box xMin]) <= $reach && abs([$box yMin] - [$pin_box yMin]) <= $reach} {
+                odb::dbInst_destroy $inst
+                incr cleared
+                break
+            }
+        }
+    }
+    puts "eco: $cleared decap cells beside the violating nets' pins taken out"
+    if {$round > 1} {
+        global_route -start_incremental
+        foreach name $nets {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
     }
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
     check_placement
