@@ -416,9 +416,13 @@ proc footprint_free {inst master left} {
     }
     return [list $x1 $blocking_fill]
 }
+# drivers over the slew limit are not sized up here: in the crowded band few fit in place, and the
+# nets of the four that did were routed again with a detour that put 4.58 ns on an a221oi_1 of the
+# north strip (run B10, setup -5.32 ns), as legalizing them had in run B9
+set eco_upsize_drivers 0
 hook_extract_routed $::flow_dir/extraction.rules
 set upsized {}
-foreach pin [get_pins -hierarchical -filter "direction==output"] {
+foreach pin [expr {$eco_upsize_drivers ? [get_pins -hierarchical -filter "direction==output"] : {}}] {
     set rise [get_property $pin slew_max_rise]
     set fall [get_property $pin slew_max_fall]
     if {![string is double -strict $rise] || ![string is double -strict $fall]} {
