@@ -327,6 +327,55 @@ if {$swapped == 0} {
     error "eco: no instance of [join [dict keys $eco_swaps] {, }] found"
 }
 
+# the nearest free stretch of a row for a cell of the given width, within reach of a point, where
+# only fill and decap cells stand; those give way, and no other cell moves. Legalizing the delay cells
+# among their row neighbours moved six cells in the north strip, whose nets the router then took
+# round by up to 450 um (run B10: an a221oi_1 at 4.58 ns, setup -5.26 ns)
+proc free_site {x y width reach} {
+    set block [ord::get_db_block]
+    set best ""
+    set best_distance ""
+    set occupied [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {abs([$box yMin] - $y) > $reach + 3000 || [$box xMax] < $x - $reach - 50000 || [$box xMin] > $x + $reach + 50000} {
+            continue
+        }
+        if {[regexp {__(fill|decap)_} [[$inst getMaster] getName]]} {
+            continue
+        }
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set row_y [$row_box yMin]
+        if {abs($row_y - $y) > $reach} {
+            continue
+        }
+        set site_width [[$row getSite] getWidth]
+        set spans [expr {[dict exists $occupied $row_y] ? [lsort -integer -index 0 [dict get $occupied $row_y]] : {}}]
+        set start [$row_box xMin]
+        foreach span [concat $spans [list [list [$row_box xMax] [$row_box xMax]]]] {
+            lassign $span span_min span_max
+            set gap_end [expr {min($span_min, [$row_box xMax])}]
+            if {$gap_end - $start >= $width} {
+                # the site nearest to x inside the gap
+                set left [expr {max($start, min($x, $gap_end - $width))}]
+                set left [expr {[$row_box xMin] + (($left - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+                if {$left + $width <= $gap_end} {
+                    set distance [expr {abs($left - $x) + abs($row_y - $y)}]
+                    if {$distance <= $reach && ($best eq "" || $distance < $best_distance)} {
+                        set best [list $left $row_y]
+                        set best_distance $distance
+                    }
+                }
+            }
+            set start [expr {max($start, $span_max)}]
+        }
+    }
+    return $best
+}
+
 # scan_mode passes dsp_rst_n straight to the dsp registers in capture, where the tester releases it on
 # a dsp_clk edge, while the synchronizer's own registers still take it from the port buffer. Those two
 # get delay cells in front of their reset pins, so that their removal check holds in capture too
@@ -362,7 +411,30 @@ dict for {reset_name pins} $chains {
         set net [odb::dbNet_create $block "reset_sync_delay_net_$index"]
         [$cell findITerm A] connect $driven
         [$cell findITerm X] connect $net
-        $cell setLocation $reset_x $reset_y
+        set site [free_site $reset_x $reset_y [[$cell getMaster] getWidth] [dbu $eco_delay_cell_reach]]
+        if {$site eq ""} {
+            error "eco: no free row stretch within $eco_delay_cell_reach um of the reset synchronizer for [$cell getName]"
+        }
+        set cell_box_width [[$cell getMaster] getWidth]
+        set cell_box_height [[$cell getMaster] getHeight]
+        lassign $site site_x site_y
+        foreach other [$block getInsts] {
+            if {![regexp {__(fill|decap)_} [[$other getMaster] getName]]} {
+                continue
+            }
+            set box [$other getBBox]
+            if {[$box xMax] > $site_x && [$box xMin] < $site_x + $cell_box_width && [$box yMin] < $site_y + $cell_box_height
+                    && [$box yMax] > $site_y} {
+                odb::dbInst_destroy $other
+            }
+        }
+        foreach row [$block getRows] {
+            if {[[$row getBBox] yMin] == $site_y} {
+                $cell setOrient [$row getOrient]
+                break
+            }
+        }
+        $cell setLocation $site_x $site_y
         $cell setPlacementStatus PLACED
         lappend delay_cells $cell
         dict set touched_nets [$net getName] $net
@@ -374,55 +446,110 @@ dict for {reset_name pins} $chains {
     }
 }
 puts "eco: [llength $delay_cells] delay cells in front of the reset synchronizer"
-set touched_nets [dict merge $touched_nets [legalize_edits $delay_cells]]
+check_placement
+filler_placement $fill_cells
+puts "eco: [llength $delay_cells] delay cells placed in free row stretches, no other cell moved"
 
 # the repair takes back a last round that brings new violations, and can leave a driver over the
-# slew limit, mostly an and-or-invert cell whose stacked pull-up is weak for its wire; such a driver
-# takes the next drive of its function where that fits in place: the larger cell keeps its left or
-# right edge, and only fill and decap cells give way. No other cell moves, since legalizing the larger
-# cells among locked neighbours moved cells by up to 1.3 mm and left setup at -5.84 ns (run B9)
-proc footprint_free {inst master left} {
-    set block [ord::get_db_block]
-    set box [$inst getBBox]
-    set width [$master getWidth]
-    set x1 [expr {$left ? [$box xMin] : [$box xMax] - $width}]
-    set x2 [expr {$x1 + $width}]
-    set row_ok 0
-    foreach row [$block getRows] {
-        set row_box [$row getBBox]
-        if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= $x1 && [$row_box xMax] >= $x2} {
-            set row_ok 1
-            break
+# slew limit, mostly a weak and-or-invert cell with a long wire in the crowded band, where neither the
+# routed repair's cells nor a larger drive fit (run B10: 4 of 17 in place, and legalizing them in run
+# B9 moved cells by up to 1.3 mm). Such a net gets a buffer in the nearest free row stretch beside
+# its driver, which takes over all its loads; no other cell moves
+# a buffer of the distribution's upper levels whose wire runs across a whole space (a pad driving the
+# branch buffers of the band and both channel halves) reads over the slew limit once routed (run B10:
+# 0.52 ns on 1.3 mm of wire). A copy of it in the nearest free row stretch, on the same input, takes
+# the loads on the far side of the longer axis, so that each drives about half the wire
+hook_extract_routed $::flow_dir/extraction.rules
+set split_clock 0
+foreach inst [$block getInsts] {
+    if {![string match clock_upper_* [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    set pin [get_pins [get_full_name [get_cells [$inst getName]]]/X]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $eco_clock_split_slew} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $output} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $iterm $x $y]
         }
     }
-    if {!$row_ok} {
-        return ""
+    if {[llength $loads] < 2} {
+        continue
     }
-    set blocking_fill {}
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    lassign [$inst getLocation] inst_x inst_y
+    # the copy takes the half whose centre lies further from the buffer
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set position [expr {$axis == 1 ? $inst_x : $inst_y}]
+    set low_mean [expr {[tcl::mathop::+ {*}[lmap load $low {lindex $load $axis}]] / double([llength $low])}]
+    set high_mean [expr {[tcl::mathop::+ {*}[lmap load $high {lindex $load $axis}]] / double([llength $high])}]
+    set moved [expr {abs($low_mean - $position) > abs($high_mean - $position) ? $low : $high}]
+    set box [$inst getBBox]
+    set site [free_site [$box xMin] [$box yMin] [[$inst getMaster] getWidth] [dbu $eco_fill_reach]]
+    if {$site eq ""} {
+        puts [format "eco: %s drives %.3f ns of slew and has no free row stretch for a copy" [$inst getName] $slew]
+        continue
+    }
+    lassign $site site_x site_y
     foreach other [$block getInsts] {
-        if {$other eq $inst} {
+        if {![regexp {__(fill|decap)_} [[$other getMaster] getName]]} {
             continue
         }
         set other_box [$other getBBox]
-        if {[$other_box xMax] <= $x1 || [$other_box xMin] >= $x2 || [$other_box yMax] <= [$box yMin]
-                || [$other_box yMin] >= [$box yMax]} {
-            continue
+        if {[$other_box xMax] > $site_x && [$other_box xMin] < $site_x + [[$inst getMaster] getWidth]
+                && [$other_box yMin] < $site_y + [[$inst getMaster] getHeight] && [$other_box yMax] > $site_y} {
+            odb::dbInst_destroy $other
         }
-        if {[regexp {__(fill|decap)_} [[$other getMaster] getName]]} {
-            lappend blocking_fill $other
-            continue
-        }
-        return ""
     }
-    return [list $x1 $blocking_fill]
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+    set copy_net [odb::dbNet_create $block "clknet_[$inst getName]_split"]
+    $copy_net setSigType CLOCK
+    set input_net [[$inst findITerm A] getNet]
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $copy_net
+    foreach load $moved {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $site_y} {
+            $copy setOrient [$row getOrient]
+            break
+        }
+    }
+    $copy setLocation $site_x $site_y
+    $copy setPlacementStatus PLACED
+    foreach changed [list $input_net $net $copy_net] {
+        dict set touched_nets [$changed getName] $changed
+    }
+    incr split_clock
+    puts [format "eco: %s drives %.3f ns of slew, and %s beside it takes %d of its %d loads" [$inst getName] $slew \
+        [$copy getName] [llength $moved] [llength $loads]]
 }
-# drivers over the slew limit are not sized up here: in the crowded band few fit in place, and the
-# nets of the four that did were routed again with a detour that put 4.58 ns on an a221oi_1 of the
-# north strip (run B10, setup -5.32 ns), as legalizing them had in run B9
-set eco_upsize_drivers 0
+if {$split_clock > 0} {
+    check_placement
+    filler_placement $fill_cells
+}
+
+set slew_buffer_master [[ord::get_db] findMaster $eco_slew_buffer]
+if {$slew_buffer_master eq "NULL"} {
+    error "eco: no master $eco_slew_buffer"
+}
 hook_extract_routed $::flow_dir/extraction.rules
-set upsized {}
-foreach pin [expr {$eco_upsize_drivers ? [get_pins -hierarchical -filter "direction==output"] : {}}] {
+set slow_drivers {}
+foreach pin [get_pins -hierarchical -filter "direction==output"] {
     set rise [get_property $pin slew_max_rise]
     set fall [get_property $pin slew_max_fall]
     if {![string is double -strict $rise] || ![string is double -strict $fall]} {
@@ -433,62 +560,72 @@ foreach pin [expr {$eco_upsize_drivers ? [get_pins -hierarchical -filter "direct
         continue
     }
     set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    if {$inst eq "NULL" || [lsearch -exact $upsized $inst] >= 0} {
+    if {$inst eq "NULL" || [regexp {clkbuf|clkp|dly|clkinv} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
         continue
     }
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_)(\d+)$} $master -> family drive] || [regexp {clkbuf|clkp|dly} $master]} {
+    regexp {/([^/]+)$} [get_full_name $pin] -> pin_name
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        error "eco: [$inst getName] has no pin $pin_name"
+    }
+    lappend slow_drivers [list $inst $iterm $slew]
+}
+set buffered {}
+foreach entry $slow_drivers {
+    lassign $entry inst iterm slew
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} {
+        puts [format "eco: %s drives %.3f ns of slew on a net with a port or of another kind, left as it is" [$inst getName] $slew]
         continue
     }
-    set larger ""
-    foreach size {1 2 4 6 8 12 16} {
-        if {$size <= $drive} {
+    set box [$inst getBBox]
+    set site [free_site [$box xMax] [$box yMin] [$slew_buffer_master getWidth] [dbu $eco_fill_reach]]
+    if {$site eq ""} {
+        puts [format "eco: %s drives %.3f ns of slew and has no free row stretch for a buffer within %.0f um" [$inst getName] $slew $eco_fill_reach]
+        continue
+    }
+    lassign $site site_x site_y
+    foreach other [$block getInsts] {
+        if {![regexp {__(fill|decap)_} [[$other getMaster] getName]]} {
             continue
         }
-        set candidate [[ord::get_db] findMaster $family$size]
-        if {$candidate ne "NULL"} {
-            set larger $candidate
+        set other_box [$other getBBox]
+        if {[$other_box xMax] > $site_x && [$other_box xMin] < $site_x + [$slew_buffer_master getWidth]
+                && [$other_box yMin] < $site_y + [$slew_buffer_master getHeight] && [$other_box yMax] > $site_y} {
+            odb::dbInst_destroy $other
+        }
+    }
+    set index [llength $buffered]
+    set buffer [odb::dbInst_create $block $slew_buffer_master "eco_slew_buffer_$index"]
+    set buffer_net [odb::dbNet_create $block "eco_slew_net_$index"]
+    foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+            $load disconnect
+            $load connect $buffer_net
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $site_y} {
+            $buffer setOrient [$row getOrient]
             break
         }
     }
-    if {$larger eq ""} {
-        puts [format "eco: %s (%s) drives %.3f ns of slew and has no larger drive" [$inst getName] $master $slew]
-        continue
-    }
-    set place [footprint_free $inst $larger 1]
-    if {$place eq ""} {
-        set place [footprint_free $inst $larger 0]
-    }
-    if {$place eq ""} {
-        puts [format "eco: %s (%s) drives %.3f ns of slew, and %s has no room in place" [$inst getName] $master $slew [$larger getName]]
-        continue
-    }
-    lassign $place new_x fill_cells_in_way
-    foreach fill $fill_cells_in_way {
-        odb::dbInst_destroy $fill
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched_nets [$net getName] $net
-        }
-    }
-    lassign [$inst getLocation] old_x old_y
-    if {![$inst swapMaster $larger]} {
-        error "eco: [$inst getName] did not take [$larger getName]"
-    }
-    # the location is the lower left corner of the cell's box in every orientation
-    $inst setLocation $new_x $old_y
-    lappend upsized $inst
-    puts [format "eco: %s %s to %s in place for %.3f ns of slew" [$inst getName] $master [$larger getName] $slew]
+    $buffer setLocation $site_x $site_y
+    $buffer setPlacementStatus PLACED
+    dict set touched_nets [$net getName] $net
+    dict set touched_nets [$buffer_net getName] $buffer_net
+    lappend buffered $buffer
+    puts [format "eco: %s drives %.3f ns of slew, and %s beside it takes its loads" [$inst getName] $slew [$buffer getName]]
 }
-if {[llength $upsized] > 0} {
+if {[llength $buffered] > 0} {
     check_placement
     filler_placement $fill_cells
 }
 
 # the new masters' pin shapes differ, so the nets on them are routed again
-puts "eco: $swapped instances swapped, [llength $upsized] drivers sized up, [dict size $touched_nets] nets to route again"
+puts "eco: $swapped instances swapped, [llength $buffered] slow drivers buffered, [dict size $touched_nets] nets to route again"
 route_touched $touched_nets
 
 # nets that the antenna report lists with a violated ratio

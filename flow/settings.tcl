@@ -129,9 +129,17 @@ set eco_clock_rounds 0
 # of that buffer
 set eco_split_distance 150.0
 set eco_fill_reach 40.0
+# the reset synchronizer's delay cells go to the nearest free row stretch within this, since the north
+# strip round the synchronizer is full (run B10)
+set eco_delay_cell_reach 200.0
 set eco_max_displacement {200 40}
 set eco_neighbour_reach 15.0
 set eco_repair_rounds 8
+# the buffer that takes the loads of a driver still over the slew limit after the routed repair
+set eco_slew_buffer sky130_fd_sc_hd__buf_6
+# an upper buffer of dsp_clk slower than this at ss on the router's extraction gets a copy for half
+# its loads, since sign-off's extraction reads about 5% more against the limit of 0.5 ns
+set eco_clock_split_slew 0.45
 # in capture the synchronizer's two registers, late on the tree, missed removal from dsp_rst_n by
 # 1.07 ns at ss; two delay cells give them about 1.9 ns more at ss and 0.7 ns at ff
 set reset_sync_delay_cells {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd3_1}
