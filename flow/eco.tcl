@@ -518,10 +518,15 @@ foreach inst [$block getInsts] {
     set input_net [[$inst findITerm A] getNet]
     [$copy findITerm A] connect $input_net
     [$copy findITerm X] connect $copy_net
+    # the distribution's cells are kept from the repairs, and are edited here on purpose
     foreach load $moved {
         set iterm [lindex $load 0]
+        set load_inst [$iterm getInst]
+        set kept [$load_inst isDoNotTouch]
+        $load_inst setDoNotTouch 0
         $iterm disconnect
         $iterm connect $copy_net
+        $load_inst setDoNotTouch $kept
     }
     foreach row [$block getRows] {
         if {[[$row getBBox] yMin] == $site_y} {
