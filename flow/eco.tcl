@@ -461,10 +461,14 @@ puts "eco: [llength $delay_cells] delay cells placed in free row stretches, no o
 # the loads on the far side of the longer axis, so that each drives about half the wire
 hook_extract_routed $::flow_dir/extraction.rules
 set split_clock 0
+# the list is taken first, since fill cells that give way are destroyed during the loop
+set upper_buffers {}
 foreach inst [$block getInsts] {
-    if {![string match clock_upper_* [$inst getName]]} {
-        continue
+    if {[string match clock_upper_* [$inst getName]]} {
+        lappend upper_buffers $inst
     }
+}
+foreach inst $upper_buffers {
     set output [$inst findITerm X]
     set net [$output getNet]
     set pin [get_pins [get_full_name [get_cells [$inst getName]]]/X]
