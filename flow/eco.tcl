@@ -500,7 +500,7 @@ foreach inst $upper_buffers {
     set high_mean [expr {[tcl::mathop::+ {*}[lmap load $high {lindex $load $axis}]] / double([llength $high])}]
     set moved [expr {abs($low_mean - $position) > abs($high_mean - $position) ? $low : $high}]
     set box [$inst getBBox]
-    set site [free_site [$box xMin] [$box yMin] [[$inst getMaster] getWidth] [dbu $eco_fill_reach]]
+    set site [free_site [$box xMin] [$box yMin] [[$inst getMaster] getWidth] [dbu $eco_buffer_reach]]
     if {$site eq ""} {
         puts [format "eco: %s drives %.3f ns of slew and has no free row stretch for a copy" [$inst getName] $slew]
         continue
@@ -588,9 +588,9 @@ foreach entry $slow_drivers {
         continue
     }
     set box [$inst getBBox]
-    set site [free_site [$box xMax] [$box yMin] [$slew_buffer_master getWidth] [dbu $eco_fill_reach]]
+    set site [free_site [$box xMax] [$box yMin] [$slew_buffer_master getWidth] [dbu $eco_buffer_reach]]
     if {$site eq ""} {
-        puts [format "eco: %s drives %.3f ns of slew and has no free row stretch for a buffer within %.0f um" [$inst getName] $slew $eco_fill_reach]
+        puts [format "eco: %s drives %.3f ns of slew and has no free row stretch for a buffer within %.0f um" [$inst getName] $slew $eco_buffer_reach]
         continue
     }
     lassign $site site_x site_y

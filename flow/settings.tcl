@@ -137,6 +137,9 @@ set eco_neighbour_reach 15.0
 set eco_repair_rounds 8
 # the buffer that takes the loads of a driver still over the slew limit after the routed repair
 set eco_slew_buffer sky130_fd_sc_hd__buf_6
+# how far from the driver such a buffer, or the copy of a slow dsp_clk buffer, may stand; at 40 um only
+# four of 17 drivers and no clock buffer found room on B10's routed database, at 100 um six and two
+set eco_buffer_reach 100.0
 # an upper buffer of dsp_clk slower than this at ss on the router's extraction gets a copy for half
 # its loads, since sign-off's extraction reads about 5% more against the limit of 0.5 ns
 set eco_clock_split_slew 0.45
