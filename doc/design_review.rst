@@ -232,8 +232,8 @@ is the first sign-off of the routed layout of commit d4dd8dc.
      - The binary tree gave way to a spine down the band with a node at each space, padded zones
        and branch buffers (trial T2 onwards). The first trial of the reviewed plan read 4.63 ns on
        the placement's estimate (T1).
-     - T1, T2, runs B3 and B4
-     - open: 3.557 ns in run B4, whose layout fails other checks
+     - T1, T2, runs B3, B4, B12 and B13
+     - open: 3.557 ns in run B4 and 3.510 ns in B13, whose layouts fail other checks
    * - C2
      - Trees built separately are not balanced. In one band segment the ungated registers, a copy
        of a small gate and a copy of a large one reach their registers 0.35, 0.76 and 1.53 ns after
@@ -243,8 +243,8 @@ is the first sign-off of the routed layout of commit d4dd8dc.
        below a gate or a driver, and every gate copy serves one cluster of at most 24 registers.
        After the tree, each tap is brought to the 80th percentile of the taps' mean arrivals by pad
        buffers, from the estimated arrivals.
-     - T3, T5, T8, runs B3 and B4 (clock report)
-     - open: B3 and B4 spread 1.31 and 0.99 ns at ss, where one gate drove five or six leaves
+     - T3, T5, T8, runs B3, B4, B12 and B13 (clock report)
+     - open: B3 and B4 spread 1.31 and 0.99 ns at ss, where one gate drove five or six leaves; in B12 and B13 one notch word's registers stand 0.61 and 0.69 ns after the mean at ss (within the bound at tt and ff), behind balance pads that the routed wires did not need
    * - C3
      - A gate with no region holding 8 of its registers gets no copy, so its registers have no
        nearest copy. Leftover registers may join a copy 620 um away in another region, and a copy
@@ -253,9 +253,10 @@ is the first sign-off of the routed layout of commit d4dd8dc.
      - The gate itself always serves its largest cluster, registers of a region with fewer than
        four of them join the nearest cluster of their gate before the clusters are split so that
        each gate drives at most four leaves, and copies keep the synthesized gate
-       (``sdlclkp_4``).
-     - T7, runs B4 and B8
-     - open: the copies drive at most four leaves since B8, but a gate copy still read 0.72 ns of slew at ss in B8
+       (``sdlclkp_4``). Since commit b318baa a cluster is also halved until its span is at most
+       250 um, so that a leftover register no longer stretches a copy across a macro row.
+     - T7, runs B4, B8, B10 and B13
+     - closed: no gate copy over 0.45 ns of slew at ss on B10's routed wires (B9: 0.47 to 0.74 ns), and no clock-pin slew over 121 ps at tt in B12 and B13
    * - C4
      - Halving 18 taps never gives a node with one child, so the rule that pads shallow branches
        never applies, and 4 taps sit one level deeper than the other 14 (0.387 ns at ss).
@@ -272,8 +273,8 @@ is the first sign-off of the routed layout of commit d4dd8dc.
      - The net above an ungated leaf is now the output of a cluster driver, so the SRAM buffer is
        a leaf beside a register leaf. The clock report bounds every SRAM pin as it bounds the
        registers.
-     - run B4 (clock report)
-     - closed: SRAM pins within 0.352 ns of the register mean at ss in B4 (bound 0.384)
+     - runs B4, B12 and B13 (clock report)
+     - open: SRAM pins within 0.352 ns of the register mean at ss in B4, but 0.460 and 0.559 ns in B12 and B13 (bound 0.384; within it at tt and ff)
    * - C6
      - The channels and strips were cut at the band's centre line, so they overlapped the band's
        segments, and a register at (560, 936) belonged to two regions.

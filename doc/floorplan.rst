@@ -219,9 +219,11 @@ between the macro rows by query, and the sinks from the placed netlist.
 2. In each region, the registers of each clock gate are halved across their longer side until every
    cluster holds at most 72 registers within a span (width plus height) of 250 um. The gate itself
    serves its largest cluster, and every other cluster gets a copy of the gate with the same enable
-   and test enable, placed at the centre of its registers. A cluster is halved further until its
-   registers need at most three leaves (step 3), so that the gate drives at most three leaf
-   buffers. Ungated registers are clustered in the same way, and each of their clusters gets a
+   and test enable, placed at the centre of its registers. Registers of a region with fewer than
+   four of the gate's registers join its nearest cluster. A cluster is then halved further until
+   its registers need at most four leaves (step 3) and span at most 250 um, so that the gate drives
+   at most four leaf buffers near it (run B9 showed copies whose leftover registers had stretched
+   them across a macro row, at up to 0.74 ns of slew). Ungated registers are clustered in the same way, and each of their clusters gets a
    ``clkbuf_8`` driver in place of a gate, so that every register lies one leaf below a gate or a
    driver.
 3. The registers of each gate, copy or driver are halved again into leaves of at most 24 registers
@@ -252,7 +254,10 @@ between the macro rows by query, and the sinks from the placed netlist.
 The enables of the gate copies are the gates' own enable nets, which the copies share, so these
 nets are buffered (``repair_design``) before the timing repair after the clock stage.
 
-The upper levels (spine, pads, branches and taps) are kept from resizing.
+The upper levels (spine, pads, branches and taps) are kept from resizing. After routing, the ECO
+stage gives an upper buffer that reads over 0.45 ns of slew at ss a copy on the same input for the
+half of its loads further away, in the nearest free row stretch within 100 um, where one is free
+(runs B12 and B13, ``runs/clock_1_4.rst``).
 ``hclk`` keeps the tree builder's tree.
 
 Expected insertion delay

@@ -23,7 +23,8 @@ own slack of the timing checks over all three modes (``capture``). The runs
 E1 to E12 of the release 1.3 ECO started from the routed database of S9, and
 E13 to E29 from the same database rebuilt by ``make layout``; all are listed
 in ``eco_align``, with the stage's own timing on the router's
-extraction. E29 is release 1.3. B0 to B9 are the runs of release 1.4
+extraction. E29 is release 1.3. B0 to B13 are the runs of release 1.4 (B11, a trial that
+stopped at global route, is described in ``clock_1_4`` only)
 (``clock_1_4``); their WNS and hold are sign-off's where it ran and the
 router's at the stage reached otherwise.
 
@@ -681,6 +682,36 @@ router's at the stage reached otherwise.
      -
      - 0
      -
+     -
+   * - B10
+     - ca78f3f
+     - gate copies bounded by span (b318baa), ECO antenna rework, no ECO sizing
+     - ECO stage (stopped)
+     - -5.263
+     -
+     -
+     - 0
+     -
+     -
+   * - B12
+     - 32b65e9
+     - ECO cells only in free row stretches (40 um)
+     - sign-off slack, clocks, electrical, power
+     - +0.259
+     - 0
+     - +0.091
+     - 0
+     - 0
+     -
+   * - B13
+     - 1cf6490
+     - ECO buffers and clock copies within 100 um
+     - sign-off slack, clocks, electrical, power
+     - +0.341
+     - 0
+     - +0.048
+     - 0
+     - 0
      -
 
 Records

@@ -243,9 +243,168 @@ through an ``a22oi_1`` of 4.59 ns and a ``buf_2`` of 2.91 ns, on nets that the s
 again; the cause was not found. The ECO stage run again on B9's finished database without the driver
 upsizing (a scratch run, not a commit) sized up nothing and routed 356 nets again, and then stopped
 on one net that still broke an antenna rule after four rounds, before its timing check. No run of release 1.4 reached a layout
-that passes sign-off, so release 1.4 is not released, the views stay those of release 1.3, and main
-holds the flow of B9.
+that passes sign-off, so release 1.4 is not released, and the views stay those of release 1.3.
+
+Runs B10 to B12: causes found in the layout
+-------------------------------------------
+
+The routed databases of B4 and B9 were measured cell by cell before B10.
+
+- **The ECO stage moved cells.** Between B4's finished and ECO databases, 127 cells moved by more
+  than 20 um, up to 452 um. Every data pin over the slew limit in B4's sign-off sits on a net of such
+  a cell: for example, an ``or2_0`` moved 214 um from its register, and its net went from 9 um
+  (global route) to 222 um. A scratch run of B9's ECO stage, with the locations recorded after each
+  step, showed the cause. The routed repair moved 21 cells by more than 5 um. Legalizing the
+  sized-up drivers among locked neighbours moved 55 cells by more than 20 um, up to 1,307 um, and
+  that is B9's setup miss of -5.84 ns.
+- **Gate copies spanned macro rows.** Registers from a region too thin for a copy of their own
+  joined the nearest cluster, and the leaf split did not bound the cluster's span. In B9, copies
+  drove three or four leaves over 600 to 700 um, at 0.47 to 0.74 ns of slew at ss (router's
+  extraction), and one leaf drove a register 430 um away (0.26 ns of clock-pin slew at tt).
+- **The band and the north strip are full.** On B10's placement, cells take 78.8% of the band's
+  rows and 81.2% of the north strip's. After the tree and the repairs they take 86.2% and 91.2%,
+  and the channels 62.0%. The placer raises its density target to 0.79 (GPL-0302), because the
+  channel-mouth blockages leave too little free area for 0.60. No row stretch wide enough for a
+  buffer or a delay cell is left within 40 um of the worst drivers in the north strip, nor within
+  200 um of the reset synchronizer, whose row there is packed from end to end.
+
+Trials at global route, from B9's placement (clock and global-route stages only):
+
+===== ==================================================================== ======== ===========
+Trial Change                                                               Overflow Setup (ns)
+===== ==================================================================== ======== ===========
+(B9)  as B9                                                                0        +0.375
+G1    gate copies by span, pad copies for half the branches (stacked),     371      -0.782
+      far registers to a nearer or new leaf
+G2    pad copies and far registers only                                    774      -0.332
+G3    gate copies by span only (commit b318baa)                            0        +0.429
+G4    far registers only                                                   0        -0.132
+G5    G3, and the legalizer bounded to 60 x 20 um after the repairs        0        +0.438
+G6    G3, pad copies at their branches' centre                             53       -1.354
+G7    G3, pad copies beside the pad chain                                  8,731    -0.430
+===== ==================================================================== ======== ===========
+
+In G5, 198 cells still moved by more than 100 um in the clock stage, against 245 in B9. The bound
+therefore does not hold those moves: they come from the repair after the tree, and G5 was not
+taken. Every form of pad copy at placement crowded the north strip or a channel mouth, so the copy
+was moved to the ECO stage, where nothing else moves.
+
+Trials of placement balance, from B10's netlist (floorplan to global route):
+
+===== ==================================================================== ======== ===========
+Trial Change                                                               Overflow Setup (ns)
+===== ==================================================================== ======== ===========
+(B10) as B10                                                               0        +0.429
+P1    band and north strip held to 60% (partial blockages)                 47,564   -7.362
+P2    held to 50%                                                          40,045   -5.601
+P3    band 70%, north strip 60%                                            51,251   -1.415
+Q1    band-side channel mouths at 60% in place of 30%                      970      +0.481
+Q2    Q1, band-side mouths 100 um deep, outer mouths 40 um                 87       +0.301
+Q3    Q2, band and north strip held to 75%                                 319      -0.052
+===== ==================================================================== ======== ===========
+
+The placer's target rises to 0.99 once the band and the north strip are held down (P1 to P3), so
+every other space overflows. Relaxing the mouths (Q1, Q2) moves the overflow to the mouth of channel
+cd, east of the band. No balance was found that both empties the band and routes. Run B11 (a
+scratch branch from B10's placement, not on main) repaired at global route to the routed repair's
+slew limit of 0.42 ns, so that weak drivers would be sized before routing: its global route
+overflowed by 1,559, and 582 weak drivers read over 0.30 ns on B10's global routes.
+
+ECO stage trials on B9's and B10's routed databases (scratch runs of the stage alone):
+
+===== ===================================================================== =========================
+Run   Stage                                                                 Result
+===== ===================================================================== =========================
+X1    B9's stage, locations recorded after each step                        moves as above
+X2    drivers sized up in place only, where fill and decap give way         0 of 13 fitted; stopped on
+      (commit b318baa)                                                      an antenna net (met3 side
+                                                                            area 825 against 400)
+X3    X2, decap cleared beside a violating net's pins, the net routed       passed: setup +0.222 ns,
+      again from round 2 (723e0db)                                          hold +0.090 ns
+B10   ``make layout`` of b318baa (its ECO stage stopped on an orientation   setup -5.32 ns: 4 of 17
+      check), the ECO stage run again with 723e0db, and ``make layout`` of  fitted in place, and the
+      ca78f3f (no sizing: -5.26 ns)                                         nets of six row neighbours
+                                                                            of the delay cells were
+                                                                            routed again, one of them
+                                                                            from 70 um to 452 um
+                                                                            (an a221oi_1 at 4.58 ns)
+X4    B10's database, cells placed only in free row stretches (6412ee4)     passed: setup +0.241 ns,
+                                                                            hold +0.088 ns; 4 of 17
+                                                                            slow drivers buffered, no
+                                                                            room for the other 13 or
+                                                                            for a clock copy within
+                                                                            40 um
+===== ===================================================================== =========================
+
+At B10's routed stage (router's extraction, ss), 17 outputs read over 0.45 ns, against 25 in B9. No
+gate copy is among them, and the worst clock-pin slew at tt is 0.123 ns (B9: 0.265 ns). Left are
+five data drivers in the north strip at 0.95 to 1.32 ns, and the pad of zone cd at 0.52 ns. One of
+them is an ``inv_6`` whose net of 240 um HPWL was routed over 2,012 um.
+
+Runs B12 and B13
+----------------
+
+Both place every cell that the ECO stage adds in a free row stretch, with no other cell moved. B12
+is ``make layout`` of 32b65e9 (buffers and clock copies within 40 um; the run was started at
+6412ee4, and its ECO stage, the only stage whose script changed in between, read 32b65e9's), B13 of
+1cf6490 (within 100
+um, which found room for six slow drivers and the copies of the pads of zones cd and bc). Each was
+then judged by sign-off's slack, clocks, electrical and power checks
+(``signoff run signoff/nlc.toml --only slack,clocks,electrical,power``).
+
+======================================= ======================== ========================
+Figure (sign-off, func)                 B12                      B13
+======================================= ======================== ========================
+Setup at ss / tt / ff (ns)              +0.259 / +1.544 / +1.857 +0.341 / +1.491 / +1.828
+Hold at ss / tt / ff (ns)               +0.366 / +0.174 / +0.091 +0.342 / +0.122 / +0.048
+``clock_latency_ns`` (goal 3.6)         3.601                    3.510
+Clock report mean at ss / tt / ff (ns)  3.454 / 1.966 / 1.348    3.373 / 1.919 / 1.318
+Worst register from the mean, ss        0.612 (fails 0.384)      0.693 (fails)
+SRAM clock pins from the mean, ss       0.460 (fails 0.384)      0.559 (fails)
+Worst clock-pin slew at tt              119.5 ps                 120.9 ps
+Port skew, capture at ss (at most 0.5)  0.507 (fails)            0.598 (fails)
+Pins over the slew limit at ss          61                       41
+Clock / sequential / combinational (mW) 12.30 / 12.31 / 7.76     12.35 / 12.31 / 7.76
+Total power (mW)                        88.42                    88.48
+Clock buffers 16 / 8 / 4, clock gates   305 / 346 / 554, 396     307 / 346 / 554, 396
+======================================= ======================== ========================
+
+B13's sign-off summary (lines cut at 110 characters; the shift and capture lines repeat func's):
+
+::
+
+    signoff 1.6d: nlc (block, sky130hd); logs in /var/cache/nlc-build/s13/signoff_b13
+    FAIL  electrical   22 of 28 items passed, 118 s
+            fail slew/func/ss_100C_1v60: 41 pins over; worst wire32226/A 1.244 ns (at most 0.5), _39421_/Y 1.242 n
+            fail slew/func/tt_025C_1v80: 15 pins over; worst wire32226/A 0.6654 ns (at most 0.5), _39421_/Y 0.6638
+            fail slew/capture/ss_100C_1v60: 41 pins over; worst wire32226/A 1.244 ns (at most 0.5), _39421_/Y 1.24
+    PASS  slack        72 of 72 items passed, 118 s
+    PASS  power        4 of 4 items passed, 130 s
+    FAIL  clocks       23 of 24 items passed, 194 s
+            fail port_skew/capture/ss_100C_1v60/dsp_clk: 0.59814 ns (at most 0.5), u_notch.g_word[1].known_bits[13
+    figures: power_mw=88.475 period_ns=12.8 setup_slack_ns=0.34058 hold_slack_ns=0.048358
+
+Slack and power pass in both, at every corner and mode. What fails:
+
+- **Slew.** Five drivers in the north strip and the band keep 0.79 to 1.24 ns (``nand2_1``,
+  ``a221oi_1``, ``o21ai``, ``or3_1``, ``o31ai``), with no free stretch for a buffer within 100 um,
+  or with the buffer 100 um away behind the same weak driver. The reset synchronizer's delay cells
+  found room only 200 um away, and the last one drives that wire at 0.88 ns: a miss that the
+  stage itself brings. The end of the spine drives the nine taps of the south strip at 0.52 ns.
+- **Clock balance at ss.** The registers of ``u_notch.g_word[1]`` arrive 0.61 to 0.69 ns after the
+  mean at ss (0.33 to 0.37 ns at tt). Their tap waits behind two balance pads that the placement's
+  estimate asked for, and the gate copy behind it drives its four leaves at 0.37 ns of slew once
+  routed. The SRAM clock pins stand 0.46 to 0.56 ns from the register mean at ss. Both are within
+  the bound at tt and ff; the margin at ss is what the spread scales into.
+
+B13's copies of the two pads cleared the tree's slew misses at ss but made the registers below them
+earlier, so that the mean fell and the spread to the late notch registers grew. The record's next
+steps are a balance of the taps on the routed wires (taking pads out where the registers are late),
+room for the ECO stage's cells in the north strip (the mouths, the band and the north strip
+balanced in placement, which the trials P and Q did not yet find), and the delay cells of the reset
+synchronizer placed before routing.
 
 What was not done: the clean-checkout ``make signoff``, the views and the release run of release
 1.4, the level table of a release 1.4 tree with its power by level (only B3's power by cell kind
-above), and the register power table on the gated RTL. The insertion goal was met by B4 only.
+above), and the register power table on the gated RTL. The insertion goal was met by B4 (3.557 ns)
+and B13 (3.510 ns), on layouts that fail other checks. Main holds the flow of B13.
