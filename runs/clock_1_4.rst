@@ -389,8 +389,10 @@ Slack and power pass in both, at every corner and mode. What fails:
 - **Slew.** Five drivers in the north strip and the band keep 0.79 to 1.24 ns (``nand2_1``,
   ``a221oi_1``, ``o21ai``, ``or3_1``, ``o31ai``), with no free stretch for a buffer within 100 um,
   or with the buffer 100 um away behind the same weak driver. The reset synchronizer's delay cells
-  found room only 200 um away, and the last one drives that wire at 0.88 ns: a miss that the
-  stage itself brings. The end of the spine drives the nine taps of the south strip at 0.52 ns.
+  found room only 170 um away, so the port buffer of ``dsp_rst_n`` (a ``buf_1``) drives 209 um to
+  the first of them and the last one 211 um back to the registers, both at 0.88 ns: a miss that the
+  stage itself brings. A buffer at the end of the chain would mend only the second wire, so it was
+  not run. The end of the spine drives the nine taps of the south strip at 0.52 ns.
 - **Clock balance at ss.** The registers of ``u_notch.g_word[1]`` arrive 0.61 to 0.69 ns after the
   mean at ss (0.33 to 0.37 ns at tt). Their tap waits behind two balance pads that the placement's
   estimate asked for, and the gate copy behind it drives its four leaves at 0.37 ns of slew once

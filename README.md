@@ -102,9 +102,9 @@ Open on main (release 1.4):
 - No routed layout passes sign-off. In the latest runs (B12, B13; the flow
   of main is B13's) slack and power pass, and three things fail:
   - the slew limit, on five weak drivers in the north strip and the band
-    whose nets the router took round (0.79 to 1.24 ns at ss), on the wire from
-    the reset synchronizer's delay cells, which found room only 200 um away
-    (0.88 ns), and on the end of the spine (0.52 ns);
+    whose nets the router took round (0.79 to 1.24 ns at ss), on the wires to and
+    from the reset synchronizer's delay cells, which found room only 170 um
+    away (0.88 ns), and on the end of the spine (0.52 ns);
   - the port skew of capture at ss (0.598 ns against 0.5), from the
     registers of one notch word whose tap waits behind two balance pads that
     the routed wires did not need;
