@@ -455,6 +455,245 @@ puts "eco: [llength $delay_cells] delay cells placed in free row stretches, no o
 # routed repair's cells nor a larger drive fit (run B10: 4 of 17 in place, and legalizing them in run
 # B9 moved cells by up to 1.3 mm). Such a net gets a buffer in the nearest free row stretch beside
 # its driver, which takes over all its loads; no other cell moves
+# dsp_clk balanced again on the routed wires at ss. The taps' balance pads were chosen on the
+# placement's estimate, and one notch word's registers, behind two pads, stood 0.69 ns after the mean
+# at ss once routed, while SRAM clock pins stood up to 0.59 ns before it (run B13): a late tap loses
+# pads, and an early SRAM pin's driver gets clkbuf_4 pads in the nearest free row stretch
+proc clock_tap_of {iterm} {
+    set net [$iterm getNet]
+    for {set level 0} {$level < 10 && $net ne "NULL"} {incr level} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set name [$driver getName]
+        if {[string match clock_tap_* $name] && ![string match *_pad_* $name]} {
+            return $driver
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+proc set_kept {inst kept} {
+    $inst setDoNotTouch $kept
+}
+hook_extract_routed $::flow_dir/extraction.rules
+set arrivals {}
+set tap_arrivals [dict create]
+foreach pin [all_registers -clock dsp_clk -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] is_macro]} {
+        continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || $late > 1e10} {
+        continue
+    }
+    lappend arrivals $late
+    set tap [clock_tap_of [sta::sta_to_db_pin $pin]]
+    if {$tap ne ""} {
+        dict lappend tap_arrivals [$tap getName] $late
+    }
+}
+set clock_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set pads_removed 0
+dict for {tap_name tap_late} $tap_arrivals {
+    set tap [$block findInst $tap_name]
+    set late [expr {([tcl::mathop::+ {*}$tap_late] / [llength $tap_late] - $clock_mean) / $clock_late_derate}]
+    set pads 0
+    while {[$block findInst ${tap_name}_pad_[expr {$pads + 1}]] ne "NULL"} {
+        incr pads
+    }
+    set remove [expr {min($pads, int(floor($late / $eco_balance_pad_delay + 0.5)))}]
+    if {$late < $eco_balance_late || $remove < 1} {
+        continue
+    }
+    for {set k 0} {$k < $remove} {incr k} {
+        set pad [$block findInst ${tap_name}_pad_[expr {$pads - $k}]]
+        set pad_input [[$pad findITerm A] getNet]
+        set pad_output [[$pad findITerm X] getNet]
+        set kept [$tap isDoNotTouch]
+        set_kept $tap 0
+        set_kept $pad 0
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $pad_input
+        odb::dbInst_destroy $pad
+        if {[llength [$pad_output getITerms]] == 0} {
+            odb::dbNet_destroy $pad_output
+        }
+        set_kept $tap $kept
+        dict set touched_nets [$pad_input getName] $pad_input
+        incr pads_removed
+    }
+    puts [format "eco: %s's registers stand %.3f ns after the mean at ss, so it loses %d of its %d pads" $tap_name $late $remove $pads]
+}
+set pad_master [[ord::get_db] findMaster $clock_balance_pad]
+set pads_added 0
+foreach pin [concat [get_pins -quiet -hierarchical */clk0] [get_pins -quiet -hierarchical */clk1]] {
+    set early [expr {($clock_mean - [get_property $pin arrival_max_rise]) / $clock_late_derate}]
+    set count [expr {int(floor($early / $eco_balance_pad_delay + 0.5))}]
+    if {$early < $eco_balance_late || $count < 1} {
+        continue
+    }
+    # the SRAM pin's leaf, and the driver in front of it
+    set leaf_net [[sta::sta_to_db_pin $pin] getNet]
+    set leaf ""
+    foreach candidate [$leaf_net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set leaf [$candidate getInst]
+        }
+    }
+    set driver ""
+    foreach candidate [[[$leaf findITerm A] getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+        }
+    }
+    if {$driver eq "" || ![string match clock_driver_sram_* [$driver getName]]} {
+        puts "eco: [get_full_name $pin] has no SRAM clock driver of its own, left as it is"
+        continue
+    }
+    set box [$driver getBBox]
+    set placed 0
+    for {set k 1} {$k <= $count} {incr k} {
+        set site [free_site [$box xMin] [$box yMin] [$pad_master getWidth] [dbu $eco_buffer_reach]]
+        if {$site eq ""} {
+            break
+        }
+        lassign $site site_x site_y
+        foreach other [$block getInsts] {
+            if {![regexp {__(fill|decap)_} [[$other getMaster] getName]]} {
+                continue
+            }
+            set other_box [$other getBBox]
+            if {[$other_box xMax] > $site_x && [$other_box xMin] < $site_x + [$pad_master getWidth]
+                    && [$other_box yMin] < $site_y + [$pad_master getHeight] && [$other_box yMax] > $site_y} {
+                odb::dbInst_destroy $other
+            }
+        }
+        set pad [odb::dbInst_create $block $pad_master "[$driver getName]_pad_$k"]
+        set pad_net [odb::dbNet_create $block "clknet_[$driver getName]_pad_$k"]
+        $pad_net setSigType CLOCK
+        set input_net [[$driver findITerm A] getNet]
+        set kept [$driver isDoNotTouch]
+        set_kept $driver 0
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $pad_net
+        set_kept $driver $kept
+        [$pad findITerm A] connect $input_net
+        [$pad findITerm X] connect $pad_net
+        foreach row [$block getRows] {
+            if {[[$row getBBox] yMin] == $site_y} {
+                $pad setOrient [$row getOrient]
+                break
+            }
+        }
+        $pad setLocation $site_x $site_y
+        $pad setPlacementStatus PLACED
+        dict set touched_nets [$input_net getName] $input_net
+        dict set touched_nets [$pad_net getName] $pad_net
+        incr placed
+        incr pads_added
+    }
+    puts [format "eco: %s stands %.3f ns before the mean at ss, and its driver gets %d of %d pads" [get_full_name $pin] $early $placed $count]
+}
+# a gate or driver whose registers stand well before the mean, behind light leaves, gets pads in front
+# of its clock input in the same way (run B13: a driver of one leaf and three registers, 0.53 ns early
+# at ss once its tap's pads had gone)
+set head_arrivals [dict create]
+foreach pin [all_registers -clock dsp_clk -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] is_macro]} {
+        continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || $late > 1e10} {
+        continue
+    }
+    set leaf_net [[sta::sta_to_db_pin $pin] getNet]
+    set head ""
+    foreach candidate [$leaf_net getITerms] {
+        if {[$candidate isOutputSignal] && [string match clock_leaf_* [[$candidate getInst] getName]]} {
+            set input_net [[[$candidate getInst] findITerm A] getNet]
+            foreach upper [$input_net getITerms] {
+                if {[$upper isOutputSignal]} {
+                    set head [$upper getInst]
+                }
+            }
+        }
+    }
+    if {$head ne ""} {
+        dict lappend head_arrivals [$head getName] $late
+    }
+}
+dict for {head_name head_late} $head_arrivals {
+    set head [$block findInst $head_name]
+    set early [expr {($clock_mean - [tcl::mathop::+ {*}$head_late] / [llength $head_late]) / $clock_late_derate}]
+    set count [expr {int(floor($early / $eco_balance_pad_delay + 0.5))}]
+    if {$early < $eco_balance_early_head || $count < 1} {
+        continue
+    }
+    set input_pin [expr {[$head findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    set box [$head getBBox]
+    set placed 0
+    for {set k 1} {$k <= $count} {incr k} {
+        set site [free_site [$box xMin] [$box yMin] [$pad_master getWidth] [dbu $eco_buffer_reach]]
+        if {$site eq ""} {
+            break
+        }
+        lassign $site site_x site_y
+        foreach other [$block getInsts] {
+            if {![regexp {__(fill|decap)_} [[$other getMaster] getName]]} {
+                continue
+            }
+            set other_box [$other getBBox]
+            if {[$other_box xMax] > $site_x && [$other_box xMin] < $site_x + [$pad_master getWidth]
+                    && [$other_box yMin] < $site_y + [$pad_master getHeight] && [$other_box yMax] > $site_y} {
+                odb::dbInst_destroy $other
+            }
+        }
+        set pad [odb::dbInst_create $block $pad_master "${head_name}_balance_pad_$k"]
+        set pad_net [odb::dbNet_create $block "clknet_${head_name}_balance_pad_$k"]
+        $pad_net setSigType CLOCK
+        set input_net [[$head findITerm $input_pin] getNet]
+        set kept [$head isDoNotTouch]
+        set_kept $head 0
+        [$head findITerm $input_pin] disconnect
+        [$head findITerm $input_pin] connect $pad_net
+        set_kept $head $kept
+        [$pad findITerm A] connect $input_net
+        [$pad findITerm X] connect $pad_net
+        foreach row [$block getRows] {
+            if {[[$row getBBox] yMin] == $site_y} {
+                $pad setOrient [$row getOrient]
+                break
+            }
+        }
+        $pad setLocation $site_x $site_y
+        $pad setPlacementStatus PLACED
+        dict set touched_nets [$input_net getName] $input_net
+        dict set touched_nets [$pad_net getName] $pad_net
+        incr placed
+        incr pads_added
+    }
+    puts [format "eco: %s's registers stand %.3f ns before the mean at ss, and it gets %d of %d pads" $head_name $early $placed $count]
+}
+if {$pads_removed + $pads_added > 0} {
+    check_placement
+    filler_placement $fill_cells
+}
+puts "eco: $pads_removed balance pads taken out, $pads_added put in"
+
 # a buffer of the distribution's upper levels whose wire runs across a whole space (a pad driving the
 # branch buffers of the band and both channel halves) reads over the slew limit once routed (run B10:
 # 0.52 ns on 1.3 mm of wire). A copy of it in the nearest free row stretch, on the same input, takes

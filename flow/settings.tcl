@@ -143,6 +143,12 @@ set eco_buffer_reach 100.0
 # an upper buffer of dsp_clk slower than this at ss on the router's extraction gets a copy for half
 # its loads, since sign-off's extraction reads about 5% more against the limit of 0.5 ns
 set eco_clock_split_slew 0.45
+# registers of a tap, or an SRAM clock pin, this far from the register mean at ss on the routed wires
+# lose or gain balance pads of about this delay each at ss (runs B12, B13)
+set eco_balance_late 0.2
+set eco_balance_pad_delay 0.27
+# a gate or driver whose registers stand this far before the mean gets pads too
+set eco_balance_early_head 0.3
 # in capture the synchronizer's two registers, late on the tree, missed removal from dsp_rst_n by
 # 1.07 ns at ss; two delay cells give them about 1.9 ns more at ss and 0.7 ns at ff
 set reset_sync_delay_cells {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd3_1}
