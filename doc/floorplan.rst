@@ -257,7 +257,11 @@ nets are buffered (``repair_design``) before the timing repair after the clock s
 The upper levels (spine, pads, branches and taps) are kept from resizing. After routing, the ECO
 stage gives an upper buffer that reads over 0.45 ns of slew at ss a copy on the same input for the
 half of its loads further away, in the nearest free row stretch within 100 um, where one is free
-(runs B12 and B13, ``runs/clock_1_4.rst``).
+(runs B12 and B13, ``runs/clock_1_4.rst``). The same stage balances the distribution again on the
+routed wires at ss: a tap whose registers stand more than 0.2 ns after the register mean loses
+balance pads (about 0.27 ns each at ss), and an SRAM clock pin more than 0.2 ns before the mean, or a
+gate or driver whose registers stand more than 0.3 ns before it, gets ``clkbuf_4`` pads in front of
+it in a free row stretch (run B14).
 ``hclk`` keeps the tree builder's tree.
 
 Expected insertion delay

@@ -23,7 +23,7 @@ own slack of the timing checks over all three modes (``capture``). The runs
 E1 to E12 of the release 1.3 ECO started from the routed database of S9, and
 E13 to E29 from the same database rebuilt by ``make layout``; all are listed
 in ``eco_align``, with the stage's own timing on the router's
-extraction. E29 is release 1.3. B0 to B13 are the runs of release 1.4 (B11, a trial that
+extraction. E29 is release 1.3. B0 to B14 are the runs of release 1.4 (B11, a trial that
 stopped at global route, is described in ``clock_1_4`` only)
 (``clock_1_4``); their WNS and hold are sign-off's where it ran and the
 router's at the stage reached otherwise.
@@ -710,6 +710,16 @@ router's at the stage reached otherwise.
      - +0.341
      - 0
      - +0.048
+     - 0
+     - 0
+     -
+   * - B14
+     - db7646e
+     - dsp_clk balanced again on the routed wires in the ECO stage
+     - sign-off slack, clocks, electrical, power
+     - +0.208
+     - 0
+     - +0.043
      - 0
      - 0
      -

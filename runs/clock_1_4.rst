@@ -341,33 +341,34 @@ gate copy is among them, and the worst clock-pin slew at tt is 0.123 ns (B9: 0.2
 five data drivers in the north strip at 0.95 to 1.32 ns, and the pad of zone cd at 0.52 ns. One of
 them is an ``inv_6`` whose net of 240 um HPWL was routed over 2,012 um.
 
-Runs B12 and B13
-----------------
+Runs B12 to B14
+---------------
 
 Both place every cell that the ECO stage adds in a free row stretch, with no other cell moved. B12
 is ``make layout`` of 32b65e9 (buffers and clock copies within 40 um; the run was started at
 6412ee4, and its ECO stage, the only stage whose script changed in between, read 32b65e9's), B13 of
 1cf6490 (within 100
-um, which found room for six slow drivers and the copies of the pads of zones cd and bc). Each was
-then judged by sign-off's slack, clocks, electrical and power checks
+um, which found room for six slow drivers and the copies of the pads of zones cd and bc), and B14 of
+db7646e (B13 with the distribution balanced again on the routed wires at ss, below). Each was then
+judged by sign-off's slack, clocks, electrical and power checks
 (``signoff run signoff/nlc.toml --only slack,clocks,electrical,power``).
 
-======================================= ======================== ========================
-Figure (sign-off, func)                 B12                      B13
-======================================= ======================== ========================
-Setup at ss / tt / ff (ns)              +0.259 / +1.544 / +1.857 +0.341 / +1.491 / +1.828
-Hold at ss / tt / ff (ns)               +0.366 / +0.174 / +0.091 +0.342 / +0.122 / +0.048
-``clock_latency_ns`` (goal 3.6)         3.601                    3.510
-Clock report mean at ss / tt / ff (ns)  3.454 / 1.966 / 1.348    3.373 / 1.919 / 1.318
-Worst register from the mean, ss        0.612 (fails 0.384)      0.693 (fails)
-SRAM clock pins from the mean, ss       0.460 (fails 0.384)      0.559 (fails)
-Worst clock-pin slew at tt              119.5 ps                 120.9 ps
-Port skew, capture at ss (at most 0.5)  0.507 (fails)            0.598 (fails)
-Pins over the slew limit at ss          61                       41
-Clock / sequential / combinational (mW) 12.30 / 12.31 / 7.76     12.35 / 12.31 / 7.76
-Total power (mW)                        88.42                    88.48
-Clock buffers 16 / 8 / 4, clock gates   305 / 346 / 554, 396     307 / 346 / 554, 396
-======================================= ======================== ========================
+======================================= ======================== ======================== ========================
+Figure (sign-off, func)                 B12                      B13                      B14
+======================================= ======================== ======================== ========================
+Setup at ss / tt / ff (ns)              +0.259 / +1.544 / +1.857 +0.341 / +1.491 / +1.828 +0.208 / +1.488 / +1.834
+Hold at ss / tt / ff (ns)               +0.366 / +0.174 / +0.091 +0.342 / +0.122 / +0.048 +0.336 / +0.114 / +0.043
+``clock_latency_ns`` (goal 3.6)         3.601                    3.510                    3.502
+Clock report mean at ss / tt / ff (ns)  3.454 / 1.966 / 1.348    3.373 / 1.919 / 1.318    3.366 / 1.916 / 1.316
+Worst register from the mean, ss        0.612 (fails 0.384)      0.693 (fails)            0.492 (fails)
+SRAM clock pins from the mean, ss       0.460 (fails 0.384)      0.559 (fails)            0.306
+Worst clock-pin slew at tt              119.5 ps                 120.9 ps                 120.9 ps
+Sign-off's clocks check                 fails port skew 0.507    fails port skew 0.598    passes, 24 of 24
+Pins over the slew limit at ss          61                       41                       41
+Clock / sequential / combinational (mW) 12.30 / 12.31 / 7.76     12.35 / 12.31 / 7.76     12.47 / 12.31 / 7.76
+Total power (mW)                        88.42                    88.48                    88.59
+Clock buffers 16 / 8 / 4, clock gates   305 / 346 / 554, 396     307 / 346 / 554, 396     307 / 346 / 579, 396
+======================================= ======================== ======================== ========================
 
 B13's sign-off summary (lines cut at 110 characters; the shift and capture lines repeat func's):
 
@@ -384,7 +385,20 @@ B13's sign-off summary (lines cut at 110 characters; the shift and capture lines
             fail port_skew/capture/ss_100C_1v60/dsp_clk: 0.59814 ns (at most 0.5), u_notch.g_word[1].known_bits[13
     figures: power_mw=88.475 period_ns=12.8 setup_slack_ns=0.34058 hold_slack_ns=0.048358
 
-Slack and power pass in both, at every corner and mode. What fails:
+B14's sign-off summary, the same way:
+
+::
+
+    FAIL  electrical   22 of 28 items passed, 89 s
+            fail slew/func/ss_100C_1v60: 41 pins over; worst wire32226/A 1.243 ns (at most 0.5), _39421_/Y 1.242 n
+            fail slew/func/tt_025C_1v80: 17 pins over; worst wire32226/A 0.6653 ns (at most 0.5), _39421_/Y 0.6637
+    PASS  slack        72 of 72 items passed, 89 s
+    PASS  power        4 of 4 items passed, 132 s
+    PASS  clocks       24 of 24 items passed, 177 s
+    figures: power_mw=88.594 period_ns=12.8 setup_slack_ns=0.20766 hold_slack_ns=0.042989
+
+Slack and power pass in all three, at every corner and mode, and B14 passes sign-off's clocks check
+too. What fails in B12 and B13:
 
 - **Slew.** Five drivers in the north strip and the band keep 0.79 to 1.24 ns (``nand2_1``,
   ``a221oi_1``, ``o21ai``, ``or3_1``, ``o31ai``), with no free stretch for a buffer within 100 um,
@@ -400,13 +414,23 @@ Slack and power pass in both, at every corner and mode. What fails:
   the bound at tt and ff; the margin at ss is what the spread scales into.
 
 B13's copies of the two pads cleared the tree's slew misses at ss but made the registers below them
-earlier, so that the mean fell and the spread to the late notch registers grew. The record's next
-steps are a balance of the taps on the routed wires (taking pads out where the registers are late),
-room for the ECO stage's cells in the north strip (the mouths, the band and the north strip
-balanced in placement, which the trials P and Q did not yet find), and the delay cells of the reset
-synchronizer placed before routing.
+earlier, so that the mean fell and the spread to the late notch registers grew.
+
+B14 balances the distribution again on the routed wires at ss, in the ECO stage. Six taps whose
+registers stood 0.21 to 0.33 ns after the register mean lost one of their two balance pads, and six
+SRAM clock pins and 23 gates or drivers whose registers stood 0.25 to 0.46 ns before it got 31 pads
+in front of them, in free row stretches (one SRAM pin found no room). Sign-off's clocks check then
+passes, with the capture port skew within its bound, and the SRAM clock pins come within 0.306 ns of
+the mean at ss. The project's clock report still fails at ss: ``u_adapter.write_data[15]``, a late
+register, stands 0.492 ns after the mean (0.285 ns at tt, and within the bound at ff). The pads cost
+0.12 mW of clock power and 0.13 ns of setup at ss; hold at ff fell from +0.048 to +0.043 ns.
+
+The record's next steps are room for the ECO stage's cells in the north strip (the mouths, the band
+and the north strip balanced in placement, which the trials P and Q did not yet find), the delay
+cells of the reset synchronizer placed before routing, and a balance of single late registers such
+as ``u_adapter.write_data[15]`` at ss.
 
 What was not done: the clean-checkout ``make signoff``, the views and the release run of release
 1.4, the level table of a release 1.4 tree with its power by level (only B3's power by cell kind
-above), and the register power table on the gated RTL. The insertion goal was met by B4 (3.557 ns)
-and B13 (3.510 ns), on layouts that fail other checks. Main holds the flow of B13.
+above), and the register power table on the gated RTL. The insertion goal was met by B4 (3.557 ns),
+B13 (3.510 ns) and B14 (3.502 ns), on layouts that fail other checks. Main holds the flow of B14.
