@@ -98,7 +98,7 @@ finish: $(FLOW_DIR)/8_finish.odb
 
 # cell swaps on the routed database, with only the nets on them routed again
 $(FLOW_DIR)/9_eco.sha: $(LAYOUT_COMMON) $(ROUTE_COMMON) $(FLOW_DIR)/8_finish.odb
-$(eval $(call layout_stage,9_eco,$(FLOW_DIR)/8_finish.odb flow/eco.tcl flow/port_buffers.tcl $(ROUTE_COMMON),flow/eco.tcl))
+$(eval $(call layout_stage,9_eco,$(FLOW_DIR)/8_finish.odb flow/eco.tcl flow/port_buffers.tcl flow/net_drivers.tcl $(ROUTE_COMMON),flow/eco.tcl))
 
 eco: $(FLOW_DIR)/9_eco.odb
 

@@ -331,7 +331,7 @@ if {$swapped == 0} {
 # only fill and decap cells stand; those give way, and no other cell moves. Legalizing the delay cells
 # among their row neighbours moved six cells in the north strip, whose nets the router then took
 # round by up to 450 um (run B10: an a221oi_1 at 4.58 ns, setup -5.26 ns)
-proc free_site {x y width reach} {
+proc free_site {x y width reach {ignore ""}} {
     set block [ord::get_db_block]
     set best ""
     set best_distance ""
@@ -341,7 +341,7 @@ proc free_site {x y width reach} {
         if {abs([$box yMin] - $y) > $reach + 3000 || [$box xMax] < $x - $reach - 50000 || [$box xMin] > $x + $reach + 50000} {
             continue
         }
-        if {[regexp {__(fill|decap)_} [[$inst getMaster] getName]]} {
+        if {[regexp {__(fill|decap)_} [[$inst getMaster] getName]] || $inst eq $ignore} {
             continue
         }
         dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
@@ -450,254 +450,494 @@ check_placement
 filler_placement $fill_cells
 puts "eco: [llength $delay_cells] delay cells placed in free row stretches, no other cell moved"
 
-# the repair takes back a last round that brings new violations, and can leave a driver over the
-# slew limit, mostly a weak and-or-invert cell with a long wire in the crowded band, where neither the
-# routed repair's cells nor a larger drive fit (run B10: 4 of 17 in place, and legalizing them in run
-# B9 moved cells by up to 1.3 mm). Such a net gets a buffer in the nearest free row stretch beside
-# its driver, which takes over all its loads; no other cell moves
-# dsp_clk balanced again on the routed wires at ss. The taps' balance pads were chosen on the
-# placement's estimate, and one notch word's registers, behind two pads, stood 0.69 ns after the mean
-# at ss once routed, while SRAM clock pins stood up to 0.59 ns before it (run B13): a late tap loses
-# pads, and an early SRAM pin's driver gets clkbuf_4 pads in the nearest free row stretch
-proc clock_tap_of {iterm} {
-    set net [$iterm getNet]
-    for {set level 0} {$level < 10 && $net ne "NULL"} {incr level} {
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
+# a cell goes into a free row stretch: the fill and decap cells under it give way, and it takes the
+# row's orientation
+proc place_at_site {inst site} {
+    set block [ord::get_db_block]
+    lassign $site site_x site_y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    foreach other [$block getInsts] {
+        if {![regexp {__(fill|decap)_} [[$other getMaster] getName]]} {
+            continue
         }
-        if {$driver eq ""} {
-            return ""
+        set box [$other getBBox]
+        if {[$box xMax] > $site_x && [$box xMin] < $site_x + $width && [$box yMin] < $site_y + $height
+                && [$box yMax] > $site_y} {
+            odb::dbInst_destroy $other
         }
-        set name [$driver getName]
-        if {[string match clock_tap_* $name] && ![string match *_pad_* $name]} {
-            return $driver
+    }
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $site_y} {
+            $inst setOrient [$row getOrient]
+            break
         }
-        set input [$driver findITerm A]
-        if {$input eq "NULL"} {
-            set input [$driver findITerm CLK]
+    }
+    $inst setLocation $site_x $site_y
+    $inst setPlacementStatus PLACED
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
         }
-        if {$input eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
     }
     return ""
 }
-proc set_kept {inst kept} {
-    $inst setDoNotTouch $kept
+
+proc clock_input {inst} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+    }
+    return $input
 }
-hook_extract_routed $::flow_dir/extraction.rules
-set arrivals {}
-set tap_arrivals [dict create]
-foreach pin [all_registers -clock dsp_clk -edge_triggered -clock_pins] {
-    if {[get_property [get_property $pin instance] is_macro]} {
-        continue
-    }
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $late] || $late > 1e10} {
-        continue
-    }
-    lappend arrivals $late
-    set tap [clock_tap_of [sta::sta_to_db_pin $pin]]
-    if {$tap ne ""} {
-        dict lappend tap_arrivals [$tap getName] $late
-    }
-}
-set clock_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set pads_removed 0
-dict for {tap_name tap_late} $tap_arrivals {
-    set tap [$block findInst $tap_name]
-    set late [expr {([tcl::mathop::+ {*}$tap_late] / [llength $tap_late] - $clock_mean) / $clock_late_derate}]
-    set pads 0
-    while {[$block findInst ${tap_name}_pad_[expr {$pads + 1}]] ne "NULL"} {
-        incr pads
-    }
-    set remove [expr {min($pads, int(floor($late / $eco_balance_pad_delay + 0.5)))}]
-    if {$late < $eco_balance_late || $remove < 1} {
-        continue
-    }
-    for {set k 0} {$k < $remove} {incr k} {
-        set pad [$block findInst ${tap_name}_pad_[expr {$pads - $k}]]
-        set pad_input [[$pad findITerm A] getNet]
-        set pad_output [[$pad findITerm X] getNet]
-        set kept [$tap isDoNotTouch]
-        set_kept $tap 0
-        set_kept $pad 0
-        [$tap findITerm A] disconnect
-        [$tap findITerm A] connect $pad_input
-        odb::dbInst_destroy $pad
-        if {[llength [$pad_output getITerms]] == 0} {
-            odb::dbNet_destroy $pad_output
-        }
-        set_kept $tap $kept
-        dict set touched_nets [$pad_input getName] $pad_input
-        incr pads_removed
-    }
-    puts [format "eco: %s's registers stand %.3f ns after the mean at ss, so it loses %d of its %d pads" $tap_name $late $remove $pads]
-}
-set pad_master [[ord::get_db] findMaster $clock_balance_pad]
-set pads_added 0
-foreach pin [concat [get_pins -quiet -hierarchical */clk0] [get_pins -quiet -hierarchical */clk1]] {
-    set early [expr {($clock_mean - [get_property $pin arrival_max_rise]) / $clock_late_derate}]
-    set count [expr {int(floor($early / $eco_balance_pad_delay + 0.5))}]
-    if {$early < $eco_balance_late || $count < 1} {
-        continue
-    }
-    # the SRAM pin's leaf, and the driver in front of it
-    set leaf_net [[sta::sta_to_db_pin $pin] getNet]
-    set leaf ""
-    foreach candidate [$leaf_net getITerms] {
-        if {[$candidate isOutputSignal]} {
-            set leaf [$candidate getInst]
+
+proc add_touched {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set ::touched_nets [$net getName] $net
         }
     }
-    set driver ""
-    foreach candidate [[[$leaf findITerm A] getNet] getITerms] {
-        if {[$candidate isOutputSignal]} {
-            set driver [$candidate getInst]
+}
+
+# the next size of a cell's function whose drive brings its slew from the present figure to the
+# target, or the largest there is; sizes are read from the masters' names, _0 being half of _1
+proc larger_size {master_name slew target} {
+    if {![regexp {^(.*)_(\d+)$} $master_name -> base size]} {
+        return ""
+    }
+    set present [expr {$size == 0 ? 0.5 : double($size)}]
+    set wanted [expr {$present * $slew / $target}]
+    set best ""
+    set largest ""
+    foreach candidate {1 2 3 4 6 8 12 16} {
+        if {$candidate <= $present} {
+            continue
+        }
+        set master [[ord::get_db] findMaster ${base}_$candidate]
+        if {$master eq "NULL"} {
+            continue
+        }
+        set largest $master
+        if {$best eq "" && $candidate >= $wanted} {
+            set best $master
         }
     }
-    if {$driver eq "" || ![string match clock_driver_sram_* [$driver getName]]} {
-        puts "eco: [get_full_name $pin] has no SRAM clock driver of its own, left as it is"
-        continue
+    return [expr {$best ne "" ? $best : $largest}]
+}
+
+# room for a wider outline in a cell's own row: its neighbours on one side, up to eco_shift_cells of
+# them, slide along the row into the nearest gaps, so that none moves farther than the growth and no
+# cell changes row. Taps, diodes, fixed cells and cells of more than one row do not move. Returns the
+# cell's new x and the moves {cell x}, or nothing
+proc shift_room {inst width} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    set y [$box yMin]
+    set height [$box dy]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set grow [expr {$width - ($x1 - $x0)}]
+    set row_min ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] == $y && [$row_box xMin] <= $x0 && [$row_box xMax] >= $x1} {
+            set row_min [$row_box xMin]
+            set row_max [$row_box xMax]
+        }
     }
-    set box [$driver getBBox]
-    set placed 0
-    for {set k 1} {$k <= $count} {incr k} {
-        set site [free_site [$box xMin] [$box yMin] [$pad_master getWidth] [dbu $eco_buffer_reach]]
-        if {$site eq ""} {
+    if {$row_min eq ""} {
+        return ""
+    }
+    set span 250000
+    set left {}
+    set right {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box yMin] >= $y + $height || [$other_box yMax] <= $y
+                || [$other_box xMax] < $x0 - $span || [$other_box xMin] > $x1 + $span} {
+            continue
+        }
+        set master [$other getMaster]
+        if {[regexp {__(fill|decap)_} [$master getName]]} {
+            continue
+        }
+        set fixed [expr {[$master isBlock] || [$other getPlacementStatus] ne "PLACED" || [$other_box yMin] != $y
+            || [$other_box dy] != $height || [regexp {__(tapvpwrvgnd|diode)_} [$master getName]]}]
+        set entry [list $other [$other_box xMin] [$other_box xMax] $fixed]
+        if {[$other_box xMin] >= $x1} {
+            lappend right $entry
+        } elseif {[$other_box xMax] <= $x0} {
+            lappend left $entry
+        } else {
+            return ""
+        }
+    }
+    # the neighbours on the right slide right
+    set position [expr {$x0 + $width}]
+    set moves {}
+    set count 0
+    set found 0
+    foreach entry [lsort -integer -index 1 $right] {
+        lassign $entry other other_min other_max fixed
+        if {$other_min >= $position} {
+            set found 1
             break
         }
-        lassign $site site_x site_y
-        foreach other [$block getInsts] {
-            if {![regexp {__(fill|decap)_} [[$other getMaster] getName]]} {
+        if {$fixed || [incr count] > $::eco_shift_cells} {
+            set found -1
+            break
+        }
+        lappend moves [list $other $position]
+        set position [expr {$position + $other_max - $other_min}]
+    }
+    # rows end short of the macros' halos, so the last cell must stay inside the row
+    if {$found >= 0 && $position <= $row_max} {
+        return [list $x0 $moves]
+    }
+    # else the neighbours on the left slide left, and the cell keeps its right edge
+    set position [expr {$x1 - $width}]
+    set moves {}
+    set count 0
+    foreach entry [lsort -integer -decreasing -index 2 $left] {
+        lassign $entry other other_min other_max fixed
+        if {$other_max <= $position} {
+            break
+        }
+        if {$fixed || [incr count] > $::eco_shift_cells} {
+            return ""
+        }
+        set position [expr {$position - ($other_max - $other_min)}]
+        lappend moves [list $other $position]
+    }
+    if {$position >= $row_min} {
+        return [list [expr {$x1 - $width}] $moves]
+    }
+    return ""
+}
+
+# the next smaller size of a cell's function, by the masters' names, or nothing; never a size 0,
+# since and2_0's implant breaks npc.2 beside some neighbours (the swaps above)
+proc smaller_size {master_name} {
+    if {![regexp {^(.*)_(\d+)$} $master_name -> base size]} {
+        return ""
+    }
+    foreach candidate {12 8 6 4 3 2 1} {
+        if {$candidate >= $size} {
+            continue
+        }
+        set master [[ord::get_db] findMaster ${base}_$candidate]
+        if {$master ne "NULL"} {
+            return $master
+        }
+    }
+    return ""
+}
+
+# a logic cell that may take a smaller size to make room: no register, clock cell, delay cell or
+# cell that the ECO stage or the distribution placed, and nothing kept from edits
+proc downsizable {inst} {
+    set master_name [[$inst getMaster] getName]
+    expr {![$inst isDoNotTouch] && ![dict exists $::clock_network [$inst getName]]
+        && ![regexp {__(s?e?df|sdlclkp|dly|conb|tapvpwrvgnd|diode|fill|decap)} $master_name]
+        && ![regexp {^(eco_|clock_|clone_|reset_sync|input|output)} [$inst getName]]}
+}
+
+# a trial of the smaller size on the extracted wires: kept when each output stays under
+# eco_downsize_slew and over eco_downsize_setup of setup slack, else undone
+proc try_smaller {inst smaller} {
+    set old_master [$inst getMaster]
+    if {![$inst swapMaster $smaller]} {
+        return 0
+    }
+    foreach pin [get_pins -of_objects [get_cells [get_full_name [get_cells [$inst getName]]]] -filter "direction==output"] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set slack [get_property $pin slack_max]
+        if {$slew > $::eco_downsize_slew || ([string is double -strict $slack] && $slack < $::eco_downsize_setup)} {
+            $inst swapMaster $old_master
+            return 0
+        }
+    }
+    return 1
+}
+
+# room for a cell of the given width within reach of a point, where no row stretch is free (run X6:
+# four slow drivers in the north strip with no gap between the taps on either side of them): among
+# the row segments between fixed cells (taps, macros) within reach, nearest first, one whose gaps,
+# with the savings of its logic cells taking their next smaller size, hold the width. Those cells
+# are downsized one by one while each output stays under eco_downsize_slew and over
+# eco_downsize_setup, a trial that fails being undone, and the cells at the segment's end nearer the
+# point slide along the row to open the gap there. The cell given as exclude (the one that moves
+# into the gap) counts as room. Returns the site, or nothing with every trial undone
+proc room_in_segments {x y width reach exclude} {
+    set block [ord::get_db_block]
+    set reach_dbu [dbu $reach]
+    set height [[$exclude getMaster] getHeight]
+    set rows {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {abs([$row_box yMin] - $y) <= $reach_dbu && [$row_box xMax] > $x - $reach_dbu - 60000 && [$row_box xMin] < $x + $reach_dbu + 60000} {
+            lappend rows [list [$row_box yMin] [$row_box xMin] [$row_box xMax]]
+        }
+    }
+    # the cells of those rows near the point, by row
+    set by_row [dict create]
+    foreach other [$block getInsts] {
+        set box [$other getBBox]
+        if {[$box yMax] <= $y - $reach_dbu || [$box yMin] >= $y + $reach_dbu + $height
+                || [$box xMax] < $x - $reach_dbu - 60000 || [$box xMin] > $x + $reach_dbu + 60000 || $other eq $exclude} {
+            continue
+        }
+        set master_name [[$other getMaster] getName]
+        if {[regexp {__(fill|decap)_} $master_name]} {
+            continue
+        }
+        foreach row $rows {
+            lassign $row row_y row_min row_max
+            if {[$box yMin] < $row_y + $height && [$box yMax] > $row_y} {
+                dict lappend by_row $row_y $other
+            }
+        }
+    }
+    # segments between fixed cells, with their free width and the savings that downsizing could give
+    set segments {}
+    foreach row $rows {
+        lassign $row row_y row_min row_max
+        set cells [expr {[dict exists $by_row $row_y] ? [dict get $by_row $row_y] : {}}]
+        set fixed_spans {}
+        set movable {}
+        foreach other $cells {
+            set box [$other getBBox]
+            set master_name [[$other getMaster] getName]
+            if {[[$other getMaster] isBlock] || [$other getPlacementStatus] ne "PLACED" || [$box yMin] != $row_y
+                    || [$box dy] != $height || [regexp {__(tapvpwrvgnd|diode)_} $master_name]} {
+                lappend fixed_spans [list [$box xMin] [$box xMax]]
+            } else {
+                lappend movable $other
+            }
+        }
+        set start $row_min
+        foreach span [concat [lsort -integer -index 0 $fixed_spans] [list [list $row_max $row_max]]] {
+            lassign $span span_min span_max
+            set segment_min [expr {max($start, $row_min)}]
+            set segment_max [expr {min($span_min, $row_max)}]
+            set start [expr {max($start, $span_max)}]
+            if {$segment_max - $segment_min < $width} {
                 continue
             }
-            set other_box [$other getBBox]
-            if {[$other_box xMax] > $site_x && [$other_box xMin] < $site_x + [$pad_master getWidth]
-                    && [$other_box yMin] < $site_y + [$pad_master getHeight] && [$other_box yMax] > $site_y} {
-                odb::dbInst_destroy $other
+            set near_x [expr {max($segment_min, min($x, $segment_max))}]
+            set distance [expr {abs($near_x - $x) + abs($row_y - $y)}]
+            if {$distance > $reach_dbu} {
+                continue
             }
-        }
-        set pad [odb::dbInst_create $block $pad_master "[$driver getName]_pad_$k"]
-        set pad_net [odb::dbNet_create $block "clknet_[$driver getName]_pad_$k"]
-        $pad_net setSigType CLOCK
-        set input_net [[$driver findITerm A] getNet]
-        set kept [$driver isDoNotTouch]
-        set_kept $driver 0
-        [$driver findITerm A] disconnect
-        [$driver findITerm A] connect $pad_net
-        set_kept $driver $kept
-        [$pad findITerm A] connect $input_net
-        [$pad findITerm X] connect $pad_net
-        foreach row [$block getRows] {
-            if {[[$row getBBox] yMin] == $site_y} {
-                $pad setOrient [$row getOrient]
-                break
-            }
-        }
-        $pad setLocation $site_x $site_y
-        $pad setPlacementStatus PLACED
-        dict set touched_nets [$input_net getName] $input_net
-        dict set touched_nets [$pad_net getName] $pad_net
-        incr placed
-        incr pads_added
-    }
-    puts [format "eco: %s stands %.3f ns before the mean at ss, and its driver gets %d of %d pads" [get_full_name $pin] $early $placed $count]
-}
-# a gate or driver whose registers stand well before the mean, behind light leaves, gets pads in front
-# of its clock input in the same way (run B13: a driver of one leaf and three registers, 0.53 ns early
-# at ss once its tap's pads had gone)
-set head_arrivals [dict create]
-foreach pin [all_registers -clock dsp_clk -edge_triggered -clock_pins] {
-    if {[get_property [get_property $pin instance] is_macro]} {
-        continue
-    }
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $late] || $late > 1e10} {
-        continue
-    }
-    set leaf_net [[sta::sta_to_db_pin $pin] getNet]
-    set head ""
-    foreach candidate [$leaf_net getITerms] {
-        if {[$candidate isOutputSignal] && [string match clock_leaf_* [[$candidate getInst] getName]]} {
-            set input_net [[[$candidate getInst] findITerm A] getNet]
-            foreach upper [$input_net getITerms] {
-                if {[$upper isOutputSignal]} {
-                    set head [$upper getInst]
+            set inside {}
+            set used 0
+            set savings 0
+            foreach other $movable {
+                set box [$other getBBox]
+                if {[$box xMin] >= $segment_min && [$box xMax] <= $segment_max} {
+                    lappend inside $other
+                    incr used [$box dx]
+                    set smaller [smaller_size [[$other getMaster] getName]]
+                    if {$smaller ne "" && [downsizable $other]} {
+                        incr savings [expr {max(0, [[$other getMaster] getWidth] - [$smaller getWidth])}]
+                    }
                 }
             }
+            set free [expr {$segment_max - $segment_min - $used}]
+            if {$free + $savings >= $width} {
+                lappend segments [list $distance $row_y $segment_min $segment_max $free $inside]
+            }
         }
     }
-    if {$head ne ""} {
-        dict lappend head_arrivals [$head getName] $late
-    }
-}
-dict for {head_name head_late} $head_arrivals {
-    set head [$block findInst $head_name]
-    set early [expr {($clock_mean - [tcl::mathop::+ {*}$head_late] / [llength $head_late]) / $clock_late_derate}]
-    set count [expr {int(floor($early / $eco_balance_pad_delay + 0.5))}]
-    if {$early < $eco_balance_early_head || $count < 1} {
-        continue
-    }
-    set input_pin [expr {[$head findITerm CLK] ne "NULL" ? "CLK" : "A"}]
-    set box [$head getBBox]
-    set placed 0
-    for {set k 1} {$k <= $count} {incr k} {
-        set site [free_site [$box xMin] [$box yMin] [$pad_master getWidth] [dbu $eco_buffer_reach]]
-        if {$site eq ""} {
-            break
-        }
-        lassign $site site_x site_y
-        foreach other [$block getInsts] {
-            if {![regexp {__(fill|decap)_} [[$other getMaster] getName]]} {
+    foreach segment [lsort -integer -index 0 $segments] {
+        lassign $segment distance row_y segment_min segment_max free inside
+        set shrunk {}
+        if {$free < $width} {
+            # nearest to the point first
+            set trial {}
+            foreach other $inside {
+                set box [$other getBBox]
+                lappend trial [list $other [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x)}]]
+            }
+            foreach entry [lsort -integer -index 1 $trial] {
+                set other [lindex $entry 0]
+                set old_master [$other getMaster]
+                set smaller [smaller_size [$old_master getName]]
+                if {$smaller eq "" || ![downsizable $other] || [$smaller getWidth] >= [$old_master getWidth]} {
+                    continue
+                }
+                if {![try_smaller $other $smaller]} {
+                    continue
+                }
+                lappend shrunk [list $other $old_master]
+                set free [expr {$free + [$old_master getWidth] - [$smaller getWidth]}]
+                if {$free >= $width} {
+                    break
+                }
+            }
+            if {$free < $width} {
+                foreach done $shrunk {
+                    lassign $done cell master
+                    $cell swapMaster $master
+                }
                 continue
             }
-            set other_box [$other getBBox]
-            if {[$other_box xMax] > $site_x && [$other_box xMin] < $site_x + [$pad_master getWidth]
-                    && [$other_box yMin] < $site_y + [$pad_master getHeight] && [$other_box yMax] > $site_y} {
-                odb::dbInst_destroy $other
+        }
+        # the gap opens at the end of the segment nearer the point; the cells there slide away from it
+        set ordered {}
+        foreach other $inside {
+            lappend ordered [list $other [[$other getBBox] xMin] [[$other getBBox] xMax]]
+        }
+        set moves {}
+        if {$x >= ($segment_min + $segment_max) / 2} {
+            set gap [expr {$segment_max - $width}]
+            set position $gap
+            foreach entry [lsort -integer -decreasing -index 2 $ordered] {
+                lassign $entry other other_min other_max
+                if {$other_max <= $position} {
+                    break
+                }
+                set position [expr {$position - ($other_max - $other_min)}]
+                lappend moves [list $other $position]
+            }
+        } else {
+            set gap $segment_min
+            set position [expr {$segment_min + $width}]
+            foreach entry [lsort -integer -index 1 $ordered] {
+                lassign $entry other other_min other_max
+                if {$other_min >= $position} {
+                    break
+                }
+                lappend moves [list $other $position]
+                set position [expr {$position + $other_max - $other_min}]
             }
         }
-        set pad [odb::dbInst_create $block $pad_master "${head_name}_balance_pad_$k"]
-        set pad_net [odb::dbNet_create $block "clknet_${head_name}_balance_pad_$k"]
-        $pad_net setSigType CLOCK
-        set input_net [[$head findITerm $input_pin] getNet]
-        set kept [$head isDoNotTouch]
-        set_kept $head 0
-        [$head findITerm $input_pin] disconnect
-        [$head findITerm $input_pin] connect $pad_net
-        set_kept $head $kept
-        [$pad findITerm A] connect $input_net
-        [$pad findITerm X] connect $pad_net
-        foreach row [$block getRows] {
-            if {[[$row getBBox] yMin] == $site_y} {
-                $pad setOrient [$row getOrient]
-                break
-            }
+        foreach move $moves {
+            lassign $move other new_x
+            place_at_site $other [list $new_x $row_y]
+            add_touched $other
         }
-        $pad setLocation $site_x $site_y
-        $pad setPlacementStatus PLACED
-        dict set touched_nets [$input_net getName] $input_net
-        dict set touched_nets [$pad_net getName] $pad_net
-        incr placed
-        incr pads_added
+        foreach done $shrunk {
+            lassign $done cell master
+            add_touched $cell
+            puts "eco: [$cell getName] goes from [$master getName] to [[$cell getMaster] getName] to make room for [$exclude getName]"
+        }
+        if {[llength $moves] > 0} {
+            puts "eco: [llength $moves] cells slid along their row to make room for [$exclude getName]"
+        }
+        return [list $gap $row_y]
     }
-    puts [format "eco: %s's registers stand %.3f ns before the mean at ss, and it gets %d of %d pads" $head_name $early $placed $count]
+    return ""
 }
-if {$pads_removed + $pads_added > 0} {
-    check_placement
-    filler_placement $fill_cells
+
+# a cell takes a larger master where the wider outline finds a free row stretch within
+# eco_resize_reach of where it stands, its own place included, or else where its row neighbours can
+# slide aside; no other cell moves
+proc resize_in_room {inst master {allow_downsizing 0}} {
+    set box [$inst getBBox]
+    set site [free_site [$box xMin] [$box yMin] [$master getWidth] [dbu $::eco_resize_reach] $inst]
+    set moves {}
+    if {$site eq ""} {
+        set room [shift_room $inst [$master getWidth]]
+        if {$room ne ""} {
+            lassign $room new_x moves
+            set site [list $new_x [$box yMin]]
+        } elseif {$allow_downsizing} {
+            # the other cells' room is made before the swap, since the trials time the cell as it is
+            set site [room_in_segments [$box xMin] [$box yMin] [$master getWidth] $::eco_move_reach $inst]
+        }
+        if {$site eq ""} {
+            return 0
+        }
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {![$inst swapMaster $master]} {
+        $inst setDoNotTouch $kept
+        return 0
+    }
+    foreach move $moves {
+        lassign $move other x
+        place_at_site $other [list $x [$box yMin]]
+        add_touched $other
+    }
+    place_at_site $inst $site
+    $inst setDoNotTouch $kept
+    add_touched $inst
+    if {[llength $moves] > 0} {
+        puts "eco: [llength $moves] cells beside [$inst getName] slid along their row to make room"
+    }
+    return 1
 }
-puts "eco: $pads_removed balance pads taken out, $pads_added put in"
+
+# the cells on the clock paths of all registers and SRAM clock pins, from the pin up to the root, and
+# among them the buffers that the repairs put there, by the names that the repairs give
+set repair_buffer_names {^(wire|load_slew|rebuffer|max_cap|max_length|split|buffer)[0-9]+$}
+set clock_network [dict create]
+set clock_path_buffers [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set level 0} {$level < 20 && $net ne "NULL"} {incr level} {
+        set driver [net_driver $net]
+        if {$driver eq "" || [dict exists $clock_network [$driver getName]]} {
+            break
+        }
+        dict set clock_network [$driver getName] $driver
+        set master [[$driver getMaster] getName]
+        set input [clock_input $driver]
+        if {[regexp {__(buf|clkbuf)_} $master] && [regexp $::repair_buffer_names [$driver getName]]
+                && $input ne "NULL" && [llength [[$input getNet] getBTerms]] == 0} {
+            dict set clock_path_buffers [$driver getName] $driver
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+}
+
+# the routing stage's repair took two gated clock nets, whose gates' outputs are signal nets to it,
+# for long signal wires and buffered them: on run B14 a buf_6 behind u_adapter's stage gate put its
+# 70 registers 0.48 ns after the mean at ss. Such a buffer is taken out, and its loads go back on
+# the gate's net
+dict for {name buffer} $clock_path_buffers {
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm X] getNet]
+    set loads 0
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] eq $buffer} {
+            continue
+        }
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input_net
+        $load setDoNotTouch $kept
+        incr loads
+    }
+    $input_net setSigType CLOCK
+    odb::dbInst_destroy $buffer
+    dict unset touched_nets [$output_net getName]
+    odb::dbNet_destroy $output_net
+    dict unset clock_network $name
+    dict set touched_nets [$input_net getName] $input_net
+    puts "eco: $name, a buffer on a clock path, taken out, and its $loads loads moved to [$input_net getName]"
+}
 
 # a buffer of the distribution's upper levels whose wire runs across a whole space (a pad driving the
 # branch buffers of the band and both channel halves) reads over the slew limit once routed (run B10:
 # 0.52 ns on 1.3 mm of wire). A copy of it in the nearest free row stretch, on the same input, takes
-# the loads on the far side of the longer axis, so that each drives about half the wire
+# the loads on the far side of the longer axis, so that each drives about half the wire. This comes
+# before the balancing, since a copy makes the registers below it earlier (run B14: 0.2 ns under
+# clock_upper_13, whose copy came after the balancing)
 hook_extract_routed $::flow_dir/extraction.rules
 set split_clock 0
 # the list is taken first, since fill cells that give way are destroyed during the loop
@@ -741,19 +981,16 @@ foreach inst $upper_buffers {
     set box [$inst getBBox]
     set site [free_site [$box xMin] [$box yMin] [[$inst getMaster] getWidth] [dbu $eco_buffer_reach]]
     if {$site eq ""} {
+        # farther off, the copy stands towards the loads that it takes
+        set moved_x [expr {round([tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / double([llength $moved]))}]
+        set moved_y [expr {round([tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / double([llength $moved]))}]
+        set toward_x [expr {round([$box xMin] + ($moved_x - [$box xMin]) * 0.25)}]
+        set toward_y [expr {round([$box yMin] + ($moved_y - [$box yMin]) * 0.25)}]
+        set site [free_site $toward_x $toward_y [[$inst getMaster] getWidth] [dbu $eco_clock_copy_reach]]
+    }
+    if {$site eq ""} {
         puts [format "eco: %s drives %.3f ns of slew and has no free row stretch for a copy" [$inst getName] $slew]
         continue
-    }
-    lassign $site site_x site_y
-    foreach other [$block getInsts] {
-        if {![regexp {__(fill|decap)_} [[$other getMaster] getName]]} {
-            continue
-        }
-        set other_box [$other getBBox]
-        if {[$other_box xMax] > $site_x && [$other_box xMin] < $site_x + [[$inst getMaster] getWidth]
-                && [$other_box yMin] < $site_y + [[$inst getMaster] getHeight] && [$other_box yMax] > $site_y} {
-            odb::dbInst_destroy $other
-        }
     }
     set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
     set copy_net [odb::dbNet_create $block "clknet_[$inst getName]_split"]
@@ -771,110 +1008,567 @@ foreach inst $upper_buffers {
         $iterm connect $copy_net
         $load_inst setDoNotTouch $kept
     }
-    foreach row [$block getRows] {
-        if {[[$row getBBox] yMin] == $site_y} {
-            $copy setOrient [$row getOrient]
-            break
-        }
-    }
-    $copy setLocation $site_x $site_y
-    $copy setPlacementStatus PLACED
+    place_at_site $copy $site
+    $copy setDoNotTouch [$inst isDoNotTouch]
     foreach changed [list $input_net $net $copy_net] {
         dict set touched_nets [$changed getName] $changed
     }
     incr split_clock
-    puts [format "eco: %s drives %.3f ns of slew, and %s beside it takes %d of its %d loads" [$inst getName] $slew \
-        [$copy getName] [llength $moved] [llength $loads]]
+    lassign $site site_x site_y
+    puts [format "eco: %s drives %.3f ns of slew, and %s %.0f um from it takes %d of its %d loads" [$inst getName] $slew \
+        [$copy getName] [expr {(abs($site_x - [$box xMin]) + abs($site_y - [$box yMin])) / 1000.0}] [llength $moved] [llength $loads]]
 }
-if {$split_clock > 0} {
-    check_placement
-    filler_placement $fill_cells
+check_placement
+filler_placement $fill_cells
+puts "eco: $swapped instances swapped, [dict size $clock_path_buffers] clock path buffers taken out, $split_clock upper clock buffers copied, [dict size $touched_nets] nets to route again"
+route_touched $touched_nets
+set touched_nets [dict create]
+
+# dsp_clk balanced again on the routed wires at ss. The taps' balance pads were chosen on the
+# placement's estimate, and one notch word's registers, behind two pads, stood 0.69 ns after the mean
+# at ss once routed, while SRAM clock pins stood up to 0.59 ns before it (run B13): a late tap loses
+# pads or, with none left, takes the next larger buffer; a late leaf takes the next larger buffer;
+# an early SRAM pin's driver, and a gate or driver whose registers stand early, get clkbuf_4 pads in
+# the nearest free row stretch. The rounds are routed and extracted in turn
+proc clock_tap_of {iterm} {
+    set net [$iterm getNet]
+    for {set level 0} {$level < 10 && $net ne "NULL"} {incr level} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set name [$driver getName]
+        if {[string match clock_tap_* $name] && ![string match *_pad_* $name]} {
+            return $driver
+        }
+        set input [clock_input $driver]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+array set next_clock_buffer {
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+array set smaller_clock_buffer {
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+}
+# pads make the paths that start at the cells behind them later: the count is held to what the
+# worst setup slack at their outputs allows beyond eco_pad_setup_margin (run X11: pads behind a
+# driver of the profile memory's registers left a path to a notch gate 0.26 ns short at ss)
+proc pads_allowed {instances count} {
+    set worst 1e9
+    foreach inst $instances {
+        foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack]} {
+                set worst [expr {min($worst, $slack)}]
+            }
+        }
+    }
+    set allowed [expr {int(floor(($worst - $::eco_pad_setup_margin) / $::eco_balance_pad_delay))}]
+    return [list [expr {max(0, min($count, $allowed))}] $worst]
 }
 
+# pads in front of a cell's clock input, each in the nearest free row stretch
+proc add_pads {head input_pin count prefix} {
+    set block [ord::get_db_block]
+    set pad_master [[ord::get_db] findMaster $::clock_balance_pad]
+    set box [$head getBBox]
+    set placed 0
+    for {set k 1} {$k <= $count} {incr k} {
+        set pad [odb::dbInst_create $block $pad_master "${prefix}_$k"]
+        set site [free_site [$box xMin] [$box yMin] [$pad_master getWidth] [dbu $::eco_buffer_reach]]
+        if {$site eq ""} {
+            # the north strip has no free stretch within reach (run X7: the reset synchronizer's
+            # driver, 0.385 ns before the mean at ss, got none)
+            set site [room_in_segments [$box xMin] [$box yMin] [$pad_master getWidth] $::eco_move_reach $pad]
+        }
+        if {$site eq ""} {
+            odb::dbInst_destroy $pad
+            break
+        }
+        set pad_net [odb::dbNet_create $block "clknet_${prefix}_$k"]
+        $pad_net setSigType CLOCK
+        set input_net [[$head findITerm $input_pin] getNet]
+        set kept [$head isDoNotTouch]
+        $head setDoNotTouch 0
+        [$head findITerm $input_pin] disconnect
+        [$head findITerm $input_pin] connect $pad_net
+        $head setDoNotTouch $kept
+        [$pad findITerm A] connect $input_net
+        [$pad findITerm X] connect $pad_net
+        place_at_site $pad $site
+        dict set ::touched_nets [$input_net getName] $input_net
+        dict set ::touched_nets [$pad_net getName] $pad_net
+        incr placed
+    }
+    return $placed
+}
+for {set balance_round 1} {$balance_round <= $eco_balance_rounds} {incr balance_round} {
+    global_route -start_incremental
+    hook_extract_routed $::flow_dir/extraction.rules
+    set arrivals {}
+    set tap_arrivals [dict create]
+    set leaf_arrivals [dict create]
+    set head_arrivals [dict create]
+    set head_registers [dict create]
+    foreach pin [all_registers -clock dsp_clk -edge_triggered -clock_pins] {
+        if {[get_property [get_property $pin instance] is_macro]} {
+            continue
+        }
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $late] || $late > 1e10} {
+            continue
+        }
+        lappend arrivals $late
+        set iterm [sta::sta_to_db_pin $pin]
+        set tap [clock_tap_of $iterm]
+        if {$tap ne ""} {
+            dict lappend tap_arrivals [$tap getName] $late
+        }
+        set leaf [net_driver [$iterm getNet]]
+        if {$leaf ne "" && [string match clock_leaf_* [$leaf getName]]} {
+            dict lappend leaf_arrivals [$leaf getName] $late
+            set head [net_driver [[$leaf findITerm A] getNet]]
+            if {$head ne ""} {
+                dict lappend head_arrivals [$head getName] $late
+                dict lappend head_registers [$head getName] [get_property $pin instance]
+            }
+        }
+    }
+    set clock_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set edits 0
+    set resized_taps {}
+    set late_taps {}
+    dict for {tap_name tap_late} $tap_arrivals {
+        set tap [$block findInst $tap_name]
+        set late [expr {([tcl::mathop::+ {*}$tap_late] / [llength $tap_late] - $clock_mean) / $clock_late_derate}]
+        if {$late < $eco_balance_late} {
+            continue
+        }
+        set pads 0
+        while {[$block findInst ${tap_name}_pad_[expr {$pads + 1}]] ne "NULL"} {
+            incr pads
+        }
+        set remove [expr {min($pads, int(floor($late / $eco_balance_pad_delay + 0.5)))}]
+        if {$remove < 1 && $pads == 0 && $late >= $eco_balance_late_head} {
+            lappend late_taps [list $tap_name $late]
+            continue
+        }
+        if {$remove < 1} {
+            set master [[$tap getMaster] getName]
+            if {$pads == 0 && [info exists next_clock_buffer($master)]} {
+                set larger [[ord::get_db] findMaster $next_clock_buffer($master)]
+                if {[resize_in_room $tap $larger]} {
+                    incr edits
+                    lappend resized_taps $tap_name
+                    puts [format "eco: %s's registers stand %.3f ns after the mean at ss, and with no pads it takes %s" \
+                        $tap_name $late $next_clock_buffer($master)]
+                }
+            }
+            continue
+        }
+        for {set k 0} {$k < $remove} {incr k} {
+            set pad [$block findInst ${tap_name}_pad_[expr {$pads - $k}]]
+            set pad_input [[$pad findITerm A] getNet]
+            set pad_output [[$pad findITerm X] getNet]
+            # every load of the pad goes to its input: the tap, and any gate that an earlier round
+            # put on the pad's net (run X3 left one such gate without a driver)
+            foreach load [$pad_output getITerms] {
+                set load_inst [$load getInst]
+                if {$load_inst eq $pad} {
+                    continue
+                }
+                set kept [$load_inst isDoNotTouch]
+                $load_inst setDoNotTouch 0
+                $load disconnect
+                $load connect $pad_input
+                $load_inst setDoNotTouch $kept
+            }
+            odb::dbInst_destroy $pad
+            dict unset touched_nets [$pad_output getName]
+            odb::dbNet_destroy $pad_output
+            dict set touched_nets [$pad_input getName] $pad_input
+            incr edits
+        }
+        puts [format "eco: %s's registers stand %.3f ns after the mean at ss, so it loses %d of its %d pads" $tap_name $late $remove $pads]
+    }
+    # a gate or driver whose registers stand well after the mean, or a tap with no pads left, takes its
+    # clock from the input of the buffer in front of it, one stage higher (run X1: a stage gate's 30
+    # registers 0.46 ns after the mean at ss behind a clkbuf_4 tap of 0.38 ns, whose other gate was on
+    # time), where the skipped stage does not leave it more than eco_promote_early before the mean.
+    # Each takes wire and load onto the higher net, so a net whose driver reads over
+    # eco_promote_slew takes none, and a net takes at most eco_promote_per_net a round (run X3: five
+    # gates on one upper net raised its slew from 0.15 to 0.33 ns and its stage by 0.2 ns)
+    set promoted {}
+    set promotions [dict create]
+    set candidates {}
+    dict for {head_name head_late} $head_arrivals {
+        lappend candidates [list $head_name [expr {([tcl::mathop::+ {*}$head_late] / [llength $head_late] - $clock_mean) / $clock_late_derate}]]
+    }
+    foreach entry $late_taps {
+        lappend candidates $entry
+    }
+    foreach entry [lsort -real -decreasing -index 1 $candidates] {
+        lassign $entry head_name late
+        if {$late < $eco_balance_late_head} {
+            continue
+        }
+        set head [$block findInst $head_name]
+        set input_pin [expr {[$head findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        set input_net [[$head findITerm $input_pin] getNet]
+        set upper [net_driver $input_net]
+        if {$upper eq "" || ![regexp {__clkbuf_} [[$upper getMaster] getName]]} {
+            continue
+        }
+        set upper_net [[$upper findITerm A] getNet]
+        set top [net_driver $upper_net]
+        if {$top eq ""} {
+            continue
+        }
+        set top_pin [get_pins [get_full_name [get_cells [$top getName]]]/[expr {[$top findITerm X] ne "NULL" ? "X" : "GCLK"}]]
+        set upper_name [get_full_name [get_cells [$upper getName]]]
+        set stage [expr {([get_property [get_pins $upper_name/X] arrival_max_rise] - [get_property [get_pins $upper_name/A] arrival_max_rise]) / $clock_late_derate}]
+        set top_slew [get_property $top_pin slew_max_rise]
+        set taken [expr {[dict exists $promotions [$upper_net getName]] ? [dict get $promotions [$upper_net getName]] : 0}]
+        # a clock gate's enable is timed to its clock, which comes earlier by the stage
+        set enable_slack 1e9
+        foreach enable {GATE SCE} {
+            if {[$head findITerm $enable] ne "NULL"} {
+                set slack [get_property [get_pins [get_full_name [get_cells [$head getName]]]/$enable] slack_max]
+                if {[string is double -strict $slack]} {
+                    set enable_slack [expr {min($enable_slack, $slack)}]
+                }
+            }
+        }
+        if {$enable_slack < $stage + $eco_promote_setup} {
+            puts [format "eco: %s's registers stand %.3f ns after the mean at ss, but its enable has %.3f ns of setup slack for a stage of %.3f ns" \
+                $head_name $late $enable_slack $stage]
+            continue
+        }
+        if {$late - $stage < -$eco_promote_early || $top_slew > $eco_promote_slew || $taken >= $eco_promote_per_net} {
+            puts [format "eco: %s's registers stand %.3f ns after the mean at ss; one stage higher (%.3f ns, %s at %.3f ns of slew with %d taken) is not open" \
+                $head_name $late $stage [$top getName] $top_slew $taken]
+            continue
+        }
+        dict set promotions [$upper_net getName] [expr {$taken + 1}]
+        set kept [$head isDoNotTouch]
+        $head setDoNotTouch 0
+        [$head findITerm $input_pin] disconnect
+        [$head findITerm $input_pin] connect $upper_net
+        $head setDoNotTouch $kept
+        dict set touched_nets [$input_net getName] $input_net
+        dict set touched_nets [$upper_net getName] $upper_net
+        lappend promoted $head_name
+        incr edits
+        puts [format "eco: %s's registers stand %.3f ns after the mean at ss, and it takes its clock from %s's input, %.3f ns earlier" \
+            $head_name $late [$upper getName] $stage]
+    }
+    dict for {leaf_name leaf_late} $leaf_arrivals {
+        set leaf [$block findInst $leaf_name]
+        set late [expr {([tcl::mathop::+ {*}$leaf_late] / [llength $leaf_late] - $clock_mean) / $clock_late_derate}]
+        set master [[$leaf getMaster] getName]
+        if {$late < $eco_balance_late_leaf || ![info exists next_clock_buffer($master)]} {
+            continue
+        }
+        set head [net_driver [[$leaf findITerm A] getNet]]
+        if {$head ne "" && [$head getName] in $promoted} {
+            continue
+        }
+        set larger [[ord::get_db] findMaster $next_clock_buffer($master)]
+        if {[resize_in_room $leaf $larger]} {
+            incr edits
+            puts [format "eco: %s's registers stand %.3f ns after the mean at ss, and it takes %s" $leaf_name $late $next_clock_buffer($master)]
+        }
+    }
+    foreach pin [concat [get_pins -quiet -hierarchical */clk0] [get_pins -quiet -hierarchical */clk1]] {
+        set early [expr {($clock_mean - [get_property $pin arrival_max_rise]) / $clock_late_derate}]
+        set count [expr {int(floor($early / $eco_balance_pad_delay + 0.5))}]
+        if {$early < $eco_balance_late || $count < 1} {
+            continue
+        }
+        # the SRAM pin's leaf, and the driver in front of it
+        set leaf [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+        set driver [net_driver [[$leaf findITerm A] getNet]]
+        if {$driver eq "" || ![string match clock_driver_sram_* [$driver getName]]} {
+            puts "eco: [get_full_name $pin] has no SRAM clock driver of its own, left as it is"
+            continue
+        }
+        lassign [pads_allowed [list [get_property $pin instance]] $count] allowed worst
+        set placed [expr {$allowed > 0 ? [add_pads $driver A $allowed "[$driver getName]_pad_r$balance_round"] : 0}]
+        incr edits $placed
+        puts [format "eco: %s stands %.3f ns before the mean at ss, and its driver gets %d of %d pads (setup slack %.3f ns from the macro)" \
+            [get_full_name $pin] $early $placed $count $worst]
+    }
+    # a gate or driver whose registers stand well before the mean, behind light leaves, gets pads in
+    # front of its clock input in the same way (run B13: a driver of one leaf and three registers,
+    # 0.53 ns early at ss once its tap's pads had gone)
+    dict for {head_name head_late} $head_arrivals {
+        set head [$block findInst $head_name]
+        set early [expr {($clock_mean - [tcl::mathop::+ {*}$head_late] / [llength $head_late]) / $clock_late_derate}]
+        set count [expr {int(floor($early / $eco_balance_pad_delay + 0.5))}]
+        if {$early < $eco_balance_early_head || $count < 1} {
+            continue
+        }
+        set input_pin [expr {[$head findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        lassign [pads_allowed [dict get $head_registers $head_name] $count] allowed worst
+        set placed [expr {$allowed > 0 ? [add_pads $head $input_pin $allowed "${head_name}_balance_pad_r$balance_round"] : 0}]
+        incr edits $placed
+        # where setup leaves no room for a pad, a driver and its leaves take the next smaller clock
+        # buffer, a delay of a few tens of picoseconds that needs no room (run X12: a driver's 33
+        # registers 0.414 ns before the mean at ss with 0.506 ns of setup slack behind them)
+        if {$placed == 0 && $worst >= $eco_pad_setup_margin + $eco_downsize_clock_slack && [$head findITerm X] ne "NULL"} {
+            set shrunk {}
+            set leaves {}
+            foreach iterm [[[$head findITerm X] getNet] getITerms] {
+                set leaf [$iterm getInst]
+                if {![$iterm isOutputSignal] && [string match clock_leaf_* [$leaf getName]]} {
+                    lappend leaves $leaf
+                }
+            }
+            foreach cell [concat [list $head] $leaves] {
+                set master [[$cell getMaster] getName]
+                if {[info exists smaller_clock_buffer($master)]} {
+                    set kept [$cell isDoNotTouch]
+                    $cell setDoNotTouch 0
+                    if {[$cell swapMaster [[ord::get_db] findMaster $smaller_clock_buffer($master)]]} {
+                        lappend shrunk [$cell getName]
+                        add_touched $cell
+                    }
+                    $cell setDoNotTouch $kept
+                }
+            }
+            if {[llength $shrunk] > 0} {
+                incr edits [llength $shrunk]
+                puts [format "eco: %s's registers stand %.3f ns before the mean at ss with %.3f ns of setup slack behind them, and %s take the next smaller clock buffer" \
+                    $head_name $early $worst [join $shrunk {, }]]
+            }
+        }
+        puts [format "eco: %s's registers stand %.3f ns before the mean at ss, and it gets %d of %d pads (setup slack %.3f ns from them)" \
+            $head_name $early $placed $count $worst]
+    }
+    puts [format "eco: balance round %d on a register mean of %.3f ns at ss: %d edits" $balance_round [expr {$clock_mean / $clock_late_derate}] $edits]
+    if {$edits == 0} {
+        global_route -end_incremental
+        break
+    }
+    check_placement
+    filler_placement $fill_cells
+    route_touched $touched_nets
+    set touched_nets [dict create]
+}
+
+# the repair takes back a last round that brings new violations, and can leave a driver over the
+# slew limit, mostly a weak and-or-invert cell with a long wire in the crowded band, where neither the
+# routed repair's cells nor a legalized larger drive fit (run B10: 4 of 17 in place, and legalizing
+# them in run B9 moved cells by up to 1.3 mm). Such a driver takes a larger size where the wider cell
+# finds room beside it; else a buffer in the nearest free row stretch beside it takes over all its
+# loads (a buffer 50 um from an o31ai_1 raised its slew from 0.57 to 1.24 ns in run B14, so the size
+# comes first). No other cell moves. The rounds are routed and extracted in turn, since the new wires
+# change their neighbours' load
 set slew_buffer_master [[ord::get_db] findMaster $eco_slew_buffer]
 if {$slew_buffer_master eq "NULL"} {
     error "eco: no master $eco_slew_buffer"
 }
-hook_extract_routed $::flow_dir/extraction.rules
-set slow_drivers {}
-foreach pin [get_pins -hierarchical -filter "direction==output"] {
-    set rise [get_property $pin slew_max_rise]
-    set fall [get_property $pin slew_max_fall]
-    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
-        continue
-    }
-    set slew [expr {max($rise, $fall)}]
-    if {$slew <= $routed_max_transition} {
-        continue
-    }
-    set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    if {$inst eq "NULL" || [regexp {clkbuf|clkp|dly|clkinv} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
-        continue
-    }
-    regexp {/([^/]+)$} [get_full_name $pin] -> pin_name
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-        error "eco: [$inst getName] has no pin $pin_name"
-    }
-    lappend slow_drivers [list $inst $iterm $slew]
-}
-set buffered {}
-foreach entry $slow_drivers {
-    lassign $entry inst iterm slew
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} {
-        puts [format "eco: %s drives %.3f ns of slew on a net with a port or of another kind, left as it is" [$inst getName] $slew]
-        continue
-    }
-    set box [$inst getBBox]
-    set site [free_site [$box xMax] [$box yMin] [$slew_buffer_master getWidth] [dbu $eco_buffer_reach]]
-    if {$site eq ""} {
-        puts [format "eco: %s drives %.3f ns of slew and has no free row stretch for a buffer within %.0f um" [$inst getName] $slew $eco_buffer_reach]
-        continue
-    }
-    lassign $site site_x site_y
-    foreach other [$block getInsts] {
-        if {![regexp {__(fill|decap)_} [[$other getMaster] getName]]} {
+set buffered 0
+set upsized 0
+set pulled 0
+source [file join [file dirname [info script]] port_buffers.tcl]
+for {set slew_round 1} {$slew_round <= $eco_slew_rounds} {incr slew_round} {
+    global_route -start_incremental
+    hook_extract_routed $::flow_dir/extraction.rules
+    set slow_drivers {}
+    foreach pin [get_pins -hierarchical -filter "direction==output"] {
+        set rise [get_property $pin slew_max_rise]
+        set fall [get_property $pin slew_max_fall]
+        if {![string is double -strict $rise] || ![string is double -strict $fall]} {
             continue
         }
-        set other_box [$other getBBox]
-        if {[$other_box xMax] > $site_x && [$other_box xMin] < $site_x + [$slew_buffer_master getWidth]
-                && [$other_box yMin] < $site_y + [$slew_buffer_master getHeight] && [$other_box yMax] > $site_y} {
-            odb::dbInst_destroy $other
+        set slew [expr {max($rise, $fall)}]
+        if {$slew <= $routed_max_transition} {
+            continue
         }
-    }
-    set index [llength $buffered]
-    set buffer [odb::dbInst_create $block $slew_buffer_master "eco_slew_buffer_$index"]
-    set buffer_net [odb::dbNet_create $block "eco_slew_net_$index"]
-    foreach load [$net getITerms] {
-        if {$load ne $iterm} {
-            $load disconnect
-            $load connect $buffer_net
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $clock_network [$inst getName]]
+                || [regexp {^(clock_|clone_)} [$inst getName]]} {
+            continue
         }
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffer_net
-    foreach row [$block getRows] {
-        if {[[$row getBBox] yMin] == $site_y} {
-            $buffer setOrient [$row getOrient]
-            break
+        regexp {/([^/]+)$} [get_full_name $pin] -> pin_name
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            error "eco: [$inst getName] has no pin $pin_name"
         }
+        lappend slow_drivers [list $inst $iterm $slew [get_property [get_nets -of_objects $pin] capacitance]]
     }
-    $buffer setLocation $site_x $site_y
-    $buffer setPlacementStatus PLACED
-    dict set touched_nets [$net getName] $net
-    dict set touched_nets [$buffer_net getName] $buffer_net
-    lappend buffered $buffer
-    puts [format "eco: %s drives %.3f ns of slew, and %s beside it takes its loads" [$inst getName] $slew [$buffer getName]]
-}
-if {[llength $buffered] > 0} {
+    set edits 0
+    foreach entry $slow_drivers {
+        lassign $entry inst iterm slew load
+        set net [$iterm getNet]
+        set master_name [[$inst getMaster] getName]
+        set larger [larger_size $master_name $slew $eco_resize_target]
+        if {$larger ne "" && [resize_in_room $inst $larger 1]} {
+            incr upsized
+            incr edits
+            puts [format "eco: %s drives %.3f ns of slew, and takes %s in its room" [$inst getName] $slew [$larger getName]]
+            continue
+        }
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} {
+            puts [format "eco: %s drives %.3f ns of slew on a net with a port or of another kind, left as it is" [$inst getName] $slew]
+            continue
+        }
+        # a weak driver whose one load is a buffer far off (the repairs' buffers stand where they
+        # found room, up to 250 um away on run X8): the buffer comes beside the driver, so that the
+        # driver sees only its input and the buffer drives the wire
+        set loads {}
+        foreach other [$net getITerms] {
+            if {$other ne $iterm} {
+                lappend loads $other
+            }
+        }
+        if {[llength $loads] == 1} {
+            set load_inst [[lindex $loads 0] getInst]
+            set load_box [$load_inst getBBox]
+            set box [$inst getBBox]
+            set apart [expr {abs([$load_box xMin] - [$box xMin]) + abs([$load_box yMin] - [$box yMin])}]
+            if {[buffer_master [$load_inst getMaster]] && [$load_inst getPlacementStatus] eq "PLACED"
+                    && ![$load_inst isDoNotTouch] && ![dict exists $clock_network [$load_inst getName]]
+                    && $apart > [dbu $eco_pull_distance] && $apart <= [dbu $eco_pull_reach]} {
+                set site [free_site [$box xMax] [$box yMin] [[$load_inst getMaster] getWidth] [dbu $eco_resize_reach] $load_inst]
+                if {$site eq ""} {
+                    set site [room_in_segments [$box xMax] [$box yMin] [[$load_inst getMaster] getWidth] $eco_move_reach $load_inst]
+                }
+                if {$site ne ""} {
+                    place_at_site $load_inst $site
+                    add_touched $load_inst
+                    incr edits
+                    incr pulled
+                    puts [format "eco: %s drives %.3f ns of slew to %s %.0f um off, which comes beside it" [$inst getName] $slew \
+                        [$load_inst getName] [expr {$apart / 1000.0}]]
+                    continue
+                }
+            }
+        }
+        if {[regexp {__(buf|inv|clkbuf|clkinv|bufinv)_([0-9]+)$} $master_name -> kind drive] && $drive >= 4} {
+            puts [format "eco: %s drives %.3f ns of slew as a %s, which a buffer of its own strength would only delay, and has no room for a larger size" \
+                [$inst getName] $slew $master_name]
+            continue
+        }
+        set driver_slack [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/[[$iterm getMTerm] getName]] slack_max]
+        if {[string is double -strict $driver_slack] && $driver_slack < $eco_slew_buffer_setup} {
+            puts [format "eco: %s drives %.3f ns of slew with %.3f ns of setup slack, too little for a buffer's delay" [$inst getName] $slew $driver_slack]
+            continue
+        }
+        if {$load < $eco_buffer_min_load} {
+            puts [format "eco: %s drives %.3f ns of slew into %.1f fF, which a buffer's input and wire would match, and has no room for a larger size" \
+                [$inst getName] $slew [expr {$load * 1000.0}]]
+            continue
+        }
+        set box [$inst getBBox]
+        set buffer [odb::dbInst_create $block $slew_buffer_master "eco_slew_buffer_$buffered"]
+        set site [free_site [$box xMax] [$box yMin] [$slew_buffer_master getWidth] [dbu $eco_buffer_reach]]
+        if {$site eq ""} {
+            set site [room_in_segments [$box xMax] [$box yMin] [$slew_buffer_master getWidth] $eco_move_reach $buffer]
+        }
+        if {$site eq ""} {
+            odb::dbInst_destroy $buffer
+            puts [format "eco: %s drives %.3f ns of slew and has room neither for a larger size nor for a buffer" [$inst getName] $slew]
+            continue
+        }
+        set buffer_net [odb::dbNet_create $block "eco_slew_net_$buffered"]
+        foreach load [$net getITerms] {
+            if {$load ne $iterm} {
+                $load disconnect
+                $load connect $buffer_net
+            }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        place_at_site $buffer $site
+        dict set touched_nets [$net getName] $net
+        dict set touched_nets [$buffer_net getName] $buffer_net
+        incr buffered
+        incr edits
+        puts [format "eco: %s drives %.3f ns of slew, and %s beside it takes its loads" [$inst getName] $slew [$buffer getName]]
+    }
+    puts "eco: slew round $slew_round: [llength $slow_drivers] drivers over $routed_max_transition ns, $edits edited"
+    if {$edits == 0} {
+        global_route -end_incremental
+        break
+    }
     check_placement
     filler_placement $fill_cells
+    route_touched $touched_nets
+    set touched_nets [dict create]
+}
+puts "eco: $upsized slow drivers took a larger size, $pulled had their buffer brought beside them and $buffered got a buffer"
+
+# the balancing moves registers' clocks by up to a few tenths of a nanosecond after the routed repair
+# had mended hold: on run X1 the registers that capture err_value, two pads later, missed hold at ff
+# by 0.11 ns from the port, whose budget counts from the register mean. The constraints are read
+# again on the balanced tree, as sign-off reads them, and after the last of the other edits (on run
+# X3 the slew edits, which came later, took one such input from 0.0 to -0.011 ns) a register input
+# still under eco_hold_fix_slack at ff with more than eco_hold_fix_setup of setup slack gets a
+# delay cell of its own in front of it, in the nearest free row stretch
+load_constraints
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+hook_extract_routed $::flow_dir/extraction.rules
+set hold_master [[ord::get_db] findMaster $eco_hold_fix_cell]
+if {$hold_master eq "NULL"} {
+    error "eco: no master $eco_hold_fix_cell"
+}
+set hold_fixed 0
+set hold_left 0
+foreach pin [all_registers -edge_triggered -data_pins] {
+    if {[get_property [get_property $pin instance] is_macro]} {
+        continue
+    }
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $hold] || $hold >= $eco_hold_fix_slack} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {![string is double -strict $setup] || $setup < $eco_hold_fix_setup || $net eq "NULL"} {
+        puts [format "eco: %s misses hold by %.3f ns at ff with %s ns of setup slack, left as it is" [get_full_name $pin] $hold $setup]
+        incr hold_left
+        continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set site [free_site [$box xMin] [$box yMin] [$hold_master getWidth] [dbu $eco_buffer_reach]]
+    if {$site eq ""} {
+        puts [format "eco: %s misses hold by %.3f ns at ff and has no free row stretch for a delay cell" [get_full_name $pin] $hold]
+        incr hold_left
+        continue
+    }
+    set cell [odb::dbInst_create $block $hold_master "eco_hold_delay_$hold_fixed"]
+    set cell_net [odb::dbNet_create $block "eco_hold_net_$hold_fixed"]
+    $iterm disconnect
+    $iterm connect $cell_net
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $cell_net
+    place_at_site $cell $site
+    dict set touched_nets [$net getName] $net
+    dict set touched_nets [$cell_net getName] $cell_net
+    incr hold_fixed
+    puts [format "eco: %s stands at %.3f ns of hold at ff with %.3f ns of setup, and gets %s" [get_full_name $pin] $hold $setup [$cell getName]]
+}
+puts "eco: $hold_fixed register inputs got a hold delay cell, $hold_left left"
+if {$hold_fixed > 0} {
+    check_placement
+    filler_placement $fill_cells
+    route_touched $touched_nets
+    set touched_nets [dict create]
+} else {
+    global_route -end_incremental
 }
 
-# the new masters' pin shapes differ, so the nets on them are routed again
-puts "eco: $swapped instances swapped, [llength $buffered] slow drivers buffered, [dict size $touched_nets] nets to route again"
-route_touched $touched_nets
 
 # nets that the antenna report lists with a violated ratio
 proc antenna_nets {report} {
@@ -973,8 +1667,13 @@ if {$router_violations > 0} {
 check_placement
 source [file join [file dirname [info script]] port_buffers.tcl]
 check_port_buffers eco
+source [file join [file dirname [info script]] net_drivers.tcl]
+check_net_drivers eco
 
-# setup at ss and hold at ff on extracted wires, none below zero
+# setup at ss and hold at ff on extracted wires, none below zero, with the constraints read on the
+# final tree as sign-off reads them (their port budgets count from the register mean)
+load_constraints
+set_propagated_clock [all_clocks]
 hook_extract_routed $::flow_dir/extraction.rules
 foreach clock {dsp_clk hclk} {
     foreach corner {ss ff} delay {max min} check {setup hold} {

@@ -141,14 +141,69 @@ set eco_slew_buffer sky130_fd_sc_hd__buf_6
 # four of 17 drivers and no clock buffer found room on B10's routed database, at 100 um six and two
 set eco_buffer_reach 100.0
 # an upper buffer of dsp_clk slower than this at ss on the router's extraction gets a copy for half
-# its loads, since sign-off's extraction reads about 5% more against the limit of 0.5 ns
-set eco_clock_split_slew 0.45
+# its loads: on run B14 sign-off's extraction read 0.522 and 0.505 ns where the router's read 0.465
+# and 0.436 ns, 12 to 16% more, against the limit of 0.5 ns
+set eco_clock_split_slew 0.42
+# where no row stretch is free within eco_buffer_reach, the copy may stand this far off, towards its
+# loads (run B14: no room within 100 um of the south spine's end)
+set eco_clock_copy_reach 300.0
+# a larger size of a slow driver, or of a late clock buffer, goes into a free row stretch this close
+# to where the cell stands, its own place included, and is chosen to bring the slew to the target
+set eco_resize_reach 10.0
+set eco_resize_target 0.3
+set eco_slew_rounds 3
+# where no stretch is free, up to this many neighbours on one side slide along the row
+set eco_shift_cells 6
+# and where a row has no gap, logic cells within this reach may take a smaller size while their
+# outputs stay under this slew and over this setup slack
+set eco_downsize_reach 30.0
+# a slow driver that finds no room in its own row may move this far to a row segment where room is
+# made (run X9: within 40 um the south strip's adders left none for a nand2_4)
+set eco_move_reach 80.0
+# a weak driver's one buffer load farther than this, and not farther than the reach (run X9 pulled
+# one 439 um), comes beside it
+set eco_pull_distance 15.0
+set eco_pull_reach 100.0
+set eco_downsize_slew 0.38
+set eco_downsize_setup 0.3
+# a slow driver whose net holds less than this is weak, not overloaded, and gets no buffer (run B14:
+# a buf_6 50 um from an o31ai_1 raised its slew from 0.57 to 1.24 ns on 22 fF)
+set eco_buffer_min_load 0.03
+# nor does a driver with less setup slack than this at its output (run X11: two buffers on one net
+# of a 10 ns path to a notch gate)
+set eco_slew_buffer_setup 0.5
 # registers of a tap, or an SRAM clock pin, this far from the register mean at ss on the routed wires
 # lose or gain balance pads of about this delay each at ss (runs B12, B13)
 set eco_balance_late 0.2
 set eco_balance_pad_delay 0.27
-# a gate or driver whose registers stand this far before the mean gets pads too
-set eco_balance_early_head 0.3
+# a gate or driver whose registers stand this far before the mean gets pads too; pads there also
+# raise the mean towards the late groups that no pad can be taken from (run X6: the subtree of
+# clock_upper_3 0.3 to 0.43 ns after the mean at ss, with no pads on its taps)
+set eco_balance_early_head 0.2
+# pads keep this much setup slack on the paths that start behind them; with room for no pad, a
+# driver and its leaves take a smaller clock buffer where this much more is left
+set eco_pad_setup_margin 0.3
+set eco_downsize_clock_slack 0.1
+# a clkbuf_4 or clkbuf_8 leaf whose registers stand this far after the mean takes the next size
+set eco_balance_late_leaf 0.25
+# a gate or driver whose registers stand this far after the mean takes its clock one stage higher
+set eco_balance_late_head 0.35
+set eco_promote_early 0.2
+set eco_promote_slew 0.25
+set eco_promote_per_net 2
+# a promoted gate's enable keeps this much setup slack beyond the stage it skips (run X6: an enable
+# missed by 0.043 ns at sign-off, where the router's extraction read +0.085 ns; run X8, with 0.2 here,
+# missed by 0.023 ns)
+set eco_promote_setup 0.4
+# the balancing is routed, extracted and done again, since pads chosen on one round's wires leave
+# groups outside the clock report's bound (run B14: 161 registers over 0.384 ns after one round)
+set eco_balance_rounds 3
+# after the balancing, a register input under this hold slack at ff with more setup slack than this at
+# ss gets a delay cell in front of it; on run X3 sign-off read -0.008 ns where the router's
+# extraction read -0.011 ns, and on B14 and X1 sign-off read more than the router's
+set eco_hold_fix_slack 0.03
+set eco_hold_fix_setup 1.5
+set eco_hold_fix_cell sky130_fd_sc_hd__dlygate4sd3_1
 # in capture the synchronizer's two registers, late on the tree, missed removal from dsp_rst_n by
 # 1.07 ns at ss; two delay cells give them about 1.9 ns more at ss and 0.7 ns at ff
 set reset_sync_delay_cells {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd3_1}
