@@ -255,13 +255,26 @@ The enables of the gate copies are the gates' own enable nets, which the copies 
 nets are buffered (``repair_design``) before the timing repair after the clock stage.
 
 The upper levels (spine, pads, branches and taps) are kept from resizing. After routing, the ECO
-stage gives an upper buffer that reads over 0.45 ns of slew at ss a copy on the same input for the
-half of its loads further away, in the nearest free row stretch within 100 um, where one is free
-(runs B12 and B13, ``runs/clock_1_4.rst``). The same stage balances the distribution again on the
-routed wires at ss: a tap whose registers stand more than 0.2 ns after the register mean loses
-balance pads (about 0.27 ns each at ss), and an SRAM clock pin more than 0.2 ns before the mean, or a
-gate or driver whose registers stand more than 0.3 ns before it, gets ``clkbuf_4`` pads in front of
-it in a free row stretch (run B14).
+stage first takes out any buffer that the routing stage's repair put on a gated clock net (on the
+layout of run B14 two, one of which put 70 registers 0.48 ns after the mean at ss), and gives an
+upper buffer that reads over 0.42 ns of slew at ss a copy on the same input for the half of its
+loads further away, in the nearest free row stretch within 100 um, or failing that within 300 um
+towards those loads. It then balances the distribution on the routed wires at ss, in three rounds
+that are each routed and extracted again (``runs/clock_1_4.rst``, trials X1 to X13):
+
+- a tap whose registers stand more than 0.2 ns after the register mean loses balance pads (about
+  0.27 ns each at ss);
+- a gate or driver whose registers stand more than 0.35 ns after the mean takes its clock from the
+  input of the buffer in front of it, where its enable keeps 0.4 ns of setup slack beyond the
+  skipped stage, the higher net's driver reads under 0.25 ns of slew and the net has taken no more
+  than two such gates in the round;
+- a ``clkbuf_4`` or ``clkbuf_8`` leaf whose registers stand more than 0.25 ns after the mean takes
+  the next size where its row has room;
+- an SRAM clock pin more than 0.2 ns before the mean, or a gate or driver whose registers stand
+  more than 0.2 ns before it, gets ``clkbuf_4`` pads in front of it, as many as the setup slack of
+  the paths that start behind it allows with 0.3 ns to spare; where none is allowed, a driver and
+  its leaves take the next smaller clock buffer.
+
 ``hclk`` keeps the tree builder's tree.
 
 Expected insertion delay

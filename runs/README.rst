@@ -23,8 +23,9 @@ own slack of the timing checks over all three modes (``capture``). The runs
 E1 to E12 of the release 1.3 ECO started from the routed database of S9, and
 E13 to E29 from the same database rebuilt by ``make layout``; all are listed
 in ``eco_align``, with the stage's own timing on the router's
-extraction. E29 is release 1.3. B0 to B14 are the runs of release 1.4 (B11, a trial that
-stopped at global route, is described in ``clock_1_4`` only)
+extraction. E29 is release 1.3. B0 to B15 are the runs of release 1.4 (B11, a trial that
+stopped at global route, is described in ``clock_1_4`` only), and X1 to X13 trials of its ECO
+stage on B14's routed database, of which X12 and X13 have rows
 (``clock_1_4``); their WNS and hold are sign-off's where it ran and the
 router's at the stage reached otherwise.
 
@@ -723,6 +724,36 @@ router's at the stage reached otherwise.
      - 0
      - 0
      -
+   * - X12
+     - (4509261 less the smaller clock buffers)
+     - ECO stage alone on B14's routed database: clock path repair buffers out, three routed balance rounds with promotions and setup-held pads, room for slow drivers made by sliding and downsizing, hold cells last
+     - sign-off slack, clocks, electrical, power
+     - +0.106
+     - 0
+     - +0.026
+     - 0
+     - 0
+     -
+   * - X13
+     - 4509261
+     - X12 with a smaller clock buffer for an early driver where setup allows no pad; stopped, since B15 ran the same stage on the same database
+     - ECO stage, second round
+     -
+     -
+     -
+     -
+     -
+     -
+   * - B15
+     - 4509261
+     - ``make signoff`` from a clean checkout: the ECO stage of X13 on every stage rebuilt (``8_finish.def`` identical to B14's)
+     - whole sign-off: fails electrical (8 slew pins at ss), rebuilt (views of release 1.3), record; goals open; clock report fails at ss by 0.011 ns
+     - +0.165
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 481,093
 
 Records
 -------

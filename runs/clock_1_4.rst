@@ -193,8 +193,8 @@ B3    5619202 variant C, SRAM wrappers' clock gates in the RTL              rout
                                                                             sequential 12.59); 176 pins over the slew
                                                                             limit, a register 0.87 ns after the mean
 B4    c3a76a1 at most three leaves a gate or driver, drivers clkbuf_8,      routed; insertion 3.557 ns, setup
-              SRAM pins with a driver and leaf of their own, driver          -0.034 ns at a notch state gate copy,
-              upsizing in the ECO stage (667b5fd)                            88.55 mW (clock 12.33); 163 pins over the
+              SRAM pins with a driver and leaf of their own, driver         -0.034 ns at a notch state gate copy,
+              upsizing in the ECO stage (667b5fd)                           88.55 mW (clock 12.33); 163 pins over the
                                                                             slew limit, clock pins to 247 ps at tt
 B5    5ae8453 taps sized by load, a copy for every register group, branches ECO stage stopped: its clock rounds
               within 400 um, detector gates in the RTL (d541dce)            resized 87 cells, setup fell to -1.38 ns
@@ -433,4 +433,200 @@ as ``u_adapter.write_data[15]`` at ss.
 What was not done: the clean-checkout ``make signoff``, the views and the release run of release
 1.4, the level table of a release 1.4 tree with its power by level (only B3's power by cell kind
 above), and the register power table on the gated RTL. The insertion goal was met by B4 (3.557 ns),
-B13 (3.510 ns) and B14 (3.502 ns), on layouts that fail other checks. Main holds the flow of B14.
+B13 (3.510 ns) and B14 (3.502 ns), on layouts that fail other checks. The ECO trials and run B15
+below follow on the flow of B14.
+
+ECO trials X1 to X13 on B14's routed database
+---------------------------------------------
+
+Each trial X is the ECO stage alone, with the flow of the working copy at the time, run on B14's
+``8_finish.odb`` (B14's layout up to the fill, built by db7646e, whose earlier stages main has not
+changed since). Each was judged by the project's clock report at ss, tt and ff on its
+``9_eco.odb`` and, where noted, by sign-off's slack, clocks, electrical and power checks on its DEF
+(``signoff run signoff/nlc.toml --only slack,clocks,electrical,power`` in a checkout whose build
+holds B14's synthesis and the trial's DEF). X8 ran on seven threads and the others on eight; X5 (X4 with
+no promotions) and X10 (X9 with pads placed by making room) were stopped once the cause they were to
+separate was found or a later trial had their change.
+
+The causes found on B14's routed database, cell by cell:
+
+- **Repair buffers on gated clock nets.** The routing stage's repair took two clock gates' output
+  nets, which are signal nets to it, for long wires and put a ``buf_6`` on each
+  (``wire31824``, ``wire31265``). The 70 registers behind ``u_adapter``'s stage gate stood
+  0.48 ns after the mean at ss for that buffer alone.
+- **Copies of upper buffers came after the balancing.** ``clock_upper_13``'s copy made the 14
+  detector registers below it 0.2 ns earlier after their pads had been chosen, so they stood
+  0.46 ns before the mean.
+- **Late gates under taps that are on time.** A gate whose registers stand late behind a tap whose
+  other gates are on time cannot be mended at the tap.
+- **No room at all beside the weak drivers.** The rows round the north strip's slow drivers hold no
+  fill cell for 40 um either side, and a tap every 27.6 um bounds each row segment. A buffer 50 um
+  from an ``o31ai_1`` raised its slew from 0.57 to 1.24 ns, since the weak cell then drove the
+  buffer's input and the wire to it.
+
+What each trial changed, and what it gave:
+
+===== ======================================================================= =========== ===================================
+Trial Change                                                                  Clock       Sign-off
+                                                                              report, ss
+===== ======================================================================= =========== ===================================
+X1    repair buffers on clock paths taken out; upper copies before the        0.478       slack fails (hold -0.036 ns at ff
+      balancing; balance routed and done again (2 rounds); leaves late by                 on ``err_value`` inputs); 19 slew
+      0.25 ns take the next size; slow drivers upsized in room before a                   pins at ss; clocks and power pass
+      buffer is tried
+X2    X1 with row neighbours sliding aside for an upsized cell; gates late    --          stopped: cells outside their rows
+      by 0.35 ns take their clock one stage higher; no buffer for a weak                  (a slide past a row's end)
+      driver on under 30 fF; 3 balance rounds; a hold delay cell before an
+      input under 0 ns of hold at ff with 1.5 ns of setup
+X3    X2 with the slide kept inside the row                                   0.434       power fails: the workload mismatches
+                                                                                          on ``tm_``; 20 slew pins; hold
+                                                                                          -0.008 ns
+X4    X3 with at most two promotions a net, none onto a driver over           --          (the fault of X3 below)
+      0.25 ns of slew, none to more than 0.2 ns before the mean
+X6    X4 with all of a removed pad's loads moved to its input, the net        0.426       power passes; setup -0.043 ns on a
+      check, and downsizing of row neighbours for room                                    promoted gate's enable; 22 slew
+                                                                                          pins
+X7    X6 with the enable's setup kept 0.2 ns beyond the skipped stage, and    0.385       --
+      pads for gates 0.2 ns early (0.3 before), which raises the mean
+X8    X7 with room made in any row segment within 40 um                       0.387       15 slew pins; setup -0.023 ns at a
+                                                                                          promoted gate; hold +0.026 ns
+X9    X8 with a weak driver's one buffer load brought beside it, and          0.387       22 slew pins (a buffer pulled
+      buffers placed by making room too; the hold cells after the slew                    439 um); setup -0.034 ns
+      edits, at 0.03 ns
+X11   X9 with pulls up to 100 um, room within 80 um, pads placed by making    --          the stage's own check stopped it:
+      room, 3 slew rounds, the enable kept 0.4 ns beyond the stage                        setup -0.257 ns at ss
+X12   X11 with pads held to the setup slack of the paths that start behind    0.416       slack, clocks and power pass
+      them, and no buffer for a driver with under 0.5 ns of setup slack or                (setup +0.106 ns, hold +0.026 ns);
+      one that is itself a buffer of size 4 or more                                       13 slew pins at ss, none at tt
+X13   X12 with a smaller clock buffer for an early driver and its leaves      --          stopped in its second round: run
+      where setup leaves no room for a pad (commit 4509261)                               B15 runs the same stage on the
+                                                                                          same database (below)
+===== ======================================================================= =========== ===================================
+
+X3's workload mismatch was a fault of the stage: a gate that one round had moved onto a tap pad's
+net was left without a driver when a later round took that pad out, since only the tap was moved
+to the pad's input. Each load of a removed pad now goes to its input, and the stage checks at its
+end that every net with loads has exactly one driver (``flow/net_drivers.tcl``). That check fails
+on X3's database and passes on X1's:
+
+::
+
+    == x3
+    NETCHECK FAILED: probe: 3 nets without exactly one driver: clknet_clock_tap_band_7_0_pad_2 (0 drivers,
+    1 loads), clknet_clock_tap_north_east_0_pad_2 (0 drivers, 2 loads), clknet_clock_tap_north_east_2_pad_2
+    (0 drivers, 1 loads)
+    == x1
+    probe: every net with loads has one driver
+    NETCHECK PASSED
+
+X11's miss came from two of its edits on one path of 10 ns from ``u_profile_mem.s3_index[0]`` to a
+notch state gate's enable: pads behind the driver of the launching register (0.29 ns), and two
+buffers put on one net of the path for its slew. X12 holds both to the setup slack at hand.
+
+X12's slew misses at ss are side effects of its own edits: a driver that moved up to 80 um into
+room made for it lengthened the net of the register that feeds it
+(``u_notch.g_word[12].known_bits[12]``, 0.79 ns), and a ``clkbuf_8`` repeater whose loads moved
+reads 0.59 ns. The second and third slew rounds saw both and found room for neither a larger size
+nor, for the register, a buffer; a buffer beside the ``clkbuf_8`` would be no stronger than it.
+
+Run B15: ``make signoff`` of commit 4509261 from a clean checkout
+-----------------------------------------------------------------
+
+B15 is ``make signoff`` in a clean clone of commit 4509261 (the flow of trial X13), on eight
+threads. It rebuilt every stage; its ``8_finish.def`` has the same SHA-256 as B14's, so its ECO stage
+ran on the same database as the trials. The stage took about 50 minutes (B14's: 7), most of it in
+the incremental routing of its three balance rounds, three slew rounds and the hold round. Its own
+end check read setup +0.267 ns at ss and hold +0.043 ns at ff on the router's extraction, and every
+net with loads has one driver.
+
+The project's clock report (``make layout``'s clock-report step), ``dsp_clk``:
+
+====== ========== ========== ========== ========== ================================== =======
+Corner Mean (ns)  Min (ns)   Max (ns)   Skew (ns)  Worst register from the mean (ns)  Verdict
+====== ========== ========== ========== ========== ================================== =======
+ss     3.403      3.075      3.798      0.723      0.395 (bound 0.384)                fails
+tt     1.935      1.782      2.144      0.362      0.209                              passes
+ff     1.331      1.222      1.482      0.260      0.151                              passes
+====== ========== ========== ========== ========== ================================== =======
+
+SRAM clock pins stand within 0.184 ns of the register mean at ss, the worst clock-pin slew at tt is
+135 ps (bound 145), and ``hclk`` passes at every corner. The spread at ss is 0.723 ns, inside the
+0.768 ns that the bound allows about the mean, but its late end is 0.011 ns over: five registers of
+``u_notch.g_word[13]`` behind ``clone_7_u_notch_g_word_13_u_state_gate_u_cell``, whose enable path
+from ``u_profile_mem.s3_index[0]`` is the design's worst setup path, so the stage does not give that
+gate an earlier clock; and the registers behind ``clock_driver_bc_west_18``, which launch that same
+path, stand 0.328 ns early with too little setup slack for a pad.
+
+Sign-off's summary, in order of finishing (lines cut at 110 characters; the shift and capture
+lines repeat func's):
+
+::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   frozen       the configuration freezes nothing
+    FAIL  rebuilt      0 of 10 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  structure    7 of 7 items passed, 26 s
+    PASS  equiv        6 of 6 items passed, 92 s
+    FAIL  electrical   22 of 28 items passed, 101 s
+            fail slew/func/ss_100C_1v60: 8 pins over; worst rebuffer26793/A 0.8715 ns (at most 0.5), rebuffer2
+            fail slew/func/tt_025C_1v80: 2 pins over; worst rebuffer26793/A 0.5042 ns (at most 0.5), rebuffer2
+    PASS  slack        72 of 72 items passed, 114 s
+    PASS  clocks       24 of 24 items passed, 188 s
+    PASS  gatesim      24 of 24 items passed, 228 s
+    PASS  power        4 of 4 items passed, 251 s
+    PASS  ir           2 of 2 items passed, 265 s
+    PASS  lvs          10 of 10 items passed, 397 s
+    PASS  drc          3 of 3 items passed, 627 s
+    OPEN  goals        4 of 6 items passed, 0 s
+    FAIL  record       16 of 19 items passed, 0 s
+    SIGNOFF FAIL nlc (not signed off): 26 passed; failed: electrical, rebuilt, record; open: goals; not
+    applicable: lock, frozen, levels, faults
+
+What fails, and why:
+
+- **electrical.** Eight pins at ss and two at tt, on three nets. ``rebuffer26792`` (``inv_2``)
+  drives 130 um to ``rebuffer26793`` at 0.87 ns: neither cell moved, and the net was under 0.42 ns
+  in the stage's first slew round and 0.86 ns from its second, so the router took its wire round
+  after the first round's edits; it had room for neither a larger size nor a buffer. The repeater
+  ``rebuffer6103`` (``clkbuf_8``) reads 0.59 ns, and ``u_notch.g_word[15].known_bits[15]`` 0.53 ns;
+  neither found room for a larger size, and a buffer beside the ``clkbuf_8`` would be no stronger.
+- **rebuilt.** The views in ``views/`` are still release 1.3's, since no release 1.4 layout passes
+  sign-off. The Liberty models differ in their groups and the LEF in its antenna figures
+  (``ANTENNAPARTIALMETALAREA`` and the like, from the new routes at the pins); the outline and pins
+  were not seen to differ in the LEF's diff.
+- **record.** ``runs/signoff.csv`` holds release 1.2's figures, and B15's wire length (2.618 m
+  against 2.486), timed endpoints (58,386 against 57,208) and excepted endpoints (23,702 against
+  23,060) lie outside their tolerances. It was not re-recorded, since the layout is not signed off.
+- **goals (open).** ``clock_power_mw`` 13.48 mW against 9.0 and ``power_mw`` 89.64 mW against 87.0,
+  both in ``signoff/pending``. Against B14 (12.47 mW of clock power), the ECO stage's balancing at
+  ss (pads, copies of upper buffers, larger leaves) added about 1 mW.
+
+The rest passes, DRC, LVS, antennas, gate-level simulation, equivalence and IR included, and slack
+passes at every corner and mode (setup +0.165 ns at ss, hold +0.026 ns at ff).
+
+Before and after (release 1.3 is run S10's build of commit 8e8c4f3; each figure from sign-off's
+report, except the clock report's rows):
+
+================================================ ======================== ========================
+Figure                                           Release 1.3 (S10)        Release 1.4 candidate B15
+================================================ ======================== ========================
+``clock_latency_ns``                             5.257                    3.522
+dsp_clk mean at ss / tt / ff (clock report)      5.077 / 2.875 / 1.969    3.403 / 1.935 / 1.331
+dsp_clk skew at ss / tt / ff (clock report)      0.506 / 0.320 / 0.243    0.723 / 0.362 / 0.260
+Worst register from the mean, ss / tt / ff       0.342 / 0.203 / 0.141    0.395 / 0.209 / 0.151
+Sign-off's ``clock_skew_ns``, ``port_skew_ns``   0.447, 0.313             0.769, 0.433
+Clock buffers on clock nets, _16 / _8 / _4       422 / 505 / 452          312 / 345 / 744
+Clock gates on clock nets                        125 (54 / 36 / 35 of     398 (all ``sdlclkp_4``)
+                                                 sizes 1 / 2 / 4)
+Clock / sequential / combinational power (mW)    11.99 / 14.04 / 7.38     13.48 / 12.31 / 7.79
+SRAM power / total power (mW)                    56.06 / 89.48            56.06 / 89.64
+Setup ss / tt / ff, func and capture (ns)        +0.343 / +1.605 / +1.893 +0.165 / +1.596 / +1.891
+Hold ss / tt / ff (ns)                           +0.432 / +0.153 / +0.040 +0.305 / +0.107 / +0.026
+Placed cells / synthesized cells                 42,619 / 27,811          42,856 / 27,577
+Pins over the slew limit at ss                   0                        8
+================================================ ======================== ========================
+
+Clock buffers and gates are counted on clock nets of the routed database (both clocks). Release
+1.3's synthesized cells include its ECO patch; release 1.4 has ALIGN_COUNT and the new clock gates in
+the RTL.

@@ -16,32 +16,35 @@ top-level owner as a hardened partition. Because it is a single level, its
 own timing is already flat.
 
 <img src="doc/images/nlc_routed.png" width="240" alt="routed layout of nlc">
-<img src="doc/images/nlc_routed_b14.png" width="240" alt="routed layout of run B14">
-<img src="doc/images/nlc_clock_b14.png" width="240" alt="dsp_clk wires of run B14">
+<img src="doc/images/nlc_routed_b15.png" width="240" alt="routed layout of run B15">
+<img src="doc/images/nlc_clock_b15.png" width="240" alt="dsp_clk wires of run B15">
 
 The first picture is the signed-off layout of run S9 (release 1.2) as `make
 gds` draws it (`flow/picture_routed.tcl`), scaled to 450 x 692 pixels with
 ImageMagick's `convert -resize 450x692 -colors 64`. The second is the routed
-layout of release 1.4's run B14 (commit db7646e, which does not pass sign-off),
-drawn and scaled the same way (`convert -resize 50% -colors 64`). The third is
-B14's `dsp_clk` distribution as `scripts/picture_clock.py` draws it from the
-routed DEF at a width of 450 pixels (`make clock-picture`): spine, pads and
-branches red, the taps' nets orange, the gates' and drivers' nets to their
-leaves blue, the leaves green, SRAM clock leaves purple and `hclk` grey.
+layout of release 1.4's run B15 (`make signoff` of commit 4509261 from a clean
+checkout, which does not pass sign-off), drawn and scaled the same way
+(`convert -resize 50% -colors 64`). The third is B15's `dsp_clk`
+distribution as `scripts/picture_clock.py` draws it from the routed DEF at a
+width of 450 pixels (`make clock-picture`): spine, pads and branches red, the
+taps' nets orange, the gates' and drivers' nets to their leaves blue, the
+leaves green, SRAM clock leaves purple and `hclk` grey.
 
 **Status: release 1.2 (commit 8b10de9, run S9) and release 1.3 (commit
 8e8c4f3, run S10) are signed off. Release 1.4 is not.** On main, ALIGN_COUNT
 is merged into the RTL, the `dsp_clk` tree is the designed distribution of
-`doc/floorplan.rst`, and three groups of registers have new clock gates. No
-layout of the release 1.4 work has passed sign-off. The latest run (B14,
-commit db7646e) passes sign-off's slack, clocks and power checks at every
-corner and mode, with setup +0.208 ns, hold +0.043 ns and an insertion delay
-of 3.502 ns. It fails sign-off's electrical check (41 pins over the slew limit
-at ss), and the project's clock report fails its spread bound at ss (one
-register 0.492 ns from the mean, against 0.384). `make layout` on main
-completes its stages and stops at the clock report; `make signoff` fails.
-The figures in the Targets table are release 1.2's, and release 1.4's runs
-are in [runs/clock_1_4.rst](runs/clock_1_4.rst).
+`doc/floorplan.rst`, and three groups of registers have new clock gates. The
+latest run, B15, is `make signoff` from a clean checkout of commit 4509261.
+Its sign-off passes slack at every corner and mode (setup +0.165 ns at ss,
+hold +0.026 ns at ff), clocks, DRC, LVS, antennas, IR, gate-level simulation,
+equivalence and 20 more checks, with an insertion delay of 3.522 ns against
+the goal of 3.6. It fails the slew limit on 8 pins at ss and 2 at tt (three
+nets), the rebuilt views (still release 1.3's) and the record of figures; the
+two power goals are open. The project's clock report fails at ss: the latest
+registers stand 0.395 ns after the mean, against 0.384 (within the bound at tt
+and ff). The record is in [runs/clock_1_4.rst](runs/clock_1_4.rst), sections
+"ECO trials X1 to X13" and "Run B15". The figures in the Targets table are
+release 1.2's.
 
 ## Targets
 
@@ -99,26 +102,30 @@ gates passes sign-off's design, bench, coverage and mutant checks.
 
 Open on main (release 1.4):
 
-- No routed layout passes sign-off. In the latest run (B14; the flow of
-  main) slack, clocks and power pass, and two things fail:
-  - the slew limit (41 pins at ss), on five weak drivers in the north strip
-    and the band whose nets the router took round (0.89 to 1.24 ns at ss), on
-    the wires to and from the reset synchronizer's delay cells, which found
-    room only 170 um away (0.90 ns), and on the end of the spine (0.52 ns);
-  - the project's clock report at ss: one late register 0.492 ns from the
-    mean, against 0.384 (within the bound at tt and ff).
-
-  The cause behind the slew misses is the placement: the band and the north
-  strip are 86% and 91% full after the tree and the repairs, so the routed
-  repair and the ECO stage find no room there. `make layout` stops at the
-  clock report and `make signoff` fails on main.
-- The goals of clock power (best 11.61 mW, B3, against 9.0) and total power
-  (best 87.98 mW, B3, against 87.0) stand in `signoff/pending` with their
-  cause. The insertion goal (3.6 ns) was met by B4 (3.557 ns), B13
-  (3.510 ns) and B14 (3.502 ns) on layouts that fail other checks, so it is
-  not listed.
-- The views in `views/` are still release 1.3's, and the integration notes'
-  tables are release 1.2's.
+- No routed layout passes sign-off. In the latest run (B15, `make signoff` of
+  commit 4509261) these fail:
+  - the slew limit, on 8 pins at ss and 2 at tt: an `inv_2` whose 130 um net
+    the router took round after the ECO stage's first slew round (0.87 ns at
+    ss), a `clkbuf_8` repeater (0.59 ns) and the register
+    `u_notch.g_word[15].known_bits[15]` (0.53 ns), none of which found room
+    for a larger size in the band and north strip;
+  - the project's clock report at ss: five registers of `u_notch.g_word[13]`
+    stand 0.395 ns after the mean, against 0.384. The gate in front of them
+    and the registers that launch its enable path (the worst setup path) are
+    held by that path's setup slack, so the ECO stage gives neither a pad nor
+    an earlier clock;
+  - sign-off's rebuilt check, since `views/` holds release 1.3's views, and
+    its record check, since `runs/signoff.csv` holds release 1.2's figures;
+    neither was renewed for a layout that is not signed off.
+- The goals of clock power (B15 13.48 mW, best 11.61 mW in B3, against 9.0)
+  and total power (B15 89.64 mW, best 87.98 mW in B3, against 87.0) stand in
+  `signoff/pending` with their cause. The insertion goal (3.6 ns) is met by
+  B15 (3.522 ns) on a layout that fails other checks.
+- `make layout` on main stops at the clock report, and `make signoff` fails.
+  The views in `views/` are still release 1.3's, the integration notes'
+  tables release 1.2's, and no release run of release 1.4 was made.
+- The ECO stage takes about 50 minutes at eight threads (7 before), most of
+  it in the incremental routing of its balance, slew and hold rounds.
 
 Capture is timed as a mode of its own (scan_en low, scan_mode high, the
 functional clocks and budgets), and shift leaves scan_en free so that its
@@ -178,23 +185,48 @@ registers, by the register power table of the workload
 ([runs/clock_1_4.rst](runs/clock_1_4.rst)). Run B0 is the merged RTL laid
 out with release 1.3's flow unchanged, which fails sign-off too.
 
-| Figure (sign-off, func) | B0: release 1.3 flow | B3 | B4 | B12 | B13 | B14 |
-|---|---|---|---| --- | --- | --- |
-| `clock_latency_ns` (goal <= 3.6) | 5.040 | 3.610 | 3.557 | 3.601 | 3.510 | 3.502 |
-| dsp_clk insertion at ss / tt / ff, mean (clock report) | 4.914 / 2.796 / 1.913 | 3.475 / 1.976 / 1.356 | 3.438 / 1.958 / 1.345 | 3.454 / 1.966 / 1.348 | 3.373 / 1.919 / 1.318 | 3.366 / 1.916 / 1.316 |
-| dsp_clk skew at ss / tt / ff | 0.470 / 0.282 / 0.204 | 1.310 / 0.724 / 0.499 | 0.986 / 0.523 / 0.345 | 0.941 / - / - | 1.150 / - / - | 1.143 / - / - |
-| Clock power (goal <= 9.0 mW) | 12.07 | 11.61 | 12.33 | 12.30 | 12.35 | 12.47 |
-| Sequential / combinational / SRAM power (mW) | 13.99 / 7.45 / 56.06 | 12.59 / 7.73 / 56.06 | 12.61 / 7.56 / 56.06 | 12.31 / 7.76 / 56.06 | 12.31 / 7.76 / 56.06 | 12.31 / 7.76 / 56.06 |
-| Total power (goal <= 87.0 mW) | 89.57 | 87.98 | 88.55 | 88.42 | 88.48 | 88.59 |
-| Setup at ss / tt / ff (ns) | -0.274 / +1.252 / +1.664 | +0.130 / +1.531 / +1.863 | -0.034 / +1.528 / +1.857 | +0.259 / +1.544 / +1.857 | +0.341 / +1.491 / +1.828 | +0.208 / +1.488 / +1.834 |
-| Hold at ss / tt / ff (ns) | +0.436 / +0.200 / +0.103 | +0.345 / +0.168 / +0.090 | +0.276 / +0.159 / +0.095 | +0.366 / +0.174 / +0.091 | +0.342 / +0.122 / +0.048 | +0.336 / +0.114 / +0.043 |
-| Pins over the slew limit at ss | 50 | 176 | 163 | 61 | 41 | 41 |
-| Worst clock-pin slew at tt | 125.6 ps | 142.5 ps | 247.0 ps | 119.5 ps | 120.9 ps | 120.9 ps |
-| Clock buffers, both clocks (clkbuf_16 / _8 / _4), and clock gates | 437 / 408 / 321, 118 | 273 / 300 / 570, 319 | 259 / 353 / 562, 386 | 305 / 346 / 554, 396 | 307 / 346 / 554, 396 | 307 / 346 / 579, 396 |
+Before and after: release 1.3 (run S10, the clean-checkout build of commit
+8e8c4f3) against release 1.4's latest candidate, run B15 (`make signoff` of
+commit 4509261 from a clean checkout, not signed off). Figures are from each
+run's sign-off report, the insertion and skew rows from the project's clock
+report (mean, and latest less earliest register), and the buffer counts from
+the routed database, on clock nets of both clocks.
+
+| Figure | Release 1.3 (S10) | Release 1.4 candidate (B15) |
+|---|---|---|
+| `clock_latency_ns` (goal <= 3.6) | 5.257 | 3.522 |
+| dsp_clk insertion at ss / tt / ff (ns) | 5.077 / 2.875 / 1.969 | 3.403 / 1.935 / 1.331 |
+| dsp_clk skew at ss / tt / ff (ns) | 0.506 / 0.320 / 0.243 | 0.723 / 0.362 / 0.260 |
+| Worst register from the mean at ss / tt / ff (bound 0.384 ns) | 0.342 / 0.203 / 0.141 | 0.395 (fails) / 0.209 / 0.151 |
+| Clock buffers clkbuf_16 / _8 / _4 | 422 / 505 / 452 | 312 / 345 / 744 |
+| Clock gates | 125 (sdlclkp_1 54, _2 36, _4 35) | 398 (sdlclkp_4) |
+| Clock power (goal <= 9.0 mW) | 11.99 | 13.48 |
+| Sequential / combinational / SRAM power (mW) | 14.04 / 7.38 / 56.06 | 12.31 / 7.79 / 56.06 |
+| Total power (goal <= 87.0 mW) | 89.48 | 89.64 |
+| Setup at ss / tt / ff, func and capture (ns) | +0.343 / +1.605 / +1.893 | +0.165 / +1.596 / +1.891 |
+| Hold at ss / tt / ff (ns) | +0.432 / +0.153 / +0.040 | +0.305 / +0.107 / +0.026 |
+| Pins over the slew limit at ss | 0 | 8 |
+| Placed / synthesized cells | 42,619 / 27,811 | 42,856 / 27,577 |
+
+The runs of release 1.4 on the way:
+
+| Figure (sign-off, func) | B0: release 1.3 flow | B3 | B4 | B12 | B13 | B14 | B15 |
+|---|---|---|---| --- | --- | --- | --- |
+| `clock_latency_ns` (goal <= 3.6) | 5.040 | 3.610 | 3.557 | 3.601 | 3.510 | 3.502 | 3.522 |
+| dsp_clk insertion at ss / tt / ff, mean (clock report) | 4.914 / 2.796 / 1.913 | 3.475 / 1.976 / 1.356 | 3.438 / 1.958 / 1.345 | 3.454 / 1.966 / 1.348 | 3.373 / 1.919 / 1.318 | 3.366 / 1.916 / 1.316 | 3.403 / 1.935 / 1.331 |
+| dsp_clk skew at ss / tt / ff | 0.470 / 0.282 / 0.204 | 1.310 / 0.724 / 0.499 | 0.986 / 0.523 / 0.345 | 0.941 / - / - | 1.150 / - / - | 1.143 / - / - | 0.769 / - / - |
+| Clock power (goal <= 9.0 mW) | 12.07 | 11.61 | 12.33 | 12.30 | 12.35 | 12.47 | 13.48 |
+| Sequential / combinational / SRAM power (mW) | 13.99 / 7.45 / 56.06 | 12.59 / 7.73 / 56.06 | 12.61 / 7.56 / 56.06 | 12.31 / 7.76 / 56.06 | 12.31 / 7.76 / 56.06 | 12.31 / 7.76 / 56.06 | 12.31 / 7.79 / 56.06 |
+| Total power (goal <= 87.0 mW) | 89.57 | 87.98 | 88.55 | 88.42 | 88.48 | 88.59 | 89.64 |
+| Setup at ss / tt / ff (ns) | -0.274 / +1.252 / +1.664 | +0.130 / +1.531 / +1.863 | -0.034 / +1.528 / +1.857 | +0.259 / +1.544 / +1.857 | +0.341 / +1.491 / +1.828 | +0.208 / +1.488 / +1.834 | +0.165 / +1.596 / +1.891 |
+| Hold at ss / tt / ff (ns) | +0.436 / +0.200 / +0.103 | +0.345 / +0.168 / +0.090 | +0.276 / +0.159 / +0.095 | +0.366 / +0.174 / +0.091 | +0.342 / +0.122 / +0.048 | +0.336 / +0.114 / +0.043 | +0.305 / +0.107 / +0.026 |
+| Pins over the slew limit at ss | 50 | 176 | 163 | 61 | 41 | 41 | 8 |
+| Worst clock-pin slew at tt | 125.6 ps | 142.5 ps | 247.0 ps | 119.5 ps | 120.9 ps | 120.9 ps | 127.0 ps |
+| Clock buffers, both clocks (clkbuf_16 / _8 / _4), and clock gates | 437 / 408 / 321, 118 | 273 / 300 / 570, 319 | 259 / 353 / 562, 386 | 305 / 346 / 554, 396 | 307 / 346 / 554, 396 | 307 / 346 / 579, 396 | 312 / 345 / 744, 398 |
 
 B0 is commit 1e6948c, B3 commit 5619202, B4 commit c3a76a1 with the ECO
-upsizing of 667b5fd, B12 commit 32b65e9, B13 commit 1cf6490 and B14 commit
-db7646e; each figure
+upsizing of 667b5fd, B12 commit 32b65e9, B13 commit 1cf6490, B14 commit
+db7646e and B15 commit 4509261 (the whole sign-off); each figure
 is from sign-off's slack, clocks, electrical and power checks on that run's
 routed layout, and the insertion means from the project's clock report. The
 skew of B3 and B4 is the spread of every register, their worst outliers
@@ -205,7 +237,9 @@ skew at tt and ff of B12 to B14 was not taken from sign-off; the clock
 report puts every register within 0.371 ns of the mean there. B14 takes
 balance pads out of late taps and puts pads in front of early SRAM pins,
 gates and drivers on the routed wires, which brings sign-off's clocks check
-to a pass.
+to a pass. B15 balances in three routed rounds and makes room for slow
+drivers (`runs/clock_1_4.rst`); its skew at ss is sign-off's
+`clock_skew_ns`, and its clock report's spread is in the table above.
 
 Release 1.3 is commit 8e8c4f3: release 1.2 with ALIGN_COUNT made as a
 functional ECO on release 1.2's routed database (run E29,
