@@ -558,11 +558,11 @@ gate an earlier clock; and the registers behind ``clock_driver_bc_west_18``, whi
 path, stand 0.328 ns early with too little setup slack for a pad.
 
 Sign-off's summary, in order of finishing (lines cut at 110 characters; the shift and capture
-lines repeat func's):
+lines repeat func's; the lock check had no locked limits to compare with in the clean clone and
+was not applicable there, and the lines of 15 further passing checks are left out):
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     FAIL  rebuilt      0 of 10 items passed, 2 s
     PASS  design       14 of 14 items passed, 3 s
