@@ -559,7 +559,7 @@ path, stand 0.328 ns early with too little setup slack for a pad.
 
 Sign-off's summary, in order of finishing (lines cut at 110 characters; the shift and capture
 lines repeat func's; the lock check had no locked limits to compare with in the clean clone and
-was not applicable there, and the lines of 15 further passing checks are left out):
+was not applicable there, and the lines of 16 further passing checks are left out):
 
 ::
 
