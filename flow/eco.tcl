@@ -529,6 +529,25 @@ proc larger_size {master_name slew target} {
     return [expr {$best ne "" ? $best : $largest}]
 }
 
+# the sizes of a cell's function above its own, from the given one down to the next one
+proc larger_steps {master_name wanted} {
+    if {$wanted eq "" || ![regexp {^(.*)_(\d+)$} $master_name -> base size]} {
+        return {}
+    }
+    regexp {_(\d+)$} [$wanted getName] -> wanted_size
+    set steps {}
+    foreach candidate {16 12 8 6 4 3 2 1} {
+        if {$candidate > $wanted_size || $candidate <= $size} {
+            continue
+        }
+        set master [[ord::get_db] findMaster ${base}_$candidate]
+        if {$master ne "NULL"} {
+            lappend steps $master
+        }
+    }
+    return $steps
+}
+
 # room for a wider outline in a cell's own row: its neighbours on one side, up to eco_shift_cells of
 # them, slide along the row into the nearest gaps, so that none moves farther than the growth and no
 # cell changes row. Taps, diodes, fixed cells and cells of more than one row do not move. Returns the
@@ -640,12 +659,14 @@ proc smaller_size {master_name} {
     return ""
 }
 
-# a logic cell that may take a smaller size to make room: no register, clock cell, delay cell or
-# cell that the ECO stage or the distribution placed, and nothing kept from edits
+# a cell that may take a smaller size to make room: no clock cell, delay cell or cell that the ECO
+# stage or the distribution placed, and nothing kept from edits. Registers may, since the trial keeps
+# their output's slew and setup, and their clock pin's load hardly changes with size (run Y1: the
+# only cell in a full south-strip segment with a smaller size was a register's drive 4)
 proc downsizable {inst} {
     set master_name [[$inst getMaster] getName]
     expr {![$inst isDoNotTouch] && ![dict exists $::clock_network [$inst getName]]
-        && ![regexp {__(s?e?df|sdlclkp|dly|conb|tapvpwrvgnd|diode|fill|decap)} $master_name]
+        && ![regexp {__(sdlclkp|dlclkp|dly|conb|tapvpwrvgnd|diode|fill|decap)} $master_name]
         && ![regexp {^(eco_|clock_|clone_|reset_sync|input|output)} [$inst getName]]}
 }
 
@@ -1269,22 +1290,169 @@ for {set balance_round 1} {$balance_round <= $eco_balance_rounds} {incr balance_
         puts [format "eco: %s's registers stand %.3f ns after the mean at ss, and it takes its clock from %s's input, %.3f ns earlier" \
             $head_name $late [$upper getName] $stage]
     }
+    # a leaf's output slew at ss against the load on its net, fitted by a line for each size over this
+    # round's leaves, and the wire's share of a leaf net's load per um, both from the extracted wires:
+    # a merge may not bring the sibling over eco_clock_slew (run Y2: a clkbuf_8 that took a leaf 132 um
+    # off drove ten registers at 0.231 ns, and 149 ps at tt against the clock report's 145)
+    set fit_points [dict create]
+    set load_per_um {}
     dict for {leaf_name leaf_late} $leaf_arrivals {
         set leaf [$block findInst $leaf_name]
+        set output [[$leaf findITerm X] getNet]
+        set output_pin [get_pins [get_full_name [get_cells $leaf_name]]/X]
+        set slew [get_property $output_pin slew_max_rise]
+        set load [get_property [get_nets -of_objects $output_pin] capacitance]
+        dict lappend fit_points [[$leaf getMaster] getName] [list $load $slew]
+        set wire [$output getWire]
+        if {$wire ne "NULL"} {
+            lappend load_per_um [list [expr {[llength [$output getITerms]] - 1}] [expr {[$wire getLength] / 1000.0}] $load]
+        }
+    }
+    set slew_fit [dict create]
+    dict for {fit_master points} $fit_points {
+        set count [llength $points]
+        if {$count < 5} {
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set sum_xx 0.0
+        set sum_xy 0.0
+        foreach point $points {
+            lassign $point x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            set sum_xx [expr {$sum_xx + $x * $x}]
+            set sum_xy [expr {$sum_xy + $x * $y}]
+        }
+        set spread [expr {$count * $sum_xx - $sum_x * $sum_x}]
+        if {$spread <= 0} {
+            continue
+        }
+        set slope [expr {($count * $sum_xy - $sum_x * $sum_y) / $spread}]
+        dict set slew_fit $fit_master [list [expr {($sum_y - $slope * $sum_x) / $count}] $slope]
+    }
+    # the wire's load per um, fitted with the pins' load per sink over the leaf nets (load = pins times
+    # fanout plus wire times length), since the longer leaf nets also have more sinks
+    set wire_load 0.0
+    if {[llength $load_per_um] >= 5} {
+        set ff 0.0
+        set fl 0.0
+        set ll 0.0
+        set fc 0.0
+        set lc 0.0
+        foreach point $load_per_um {
+            lassign $point f l c
+            set ff [expr {$ff + $f * $f}]
+            set fl [expr {$fl + $f * $l}]
+            set ll [expr {$ll + $l * $l}]
+            set fc [expr {$fc + $f * $c}]
+            set lc [expr {$lc + $l * $c}]
+        }
+        set determinant [expr {$ff * $ll - $fl * $fl}]
+        if {$determinant > 0} {
+            set wire_load [expr {max(0.0, ($ff * $lc - $fl * $fc) / $determinant)}]
+        }
+    }
+    if {$wire_load == 0.0} {
+        error "eco: no fit of the leaf nets' load against their length"
+    }
+    set merged_into {}
+    dict for {leaf_name leaf_late} $leaf_arrivals {
+        set leaf [$block findInst $leaf_name]
+        if {$leaf eq "NULL" || $leaf_name in $merged_into} {
+            continue
+        }
         set late [expr {([tcl::mathop::+ {*}$leaf_late] / [llength $leaf_late] - $clock_mean) / $clock_late_derate}]
         set master [[$leaf getMaster] getName]
-        if {$late < $eco_balance_late_leaf || ![info exists next_clock_buffer($master)]} {
+        if {$late < $eco_balance_late_leaf} {
             continue
         }
         set head [net_driver [[$leaf findITerm A] getNet]]
         if {$head ne "" && [$head getName] in $promoted} {
             continue
         }
-        set larger [[ord::get_db] findMaster $next_clock_buffer($master)]
-        if {[resize_in_room $leaf $larger]} {
-            incr edits
-            puts [format "eco: %s's registers stand %.3f ns after the mean at ss, and it takes %s" $leaf_name $late $next_clock_buffer($master)]
+        if {[info exists next_clock_buffer($master)]} {
+            set larger [[ord::get_db] findMaster $next_clock_buffer($master)]
+            if {[resize_in_room $leaf $larger]} {
+                incr edits
+                puts [format "eco: %s's registers stand %.3f ns after the mean at ss, and it takes %s" $leaf_name $late $next_clock_buffer($master)]
+                continue
+            }
         }
+        if {$late < $eco_merge_late || $head eq ""} {
+            continue
+        }
+        # the nearest sibling leaf of at least this size, earlier by the gain, with room in its fanout
+        set leaf_output [[$leaf findITerm X] getNet]
+        set leaf_input [[$leaf findITerm A] getNet]
+        set sinks {}
+        foreach iterm [$leaf_output getITerms] {
+            if {[$iterm getInst] ne $leaf} {
+                lappend sinks $iterm
+            }
+        }
+        regexp {_(\d+)$} $master -> leaf_size
+        set box [$leaf getBBox]
+        set best ""
+        set best_distance ""
+        foreach iterm [$leaf_input getITerms] {
+            set sibling [$iterm getInst]
+            set sibling_name [$sibling getName]
+            if {$sibling eq $leaf || [$iterm isOutputSignal] || ![string match clock_leaf_* $sibling_name]
+                    || ![dict exists $leaf_arrivals $sibling_name] || [$sibling findITerm X] eq "NULL"} {
+                continue
+            }
+            set sibling_arrivals [dict get $leaf_arrivals $sibling_name]
+            set sibling_late [expr {([tcl::mathop::+ {*}$sibling_arrivals] / [llength $sibling_arrivals] - $clock_mean) / $clock_late_derate}]
+            if {![regexp {__clkbuf_(\d+)$} [[$sibling getMaster] getName] -> sibling_size] || $sibling_size < $leaf_size
+                    || $late - $sibling_late < $eco_merge_gain} {
+                continue
+            }
+            set sibling_fanout [expr {[llength [[[$sibling findITerm X] getNet] getITerms]] - 1}]
+            set sibling_box [$sibling getBBox]
+            set distance [expr {abs([$sibling_box xMin] - [$box xMin]) + abs([$sibling_box yMin] - [$box yMin])}]
+            if {$sibling_fanout + [llength $sinks] > $eco_merge_fanout || $distance > [dbu $eco_merge_reach]
+                    || ![dict exists $slew_fit [[$sibling getMaster] getName]]} {
+                continue
+            }
+            lassign [dict get $slew_fit [[$sibling getMaster] getName]] intercept slope
+            set merged_load [expr {[get_property [get_nets -of_objects [get_pins [get_full_name [get_cells $sibling_name]]/X]] capacitance]
+                + [get_property [get_nets -of_objects [get_pins [get_full_name [get_cells $leaf_name]]/X]] capacitance]
+                + $distance / 1000.0 * $wire_load}]
+            set merged_slew [expr {$intercept + $slope * $merged_load}]
+            if {$merged_slew > $eco_clock_slew} {
+                continue
+            }
+            if {$best eq "" || $distance < $best_distance} {
+                set best $sibling
+                set best_distance $distance
+                set best_late $sibling_late
+            }
+        }
+        if {$best eq ""} {
+            puts [format "eco: %s's registers stand %.3f ns after the mean at ss, with no room for a larger size and no sibling to take them" $leaf_name $late]
+            continue
+        }
+        set best_output [[$best findITerm X] getNet]
+        foreach sink $sinks {
+            set sink_inst [$sink getInst]
+            set kept [$sink_inst isDoNotTouch]
+            $sink_inst setDoNotTouch 0
+            $sink disconnect
+            $sink connect $best_output
+            $sink_inst setDoNotTouch $kept
+        }
+        $leaf setDoNotTouch 0
+        odb::dbInst_destroy $leaf
+        dict unset touched_nets [$leaf_output getName]
+        odb::dbNet_destroy $leaf_output
+        dict set touched_nets [$leaf_input getName] $leaf_input
+        dict set touched_nets [$best_output getName] $best_output
+        lappend merged_into [$best getName]
+        incr edits
+        puts [format "eco: %s's registers stand %.3f ns after the mean at ss, with no room for a larger size, and go to %s (%.3f ns after, %.0f um off)" \
+            $leaf_name $late [$best getName] $best_late [expr {$best_distance / 1000.0}]]
     }
     foreach pin [concat [get_pins -quiet -hierarchical */clk0] [get_pins -quiet -hierarchical */clk1]] {
         set early [expr {($clock_mean - [get_property $pin arrival_max_rise]) / $clock_late_derate}]
@@ -1371,18 +1539,52 @@ for {set balance_round 1} {$balance_round <= $eco_balance_rounds} {incr balance_
 # loads (a buffer 50 um from an o31ai_1 raised its slew from 0.57 to 1.24 ns in run B14, so the size
 # comes first). No other cell moves. The rounds are routed and extracted in turn, since the new wires
 # change their neighbours' load
-set slew_buffer_master [[ord::get_db] findMaster $eco_slew_buffer]
-if {$slew_buffer_master eq "NULL"} {
-    error "eco: no master $eco_slew_buffer"
+# a net's routed length against the half perimeter of its pins' cells: incremental routing in the
+# crowded north strip took two nets of B15 round by three to four times that (an inv_2 at 0.87 ns of
+# slew on 486 um of wire for 142 um between its pins), and routed alone again they took 152 and 111 um
+proc detour {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    expr {[$wire getLength] > $::eco_detour_ratio * $span + [dbu $::eco_detour_margin]}
 }
-set buffered 0
-set upsized 0
-set pulled 0
-source [file join [file dirname [info script]] port_buffers.tcl]
-for {set slew_round 1} {$slew_round <= $eco_slew_rounds} {incr slew_round} {
-    global_route -start_incremental
-    hook_extract_routed $::flow_dir/extraction.rules
-    set slow_drivers {}
+
+# the mean place of a net's loads
+proc loads_centre {net driver_iterm} {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver_iterm} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+    }
+    if {$count == 0} {
+        return ""
+    }
+    list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# the output pins over the routed slew limit, on the extracted wires, as {instance pin slew load}
+proc slow_drivers {} {
+    set block [ord::get_db_block]
+    set found {}
     foreach pin [get_pins -hierarchical -filter "direction==output"] {
         set rise [get_property $pin slew_max_rise]
         set fall [get_property $pin slew_max_fall]
@@ -1390,11 +1592,11 @@ for {set slew_round 1} {$slew_round <= $eco_slew_rounds} {incr slew_round} {
             continue
         }
         set slew [expr {max($rise, $fall)}]
-        if {$slew <= $routed_max_transition} {
+        if {$slew <= $::routed_max_transition} {
             continue
         }
         set inst [$block findInst [get_full_name [get_property $pin instance]]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $clock_network [$inst getName]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $::clock_network [$inst getName]]
                 || [regexp {^(clock_|clone_)} [$inst getName]]} {
             continue
         }
@@ -1403,18 +1605,53 @@ for {set slew_round 1} {$slew_round <= $eco_slew_rounds} {incr slew_round} {
         if {$iterm eq "NULL"} {
             error "eco: [$inst getName] has no pin $pin_name"
         }
-        lappend slow_drivers [list $inst $iterm $slew [get_property [get_nets -of_objects $pin] capacitance]]
+        lappend found [list $inst $iterm $slew [get_property [get_nets -of_objects $pin] capacitance]]
     }
+    return $found
+}
+
+set slew_buffer_master [[ord::get_db] findMaster $eco_slew_buffer]
+if {$slew_buffer_master eq "NULL"} {
+    error "eco: no master $eco_slew_buffer"
+}
+set buffered 0
+set upsized 0
+set pulled 0
+set rerouted 0
+set relocated 0
+source [file join [file dirname [info script]] port_buffers.tcl]
+for {set slew_round 1} {$slew_round <= $eco_slew_rounds} {incr slew_round} {
+    global_route -start_incremental
+    hook_extract_routed $::flow_dir/extraction.rules
+    set slow_drivers [slow_drivers]
     set edits 0
     foreach entry $slow_drivers {
         lassign $entry inst iterm slew load
         set net [$iterm getNet]
         set master_name [[$inst getMaster] getName]
+        if {$net ne "NULL" && [detour $net]} {
+            dict set touched_nets [$net getName] $net
+            incr rerouted
+            incr edits
+            puts [format "eco: %s drives %.3f ns of slew on %.0f um of wire, far round its pins, which is routed again" \
+                [$inst getName] $slew [expr {[[$net getWire] getLength] / 1000.0}]]
+            continue
+        }
         set larger [larger_size $master_name $slew $eco_resize_target]
-        if {$larger ne "" && [resize_in_room $inst $larger 1]} {
+        # where the wanted size finds no room, each smaller step up is tried in turn, since any larger
+        # drive brings the slew down (run Y1: a buf_4 at 0.63 ns in the full south strip, with room
+        # for two sites, found none for a buf_12)
+        set resized ""
+        foreach candidate [larger_steps $master_name $larger] {
+            if {[resize_in_room $inst $candidate 1]} {
+                set resized $candidate
+                break
+            }
+        }
+        if {$resized ne ""} {
             incr upsized
             incr edits
-            puts [format "eco: %s drives %.3f ns of slew, and takes %s in its room" [$inst getName] $slew [$larger getName]]
+            puts [format "eco: %s drives %.3f ns of slew, and takes %s in its room" [$inst getName] $slew [$resized getName]]
             continue
         }
         if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} {
@@ -1450,6 +1687,41 @@ for {set slew_round 1} {$slew_round <= $eco_slew_rounds} {incr slew_round} {
                     puts [format "eco: %s drives %.3f ns of slew to %s %.0f um off, which comes beside it" [$inst getName] $slew \
                         [$load_inst getName] [expr {$apart / 1000.0}]]
                     continue
+                }
+            }
+        }
+        # a buffer that stands farther from its loads than the cell that drives it (a repair's
+        # clkbuf_8 of B15 stood 128 um north of its driver with one load 888 um off, 0.55 ns of slew,
+        # in a strip with no room for a larger size) goes beside that driver, in a larger size where
+        # one is wanted, if the free stretch there is nearer to the loads by eco_relocate_gain
+        if {[regexp {__(buf|clkbuf)_[0-9]+$} $master_name] && [$inst findITerm A] ne "NULL" && $net ne "NULL"
+                && [llength [$net getBTerms]] == 0 && ![$inst isDoNotTouch]} {
+            set source [net_driver [[$inst findITerm A] getNet]]
+            set centre [loads_centre $net $iterm]
+            if {$source ne "" && ![[$source getMaster] isBlock] && $centre ne ""} {
+                lassign $centre load_x load_y
+                set box [$inst getBBox]
+                set source_box [$source getBBox]
+                set here [expr {abs([$box xMin] - $load_x) + abs([$box yMin] - $load_y)}]
+                set there [expr {abs([$source_box xMin] - $load_x) + abs([$source_box yMin] - $load_y)}]
+                set target [expr {$larger ne "" ? $larger : [$inst getMaster]}]
+                set site ""
+                if {$there < $here - [dbu $eco_relocate_gain]} {
+                    set site [free_site [$source_box xMin] [$source_box yMin] [$target getWidth] [dbu $eco_buffer_reach] $inst]
+                }
+                if {$site ne ""} {
+                    lassign $site site_x site_y
+                    set moved_to [expr {abs($site_x - $load_x) + abs($site_y - $load_y)}]
+                    if {$moved_to < $here - [dbu $eco_relocate_gain] && ($target eq [$inst getMaster] || [$inst swapMaster $target])} {
+                        add_touched $inst
+                        place_at_site $inst $site
+                        add_touched $inst
+                        incr relocated
+                        incr edits
+                        puts [format "eco: %s drives %.3f ns of slew from %.0f um off its loads, and goes beside its driver %s as %s, %.0f um off them" \
+                            [$inst getName] $slew [expr {$here / 1000.0}] [$source getName] [$target getName] [expr {$moved_to / 1000.0}]]
+                        continue
+                    }
                 }
             }
         }
@@ -1505,7 +1777,32 @@ for {set slew_round 1} {$slew_round <= $eco_slew_rounds} {incr slew_round} {
     route_touched $touched_nets
     set touched_nets [dict create]
 }
-puts "eco: $upsized slow drivers took a larger size, $pulled had their buffer brought beside them and $buffered got a buffer"
+# the last round's wires are routed together too, and may go round again: each pass routes only the
+# nets over the slew limit that run far round their pins, until none is left
+for {set pass 1} {$pass <= $eco_detour_passes} {incr pass} {
+    global_route -start_incremental
+    hook_extract_routed $::flow_dir/extraction.rules
+    set detoured 0
+    foreach entry [slow_drivers] {
+        lassign $entry inst iterm slew load
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [detour $net]} {
+            dict set touched_nets [$net getName] $net
+            incr detoured
+            puts [format "eco: %s drives %.3f ns of slew on %.0f um of wire, far round its pins, which is routed again alone" \
+                [$inst getName] $slew [expr {[[$net getWire] getLength] / 1000.0}]]
+        }
+    }
+    puts "eco: detour pass $pass: $detoured nets routed again"
+    if {$detoured == 0} {
+        global_route -end_incremental
+        break
+    }
+    incr rerouted $detoured
+    route_touched $touched_nets
+    set touched_nets [dict create]
+}
+puts "eco: $upsized slow drivers took a larger size, $relocated went beside their driver, $pulled had their buffer brought beside them, $buffered got a buffer and $rerouted nets were routed again"
 
 # the balancing moves registers' clocks by up to a few tenths of a nanosecond after the routed repair
 # had mended hold: on run X1 the registers that capture err_value, two pads later, missed hold at ff

@@ -151,7 +151,16 @@ set eco_clock_copy_reach 300.0
 # to where the cell stands, its own place included, and is chosen to bring the slew to the target
 set eco_resize_reach 10.0
 set eco_resize_target 0.3
-set eco_slew_rounds 3
+# four rounds, since each round's rerouting leaves a few new nets over the limit (run Y1)
+set eco_slew_rounds 4
+# a net over the slew limit whose routed length exceeds this ratio of its pins' half perimeter, plus
+# the margin, is routed again (run B15: 486 um for 142, and 251 um for 99, each over 0.5 ns at
+# sign-off); after the last slew round up to this many passes route such nets alone
+set eco_detour_ratio 1.8
+set eco_detour_margin 40.0
+set eco_detour_passes 2
+# a slow buffer moves beside its driver when that brings it this much nearer to its loads
+set eco_relocate_gain 50.0
 # where no stretch is free, up to this many neighbours on one side slide along the row
 set eco_shift_cells 6
 # and where a row has no gap, logic cells within this reach may take a smaller size while their
@@ -186,6 +195,14 @@ set eco_pad_setup_margin 0.3
 set eco_downsize_clock_slack 0.1
 # a clkbuf_4 or clkbuf_8 leaf whose registers stand this far after the mean takes the next size
 set eco_balance_late_leaf 0.25
+# such a leaf with no room for the next size, this far after the mean, hands its registers to a
+# sibling leaf of at least its size on the same driver, within the reach and earlier by the gain, and
+# goes (run B15: a clkbuf_4 of a notch word's gate copy, with no room in the north strip, left two
+# registers 0.395 ns after the mean at ss while its two clkbuf_16 siblings stood 0.35 and 0.36 after)
+set eco_merge_late 0.3
+set eco_merge_reach 150.0
+set eco_merge_gain 0.02
+set eco_merge_fanout 12
 # a gate or driver whose registers stand this far after the mean takes its clock one stage higher
 set eco_balance_late_head 0.35
 set eco_promote_early 0.2
