@@ -118,22 +118,22 @@ one timing must have none in the other. A port whose only bound is a path delay
 
 .. begin generated models, by make views-commit (scripts/integration_tables.py)
 
-In run S9 (commit 8202517) the models agree with flat timing of the routed
+In run B16 (commit ce59c69) the models agree with flat timing of the routed
 netlist as follows, against a tolerance of 0.020 ns.
 
-=======  ============  =============  =======================  ======================
+=======  ============  =============  =======================  ====================
 Mode     Corner        Arcs compared  Largest difference (ns)  On
-=======  ============  =============  =======================  ======================
-func     ss_100C_1v60  364            -0.0124                  ``eq_sample[2]`` setup
-func     tt_025C_1v80  364            -0.0072                  ``haddr[2]`` hold
-func     ff_n40C_1v95  364            -0.0028                  ``tm_index[8]`` setup
-shift    ss_100C_1v60  373            -0.0124                  ``eq_sample[2]`` setup
-shift    tt_025C_1v80  374            -0.0072                  ``haddr[2]`` hold
-shift    ff_n40C_1v95  374            -0.0028                  ``tm_index[8]`` setup
-capture  ss_100C_1v60  366            -0.0124                  ``eq_sample[2]`` setup
-capture  tt_025C_1v80  366            -0.0072                  ``haddr[2]`` hold
-capture  ff_n40C_1v95  366            -0.0028                  ``tm_index[8]`` setup
-=======  ============  =============  =======================  ======================
+=======  ============  =============  =======================  ====================
+func     ss_100C_1v60  364            -0.0100                  ``hwdata[20]`` setup
+func     tt_025C_1v80  364            -0.0073                  ``hwdata[6]`` setup
+func     ff_n40C_1v95  364            -0.0060                  ``hwdata[14]`` setup
+shift    ss_100C_1v60  373            -0.0100                  ``hwdata[20]`` setup
+shift    tt_025C_1v80  374            -0.0073                  ``hwdata[6]`` setup
+shift    ff_n40C_1v95  374            -0.0060                  ``hwdata[14]`` setup
+capture  ss_100C_1v60  366            -0.0100                  ``hwdata[20]`` setup
+capture  tt_025C_1v80  366            -0.0073                  ``hwdata[6]`` setup
+capture  ff_n40C_1v95  366            -0.0060                  ``hwdata[14]`` setup
+=======  ============  =============  =======================  ====================
 
 .. end generated models
 
@@ -159,7 +159,7 @@ Outline and pins
 
 .. begin generated pins, by make views-commit (scripts/integration_tables.py)
 
-In run S9 (commit 8202517) the block is 1211.64 um wide and 1928.48 um tall.
+In run B16 (commit ce59c69) the block is 1211.64 um wide and 1928.48 um tall.
 Positions are the pin centres, in um from the lower left corner, along the edge
 (y on the west and east edges, x on the north edge).
 
@@ -198,7 +198,7 @@ pins. They join the met4 straps of the block and the macros' supply stripes.
 
 .. begin generated straps, by make views-commit (scripts/integration_tables.py)
 
-In run S9 (commit 8202517) these straps run from the west edge to the east
+In run B16 (commit ce59c69) these straps run from the west edge to the east
 edge. Centres are in um from the south edge.
 
 =====  ======  ==========  ==========  ============  ===========
@@ -286,19 +286,19 @@ arcs for each clock.
 
 .. begin generated clocks, by make views-commit (scripts/integration_tables.py)
 
-Insertion delay from the clock port to the register clock pins in run S9
-(commit 8202517), on the router's extraction and without derates, in ns. The
+Insertion delay from the clock port to the register clock pins in run B16
+(commit ce59c69), on the router's extraction and without derates, in ns. The
 last column gives the SRAM clock pin farthest from the register mean.
 
 =======  ============  =====  =====  =====  =====  =========
 Clock    Corner        Mean   Min    Max    Skew   SRAM pins
 =======  ============  =====  =====  =====  =====  =========
-dsp_clk  ss_100C_1v60  5.068  4.913  5.403  0.490  0.152
-dsp_clk  tt_025C_1v80  2.870  2.757  3.069  0.311  0.108
-dsp_clk  ff_n40C_1v95  1.965  1.868  2.103  0.236  0.081
-hclk     ss_100C_1v60  1.878  1.816  1.917  0.101
-hclk     tt_025C_1v80  1.078  1.044  1.102  0.058
-hclk     ff_n40C_1v95  0.744  0.721  0.766  0.045
+dsp_clk  ss_100C_1v60  3.396  3.068  3.736  0.668  0.179
+dsp_clk  tt_025C_1v80  1.931  1.778  2.139  0.361  0.103
+dsp_clk  ff_n40C_1v95  1.329  1.220  1.476  0.255  0.075
+hclk     ss_100C_1v60  1.803  1.780  1.867  0.087
+hclk     tt_025C_1v80  1.040  1.026  1.081  0.054
+hclk     ff_n40C_1v95  0.717  0.706  0.746  0.039
 =======  ============  =====  =====  =====  =====  =========
 
 .. end generated clocks
@@ -336,7 +336,7 @@ leaves to it, with a max delay that also leaves out clock latency.
 
 .. begin generated reset, by make views-commit (scripts/integration_tables.py)
 
-In run S9 (commit 8202517) the ports below reach their first register at the
+In run B16 (commit ce59c69) the ports below reach their first register at the
 arrival given, from a driver at the pin. The required time is the bound of
 their path delay with the register's recovery time applied, and the slack is
 what is left to the top. The last column gives how much more the models allow
@@ -345,13 +345,13 @@ what is left to the top. The last column gives how much more the models allow
 =========  =====  ============  =======  ========  ===============  ===============
 Port       Mode   Corner        Arrival  Required  Left to the top  Model looser by
 =========  =====  ============  =======  ========  ===============  ===============
-dsp_rst_n  func   ss_100C_1v60  2.708    13.181    10.473           +4.872
-dsp_rst_n  func   tt_025C_1v80  1.403    12.991    11.588           +2.674
-dsp_rst_n  func   ff_n40C_1v95  0.960    12.915    11.955           +1.753
-dsp_rst_n  shift  ss_100C_1v60  7.094    50.382    43.288           +4.770
-scan_en    shift  ss_100C_1v60  9.486    49.275    39.789           +1.238
-dsp_rst_n  shift  tt_025C_1v80  3.789    50.187    46.398           +2.603
-dsp_rst_n  shift  ff_n40C_1v95  2.467    50.110    47.642           +1.714
+dsp_rst_n  func   ss_100C_1v60  3.081    13.135    10.054           +3.112
+dsp_rst_n  func   tt_025C_1v80  1.594    12.966    11.372           +1.722
+dsp_rst_n  func   ff_n40C_1v95  1.079    12.902    11.823           +1.131
+dsp_rst_n  shift  ss_100C_1v60  7.047    50.377    43.330           +3.071
+scan_en    shift  ss_100C_1v60  9.552    49.274    39.722           +0.526
+dsp_rst_n  shift  tt_025C_1v80  3.805    50.187    46.382           +1.687
+dsp_rst_n  shift  ff_n40C_1v95  2.470    50.117    47.647           +1.117
 =========  =====  ============  =======  ========  ===============  ===============
 
 .. end generated reset
@@ -428,18 +428,18 @@ SRAMs are not scanned.
 
 .. begin generated scan, by make views-commit (scripts/integration_tables.py)
 
-The chains of run S9 (commit 8202517).
+The chains of run B16 (commit ce59c69).
 
 =====  =======  =========  ==============  ===============
 Chain  Clock    Registers  Input           Output
 =====  =======  =========  ==============  ===============
-0      dsp_clk  977        ``scan_in[0]``  ``scan_out[0]``
-1      dsp_clk  978        ``scan_in[1]``  ``scan_out[1]``
-2      dsp_clk  978        ``scan_in[2]``  ``scan_out[2]``
-3      dsp_clk  978        ``scan_in[3]``  ``scan_out[3]``
-4      dsp_clk  978        ``scan_in[4]``  ``scan_out[4]``
-5      dsp_clk  978        ``scan_in[5]``  ``scan_out[5]``
-6      dsp_clk  978        ``scan_in[6]``  ``scan_out[6]``
+0      dsp_clk  980        ``scan_in[0]``  ``scan_out[0]``
+1      dsp_clk  980        ``scan_in[1]``  ``scan_out[1]``
+2      dsp_clk  980        ``scan_in[2]``  ``scan_out[2]``
+3      dsp_clk  980        ``scan_in[3]``  ``scan_out[3]``
+4      dsp_clk  980        ``scan_in[4]``  ``scan_out[4]``
+5      dsp_clk  980        ``scan_in[5]``  ``scan_out[5]``
+6      dsp_clk  981        ``scan_in[6]``  ``scan_out[6]``
 7      hclk     114        ``scan_in[7]``  ``scan_out[7]``
 =====  =======  =========  ==============  ===============
 
