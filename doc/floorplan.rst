@@ -269,7 +269,12 @@ that are each routed and extracted again (``runs/clock_1_4.rst``, trials X1 to X
   skipped stage, the higher net's driver reads under 0.25 ns of slew and the net has taken no more
   than two such gates in the round;
 - a ``clkbuf_4`` or ``clkbuf_8`` leaf whose registers stand more than 0.25 ns after the mean takes
-  the next size where its row has room;
+  the next size where its row has room; one with no room that stands more than 0.3 ns after the
+  mean hands its registers to a sibling leaf of at least its size on the same driver, within
+  150 um and earlier by 0.02 ns, and goes, where a line fitted to the round's leaves (output slew at
+  ss against the load of the net, for each size) keeps the sibling under 0.2 ns with the leaf's load
+  and the wire between them (run B16: the two latest registers of B15, 0.395 ns after the mean
+  behind a light leaf, went to a sibling, and the worst register stands 0.341 ns from the mean);
 - an SRAM clock pin more than 0.2 ns before the mean, or a gate or driver whose registers stand
   more than 0.2 ns before it, gets ``clkbuf_4`` pads in front of it, as many as the setup slack of
   the paths that start behind it allows with 0.3 ns to spare; where none is allowed, a driver and

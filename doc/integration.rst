@@ -239,29 +239,28 @@ changes the power grid stage, and with it every later stage of the layout.
 ======= ============ ============================================================= ===========
 Rail    Static drop  Worst point                                                   Feed points
 ======= ============ ============================================================= ===========
-vccd1   0.184%       3.31 mV at a register at (15.41, 24.48) um, under the short   76
+vccd1   0.220%       3.96 mV at a register at (14.95, 24.48) um, under the short   76
                      strap at its west end
-vssd1   0.133%       2.40 mV at a clock buffer at (585.12, 968.32) um              76
+vssd1   0.128%       2.30 mV at a logic cell at (613.41, 952.00) um                76
 ======= ============ ============================================================= ===========
 
-In run S9 (commit 8b10de9) the block's own drop is thus at most 0.19% per
-rail, which leaves 2.81% per rail to the chip's grid up to the strap ends. The
-met4 straps stand at 165.6 um, a third as many as in run S5, whose drop was
-0.10% per rail. The SRAM's power is an assumption, so the block's figure is an
-estimate.
+In run B16 (commit ce59c69, release 1.4's layout) the block's own drop is thus at most 0.23% per
+rail, which leaves 2.77% per rail to the chip's grid up to the strap ends. The met4 straps stand at
+165.6 um, a third as many as in run S5, whose drop was 0.10% per rail. The SRAM's power is an
+assumption, so the block's figure is an estimate. Release 1.2's run S9 read 0.184% and 0.133%.
 
-The power of run S9 was taken on the testbench's workload (``test=workload``,
+The power of run B16 was taken on the testbench's workload (``test=workload``,
 from 4,016 ns to 151,738 ns) at tt_025C_1v80 in the functional mode, with the
 activity of a simulation without cell delays, so glitch power is left out.
 
 ================================= =========
 Group                             Power
 ================================= =========
-Clock network                     11.8 mW
-Registers                         14.0 mW
-Combinational logic               7.4 mW
+Clock network                     13.5 mW
+Registers                         12.3 mW
+Combinational logic               7.8 mW
 SRAM macros (an estimate)         56.1 mW
-Total                             89.2 mW
+Total                             89.6 mW
 ================================= =========
 
 Clocks
@@ -477,12 +476,15 @@ worst setup and hold paths of every port start or end at a standard-cell
 register at every corner, so the arcs of the timing models do not rest on the
 SRAM's view.
 
-Release 1.4 work
-----------------
+Release 1.4 layout
+------------------
 
-The notes above, the views in ``views/`` and the generated tables are those of releases 1.2 and
-1.3. The work towards release 1.4 on main changes the clock arrival that the top sees: on the
-routed runs B3 and B4 the ``dsp_clk`` insertion delay at ss was 3.4 to 3.5 ns against 4.9 ns,
-and the outline, pins and power grid are unchanged. No layout of that work has passed sign-off, so
-no view of it is delivered, and a top must keep to release 1.3's views until one is
-(``runs/clock_1_4.rst``).
+The views in ``views/`` and the generated tables are those of run B16 (commit ce59c69), release
+1.4's layout; the notes on IR drop and power above give its figures too. Against release 1.3 the
+outline, pins, pin order and power grid are unchanged, and the LEF differs only in the pins'
+antenna figures. The clock arrival that the top sees is not: the ``dsp_clk`` insertion delay is
+3.396 ns at ss, 1.931 ns at tt and 1.329 ns at ff (release 1.3: 5.068, 2.870 and 1.965 ns), so a top
+built on release 1.3's views must balance its registers that talk to the block again. B16 passes
+every sign-off check except two goals, clock power (13.47 mW against 9.0) and total power
+(89.63 mW against 87.0), which stay open; the release run fails on them, so release 1.4 is not
+released (``runs/release_1_4.rst``).

@@ -23,9 +23,9 @@ own slack of the timing checks over all three modes (``capture``). The runs
 E1 to E12 of the release 1.3 ECO started from the routed database of S9, and
 E13 to E29 from the same database rebuilt by ``make layout``; all are listed
 in ``eco_align``, with the stage's own timing on the router's
-extraction. E29 is release 1.3. B0 to B15 are the runs of release 1.4 (B11, a trial that
-stopped at global route, is described in ``clock_1_4`` only), and X1 to X13 trials of its ECO
-stage on B14's routed database, of which X12 and X13 have rows
+extraction. E29 is release 1.3. B0 to B16 are the runs of release 1.4 (B11, a trial that
+stopped at global route, is described in ``clock_1_4`` only), and X1 to X13 and Y1 to Y3 trials
+of its ECO stage on B14's routed database, of which X12, X13 and Y1 to Y3 have rows
 (``clock_1_4``); their WNS and hold are sign-off's where it ran and the
 router's at the stage reached otherwise.
 
@@ -754,6 +754,47 @@ router's at the stage reached otherwise.
      - 0
      - 0
      - 481,093
+   * - Y1
+     - (ce59c69 less the size steps, register downsizing, fourth slew round and slew fit)
+     - ECO stage alone on B14's routed database: detoured nets routed again, slow buffers beside their driver, late leaves merged into a sibling
+     - sign-off slack, clocks, electrical (fails: 2 pins at ss on one net), power
+     - +0.394
+     - 0
+     - +0.028
+     - 0
+     - 0
+     -
+   * - Y2
+     - (ce59c69 less the slew fit of merges)
+     - Y1 with smaller size steps tried, registers downsized for room, four slew rounds
+     - sign-off slack, clocks, electrical, power; clock report fails at tt (149 ps)
+     - +0.181
+     - 0
+     - +0.027
+     - 0
+     - 0
+     -
+   * - Y3
+     - ce59c69
+     - Y2 with merges held to a fitted slew of 0.2 ns at ss
+     - sign-off slack, clocks, electrical, power; clock report passes
+     - +0.399
+     - 0
+     - +0.030
+     - 0
+     - 0
+     -
+
+   * - B16
+     - ce59c69
+     - ``make signoff`` from a clean checkout: the ECO stage of Y3 on every stage rebuilt (``9_eco.def`` identical to Y3's); release 1.4's layout
+     - whole sign-off: SIGNOFF OPEN after the views and the record (goals open); release run fails on the goals only; clock report passes
+     - +0.399
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 481,065
 
 Records
 -------
@@ -778,3 +819,4 @@ Records
    eco_align
    release_1_3
    clock_1_4
+   release_1_4

@@ -16,35 +16,39 @@ top-level owner as a hardened partition. Because it is a single level, its
 own timing is already flat.
 
 <img src="doc/images/nlc_routed.png" width="240" alt="routed layout of nlc">
-<img src="doc/images/nlc_routed_b15.png" width="240" alt="routed layout of run B15">
-<img src="doc/images/nlc_clock_b15.png" width="240" alt="dsp_clk wires of run B15">
+<img src="doc/images/nlc_routed_b16.png" width="240" alt="routed layout of run B16">
+<img src="doc/images/nlc_clock_b16.png" width="240" alt="dsp_clk wires of run B16">
 
 The first picture is the signed-off layout of run S9 (release 1.2) as `make
 gds` draws it (`flow/picture_routed.tcl`), scaled to 450 x 692 pixels with
 ImageMagick's `convert -resize 450x692 -colors 64`. The second is the routed
-layout of release 1.4's run B15 (`make signoff` of commit 4509261 from a clean
-checkout, which does not pass sign-off), drawn and scaled the same way
-(`convert -resize 50% -colors 64`). The third is B15's `dsp_clk`
+layout of release 1.4, run B16 (`make signoff` of commit ce59c69 from a clean
+checkout), drawn and scaled the same way
+(`convert -resize 50% -colors 64`). The third is B16's `dsp_clk`
 distribution as `scripts/picture_clock.py` draws it from the routed DEF at a
 width of 450 pixels (`make clock-picture`): spine, pads and branches red, the
 taps' nets orange, the gates' and drivers' nets to their leaves blue, the
 leaves green, SRAM clock leaves purple and `hclk` grey.
 
 **Status: release 1.2 (commit 8b10de9, run S9) and release 1.3 (commit
-8e8c4f3, run S10) are signed off. Release 1.4 is not.** On main, ALIGN_COUNT
+8e8c4f3, run S10) are signed off. Release 1.4's layout, run B16, passes every
+sign-off check except two goals, clock power and total power, which stay open;
+release 1.4 is therefore not signed off and not released.** On main, ALIGN_COUNT
 is merged into the RTL, the `dsp_clk` tree is the designed distribution of
-`doc/floorplan.rst`, and three groups of registers have new clock gates. The
-latest run, B15, is `make signoff` from a clean checkout of commit 4509261.
-Its sign-off passes slack at every corner and mode (setup +0.165 ns at ss,
-hold +0.026 ns at ff), clocks, DRC, LVS, antennas, IR, gate-level simulation,
-equivalence and 20 more checks, with an insertion delay of 3.522 ns against
-the goal of 3.6. It fails the slew limit on 8 pins at ss and 2 at tt (three
-nets), the rebuilt views (still release 1.3's) and the record of figures; the
-two power goals are open. The project's clock report fails at ss: the latest
-registers stand 0.395 ns after the mean, against 0.384 (within the bound at tt
-and ff). The record is in [runs/clock_1_4.rst](runs/clock_1_4.rst), sections
-"ECO trials X1 to X13" and "Run B15". The figures in the Targets table are
-release 1.2's.
+`doc/floorplan.rst`, and three groups of registers have new clock gates. B16 is
+`make signoff` from a clean checkout of commit ce59c69. With its views
+committed (844d347) and its figures recorded (d619d0f), sign-off on the same
+build gives SIGNOFF OPEN: 29 checks pass, lock, rebuilt views, slack at every
+corner and mode (setup +0.399 ns at ss, hold +0.030 ns at ff), slew, clocks,
+DRC, LVS, antennas, IR, gate-level simulation and equivalence among them, with
+an insertion delay of 3.518 ns against the goal of 3.6; open are
+`clock_power_mw` (13.47 mW against 9.0) and `power_mw` (89.63 mW against
+87.0). `signoff run signoff/nlc.toml --release` on that build fails on those two
+goals only. The project's own checks all pass, the clock report included (worst
+register 0.341 ns from the mean at ss, bound 0.384). The record is in
+[runs/clock_1_4.rst](runs/clock_1_4.rst) ("Run B16") and
+[runs/release_1_4.rst](runs/release_1_4.rst). The figures in the Targets table
+are release 1.2's.
 
 ## Targets
 
@@ -97,35 +101,29 @@ setup, hold, recovery and removal in func, shift and capture at every corner,
 the change of scan_en between shift and capture, slew, load and fanout, and
 the hand-off views with timing models of every mode at every corner and their
 check, and release 1.3's ECO with its frozen figures, views and proofs, all
-for releases 1.2 and 1.3. On main, the RTL with ALIGN_COUNT and the new clock
-gates passes sign-off's design, bench, coverage and mutant checks.
+for releases 1.2 and 1.3. On main (release 1.4's layout, run B16), every one
+of these passes again with the RTL that holds ALIGN_COUNT and the new clock
+gates, the designed `dsp_clk` distribution, the project's clock report at ss,
+tt and ff, the committed views and the recorded figures.
 
 Open on main (release 1.4):
 
-- No routed layout passes sign-off. In the latest run (B15, `make signoff` of
-  commit 4509261) these fail:
-  - the slew limit, on 8 pins at ss and 2 at tt: an `inv_2` whose 130 um net
-    the router took round after the ECO stage's first slew round (0.87 ns at
-    ss), a `clkbuf_8` repeater (0.59 ns) and the register
-    `u_notch.g_word[15].known_bits[15]` (0.53 ns), none of which found room
-    for a larger size in the band and north strip;
-  - the project's clock report at ss: five registers of `u_notch.g_word[13]`
-    stand 0.395 ns after the mean, against 0.384. The gate in front of them
-    and the registers that launch its enable path (the worst setup path) are
-    held by that path's setup slack, so the ECO stage gives neither a pad nor
-    an earlier clock;
-  - sign-off's rebuilt check, since `views/` holds release 1.3's views, and
-    its record check, since `runs/signoff.csv` holds release 1.2's figures;
-    neither was renewed for a layout that is not signed off.
-- The goals of clock power (B15 13.48 mW, best 11.61 mW in B3, against 9.0)
-  and total power (B15 89.64 mW, best 87.98 mW in B3, against 87.0) stand in
-  `signoff/pending` with their cause. The insertion goal (3.6 ns) is met by
-  B15 (3.522 ns) on a layout that fails other checks.
-- `make layout` on main stops at the clock report, and `make signoff` fails.
-  The views in `views/` are still release 1.3's, the integration notes'
-  tables release 1.2's, and no release run of release 1.4 was made.
-- The ECO stage takes about 50 minutes at eight threads (7 before), most of
-  it in the incremental routing of its balance, slew and hold rounds.
+- The goals of clock power (B16 13.47 mW, best 11.61 mW in B3, against 9.0)
+  and total power (B16 89.63 mW, best 87.98 mW in B3, against 87.0) stand in
+  `signoff/pending` with their cause. Sign-off of B16 is therefore SIGNOFF
+  OPEN, not PASS, and the release run fails on them: release 1.4 is not
+  signed off. The insertion goal (3.6 ns) is met (3.518 ns).
+- `make signoff` on main exits with a failure, since sign-off's verdict is not
+  PASS while the goals are open; every other check and the project's own
+  checks pass.
+- The worst clock-pin slew at tt is 135 ps on the router's extraction against
+  the clock report's 145 ps, and 127 ps in sign-off against 150; in trial Y2 a
+  merged leaf reached 149 ps, so the margin rests on the ECO stage's slew fit.
+- The ECO stage takes about 24 minutes at eight threads (7 before the routed
+  balancing), most of it in the incremental routing of its balance, slew and
+  hold rounds. Its edits in the full north and south strips depend on the
+  routes of each run: B15 left three nets over the slew limit, and trial Y1 a
+  new one in the south strip, which the size steps of ce59c69 mended.
 
 Capture is timed as a mode of its own (scan_en low, scan_mode high, the
 functional clocks and budgets), and shift leaves scan_en free so that its
@@ -176,7 +174,9 @@ power table of the workload in [runs/clock_1_4.rst](runs/clock_1_4.rst).
 
 ## Releases
 
-Release 1.4 is not released. Its work merges ALIGN_COUNT into the RTL (commit
+Release 1.4 is not released: its layout, run B16, passes every sign-off check
+but the two power goals, and `signoff run signoff/nlc.toml --release` fails on
+them ([runs/release_1_4.rst](runs/release_1_4.rst)). Its work merges ALIGN_COUNT into the RTL (commit
 8903e46, release 1.3's functional change), replaces the tree builder's
 `dsp_clk` tree with the distribution of the floorplan document (spine, zones,
 taps, clock gates copied per cluster, leaves by load), and gates the SRAM
@@ -186,47 +186,49 @@ registers, by the register power table of the workload
 out with release 1.3's flow unchanged, which fails sign-off too.
 
 Before and after: release 1.3 (run S10, the clean-checkout build of commit
-8e8c4f3) against release 1.4's latest candidate, run B15 (`make signoff` of
-commit 4509261 from a clean checkout, not signed off). Figures are from each
+8e8c4f3) against release 1.4's layout, run B16 (`make signoff` of commit
+ce59c69 from a clean checkout, SIGNOFF OPEN on the two power goals once its
+views and figures were committed). Figures are from each
 run's sign-off report, the insertion and skew rows from the project's clock
 report (mean, and latest less earliest register), and the buffer counts from
 the routed database, on clock nets of both clocks.
 
-| Figure | Release 1.3 (S10) | Release 1.4 candidate (B15) |
+| Figure | Release 1.3 (S10) | Release 1.4 layout (B16) |
 |---|---|---|
-| `clock_latency_ns` (goal <= 3.6) | 5.257 | 3.522 |
-| dsp_clk insertion at ss / tt / ff (ns) | 5.077 / 2.875 / 1.969 | 3.403 / 1.935 / 1.331 |
-| dsp_clk skew at ss / tt / ff (ns) | 0.506 / 0.320 / 0.243 | 0.723 / 0.362 / 0.260 |
-| Worst register from the mean at ss / tt / ff (bound 0.384 ns) | 0.342 / 0.203 / 0.141 | 0.395 (fails) / 0.209 / 0.151 |
-| Clock buffers clkbuf_16 / _8 / _4 | 422 / 505 / 452 | 312 / 345 / 744 |
+| `clock_latency_ns` (goal <= 3.6) | 5.257 | 3.518 |
+| dsp_clk insertion at ss / tt / ff (ns) | 5.077 / 2.875 / 1.969 | 3.396 / 1.931 / 1.329 |
+| dsp_clk skew at ss / tt / ff (ns) | 0.506 / 0.320 / 0.243 | 0.668 / 0.361 / 0.255 |
+| Worst register from the mean at ss / tt / ff (bound 0.384 ns) | 0.342 / 0.203 / 0.141 | 0.341 / 0.207 / 0.147 |
+| Clock buffers clkbuf_16 / _8 / _4 | 422 / 505 / 452 | 311 / 346 / 737 |
 | Clock gates | 125 (sdlclkp_1 54, _2 36, _4 35) | 398 (sdlclkp_4) |
-| Clock power (goal <= 9.0 mW) | 11.99 | 13.48 |
+| Clock power (goal <= 9.0 mW) | 11.99 | 13.47 (open) |
 | Sequential / combinational / SRAM power (mW) | 14.04 / 7.38 / 56.06 | 12.31 / 7.79 / 56.06 |
-| Total power (goal <= 87.0 mW) | 89.48 | 89.64 |
-| Setup at ss / tt / ff, func and capture (ns) | +0.343 / +1.605 / +1.893 | +0.165 / +1.596 / +1.891 |
-| Hold at ss / tt / ff (ns) | +0.432 / +0.153 / +0.040 | +0.305 / +0.107 / +0.026 |
-| Pins over the slew limit at ss | 0 | 8 |
-| Placed / synthesized cells | 42,619 / 27,811 | 42,856 / 27,577 |
+| Total power (goal <= 87.0 mW) | 89.48 | 89.63 (open) |
+| Setup at ss / tt / ff, func and capture (ns) | +0.343 / +1.605 / +1.893 | +0.399 / +1.572 / +1.872 |
+| Hold at ss / tt / ff (ns) | +0.432 / +0.153 / +0.040 | +0.313 / +0.112 / +0.030 |
+| Pins over the slew limit at ss | 0 | 0 |
+| Placed / synthesized cells | 42,619 / 27,811 | 42,868 / 27,577 |
 
 The runs of release 1.4 on the way:
 
-| Figure (sign-off, func) | B0: release 1.3 flow | B3 | B4 | B12 | B13 | B14 | B15 |
-|---|---|---|---| --- | --- | --- | --- |
-| `clock_latency_ns` (goal <= 3.6) | 5.040 | 3.610 | 3.557 | 3.601 | 3.510 | 3.502 | 3.522 |
-| dsp_clk insertion at ss / tt / ff, mean (clock report) | 4.914 / 2.796 / 1.913 | 3.475 / 1.976 / 1.356 | 3.438 / 1.958 / 1.345 | 3.454 / 1.966 / 1.348 | 3.373 / 1.919 / 1.318 | 3.366 / 1.916 / 1.316 | 3.403 / 1.935 / 1.331 |
-| dsp_clk skew at ss / tt / ff | 0.470 / 0.282 / 0.204 | 1.310 / 0.724 / 0.499 | 0.986 / 0.523 / 0.345 | 0.941 / - / - | 1.150 / - / - | 1.143 / - / - | 0.769 / - / - |
-| Clock power (goal <= 9.0 mW) | 12.07 | 11.61 | 12.33 | 12.30 | 12.35 | 12.47 | 13.48 |
-| Sequential / combinational / SRAM power (mW) | 13.99 / 7.45 / 56.06 | 12.59 / 7.73 / 56.06 | 12.61 / 7.56 / 56.06 | 12.31 / 7.76 / 56.06 | 12.31 / 7.76 / 56.06 | 12.31 / 7.76 / 56.06 | 12.31 / 7.79 / 56.06 |
-| Total power (goal <= 87.0 mW) | 89.57 | 87.98 | 88.55 | 88.42 | 88.48 | 88.59 | 89.64 |
-| Setup at ss / tt / ff (ns) | -0.274 / +1.252 / +1.664 | +0.130 / +1.531 / +1.863 | -0.034 / +1.528 / +1.857 | +0.259 / +1.544 / +1.857 | +0.341 / +1.491 / +1.828 | +0.208 / +1.488 / +1.834 | +0.165 / +1.596 / +1.891 |
-| Hold at ss / tt / ff (ns) | +0.436 / +0.200 / +0.103 | +0.345 / +0.168 / +0.090 | +0.276 / +0.159 / +0.095 | +0.366 / +0.174 / +0.091 | +0.342 / +0.122 / +0.048 | +0.336 / +0.114 / +0.043 | +0.305 / +0.107 / +0.026 |
-| Pins over the slew limit at ss | 50 | 176 | 163 | 61 | 41 | 41 | 8 |
-| Worst clock-pin slew at tt | 125.6 ps | 142.5 ps | 247.0 ps | 119.5 ps | 120.9 ps | 120.9 ps | 127.0 ps |
-| Clock buffers, both clocks (clkbuf_16 / _8 / _4), and clock gates | 437 / 408 / 321, 118 | 273 / 300 / 570, 319 | 259 / 353 / 562, 386 | 305 / 346 / 554, 396 | 307 / 346 / 554, 396 | 307 / 346 / 579, 396 | 312 / 345 / 744, 398 |
+| Figure (sign-off, func) | B0: release 1.3 flow | B3 | B4 | B12 | B13 | B14 | B15 | B16 |
+|---|---|---|---| --- | --- | --- | --- | --- |
+| `clock_latency_ns` (goal <= 3.6) | 5.040 | 3.610 | 3.557 | 3.601 | 3.510 | 3.502 | 3.522 | 3.518 |
+| dsp_clk insertion at ss / tt / ff, mean (clock report) | 4.914 / 2.796 / 1.913 | 3.475 / 1.976 / 1.356 | 3.438 / 1.958 / 1.345 | 3.454 / 1.966 / 1.348 | 3.373 / 1.919 / 1.318 | 3.366 / 1.916 / 1.316 | 3.403 / 1.935 / 1.331 | 3.396 / 1.931 / 1.329 |
+| dsp_clk skew at ss / tt / ff | 0.470 / 0.282 / 0.204 | 1.310 / 0.724 / 0.499 | 0.986 / 0.523 / 0.345 | 0.941 / - / - | 1.150 / - / - | 1.143 / - / - | 0.769 / - / - | 0.764 / - / - |
+| Clock power (goal <= 9.0 mW) | 12.07 | 11.61 | 12.33 | 12.30 | 12.35 | 12.47 | 13.48 | 13.47 |
+| Sequential / combinational / SRAM power (mW) | 13.99 / 7.45 / 56.06 | 12.59 / 7.73 / 56.06 | 12.61 / 7.56 / 56.06 | 12.31 / 7.76 / 56.06 | 12.31 / 7.76 / 56.06 | 12.31 / 7.76 / 56.06 | 12.31 / 7.79 / 56.06 | 12.31 / 7.79 / 56.06 |
+| Total power (goal <= 87.0 mW) | 89.57 | 87.98 | 88.55 | 88.42 | 88.48 | 88.59 | 89.64 | 89.63 |
+| Setup at ss / tt / ff (ns) | -0.274 / +1.252 / +1.664 | +0.130 / +1.531 / +1.863 | -0.034 / +1.528 / +1.857 | +0.259 / +1.544 / +1.857 | +0.341 / +1.491 / +1.828 | +0.208 / +1.488 / +1.834 | +0.165 / +1.596 / +1.891 | +0.399 / +1.572 / +1.872 |
+| Hold at ss / tt / ff (ns) | +0.436 / +0.200 / +0.103 | +0.345 / +0.168 / +0.090 | +0.276 / +0.159 / +0.095 | +0.366 / +0.174 / +0.091 | +0.342 / +0.122 / +0.048 | +0.336 / +0.114 / +0.043 | +0.305 / +0.107 / +0.026 | +0.313 / +0.112 / +0.030 |
+| Pins over the slew limit at ss | 50 | 176 | 163 | 61 | 41 | 41 | 8 | 0 |
+| Worst clock-pin slew at tt | 125.6 ps | 142.5 ps | 247.0 ps | 119.5 ps | 120.9 ps | 120.9 ps | 127.0 ps | 127.0 ps |
+| Clock buffers, both clocks (clkbuf_16 / _8 / _4), and clock gates | 437 / 408 / 321, 118 | 273 / 300 / 570, 319 | 259 / 353 / 562, 386 | 305 / 346 / 554, 396 | 307 / 346 / 554, 396 | 307 / 346 / 579, 396 | 312 / 345 / 744, 398 | 311 / 346 / 737, 398 |
 
 B0 is commit 1e6948c, B3 commit 5619202, B4 commit c3a76a1 with the ECO
 upsizing of 667b5fd, B12 commit 32b65e9, B13 commit 1cf6490, B14 commit
-db7646e and B15 commit 4509261 (the whole sign-off); each figure
+db7646e, B15 commit 4509261 and B16 commit ce59c69 (B15 and B16 the whole
+sign-off); each figure
 is from sign-off's slack, clocks, electrical and power checks on that run's
 routed layout, and the insertion means from the project's clock report. The
 skew of B3 and B4 is the spread of every register, their worst outliers
@@ -239,6 +241,9 @@ balance pads out of late taps and puts pads in front of early SRAM pins,
 gates and drivers on the routed wires, which brings sign-off's clocks check
 to a pass. B15 balances in three routed rounds and makes room for slow
 drivers (`runs/clock_1_4.rst`); its skew at ss is sign-off's
+`clock_skew_ns`. B16 routes detoured nets again, moves a slow repeater beside
+its driver and hands a late light leaf to an earlier sibling, which brings the
+slew limit and the clock report to a pass; its skew at ss is sign-off's
 `clock_skew_ns`, and its clock report's spread is in the table above.
 
 Release 1.3 is commit 8e8c4f3: release 1.2 with ALIGN_COUNT made as a
