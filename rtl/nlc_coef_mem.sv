@@ -51,9 +51,9 @@ module nlc_coef_mem #(
   logic [1:0][7:0]  read_row;
   logic [1:0][95:0] read_data;
   logic [1:0]       port0_enable;
-  logic             port0_write;
-  logic [7:0]       port0_row;
-  logic [95:0]      port0_wdata;
+  logic [1:0]       port0_write;
+  logic [1:0][7:0]  port0_row;
+  logic [1:0][95:0] port0_wdata;
   logic [1:0][95:0] port0_rdata;
   logic             port0_capture;
 
@@ -77,25 +77,29 @@ module nlc_coef_mem #(
   assign fetch_data = read_data[fetch_bank3];
   assign reread_data = read_data[reread_bank28];
 
-  // port 0: clear, then the adapter write, then a bus command in a free cycle
-  assign command_issue = (command_state == COMMAND_IDLE) && coef_cmd_valid && !clear_active && !write_valid;
+  // port 0 of each bank: clear, then the adapter write, then a bus command in a cycle that leaves
+  // the entry's bank free; the clear holds back both banks
+  assign command_issue = (command_state == COMMAND_IDLE) && coef_cmd_valid && !clear_active
+                         && !(write_valid && (write_index[0] == coef_cmd_index[0]));
 
   always_comb begin
-    port0_enable = 2'b00;
-    port0_write = 1'b1;
-    port0_row = clear_row;
-    port0_wdata = 96'd0;
-    if (clear_active) begin
-      port0_enable = 2'b11;
-    end else if (write_valid) begin
-      port0_enable[write_index[0]] = 1'b1;
-      port0_row = write_index[8:1];
-      port0_wdata = write_data & USED_BITS;
-    end else if (command_issue) begin
-      port0_enable[coef_cmd_index[0]] = 1'b1;
-      port0_write = coef_cmd_write;
-      port0_row = coef_cmd_index[8:1];
-      port0_wdata = coef_cmd_wdata & USED_BITS;
+    for (int bank = 0; bank < 2; bank++) begin
+      port0_enable[bank] = 1'b0;
+      port0_write[bank] = 1'b1;
+      port0_row[bank] = clear_row;
+      port0_wdata[bank] = 96'd0;
+      if (clear_active) begin
+        port0_enable[bank] = 1'b1;
+      end else if (write_valid && (write_index[0] == bank[0])) begin
+        port0_enable[bank] = 1'b1;
+        port0_row[bank] = write_index[8:1];
+        port0_wdata[bank] = write_data & USED_BITS;
+      end else if (command_issue && (coef_cmd_index[0] == bank[0])) begin
+        port0_enable[bank] = 1'b1;
+        port0_write[bank] = coef_cmd_write;
+        port0_row[bank] = coef_cmd_index[8:1];
+        port0_wdata[bank] = coef_cmd_wdata & USED_BITS;
+      end
     end
   end
 
@@ -143,9 +147,9 @@ module nlc_coef_mem #(
     .read_row     (read_row[0]),
     .read_data    (read_data[0][31:0]),
     .port0_enable (port0_enable[0]),
-    .port0_write  (port0_write),
-    .port0_row    (port0_row),
-    .port0_wdata  (port0_wdata[31:0]),
+    .port0_write  (port0_write[0]),
+    .port0_row    (port0_row[0]),
+    .port0_wdata  (port0_wdata[0][31:0]),
     .port0_capture (port0_capture),
     .port0_rdata  (port0_rdata[0][31:0])
   );
@@ -157,9 +161,9 @@ module nlc_coef_mem #(
     .read_row     (read_row[0]),
     .read_data    (read_data[0][63:32]),
     .port0_enable (port0_enable[0]),
-    .port0_write  (port0_write),
-    .port0_row    (port0_row),
-    .port0_wdata  (port0_wdata[63:32]),
+    .port0_write  (port0_write[0]),
+    .port0_row    (port0_row[0]),
+    .port0_wdata  (port0_wdata[0][63:32]),
     .port0_capture (port0_capture),
     .port0_rdata  (port0_rdata[0][63:32])
   );
@@ -171,9 +175,9 @@ module nlc_coef_mem #(
     .read_row     (read_row[0]),
     .read_data    (read_data[0][95:64]),
     .port0_enable (port0_enable[0]),
-    .port0_write  (port0_write),
-    .port0_row    (port0_row),
-    .port0_wdata  (port0_wdata[95:64]),
+    .port0_write  (port0_write[0]),
+    .port0_row    (port0_row[0]),
+    .port0_wdata  (port0_wdata[0][95:64]),
     .port0_capture (port0_capture),
     .port0_rdata  (port0_rdata[0][95:64])
   );
@@ -185,9 +189,9 @@ module nlc_coef_mem #(
     .read_row     (read_row[1]),
     .read_data    (read_data[1][31:0]),
     .port0_enable (port0_enable[1]),
-    .port0_write  (port0_write),
-    .port0_row    (port0_row),
-    .port0_wdata  (port0_wdata[31:0]),
+    .port0_write  (port0_write[1]),
+    .port0_row    (port0_row[1]),
+    .port0_wdata  (port0_wdata[1][31:0]),
     .port0_capture (port0_capture),
     .port0_rdata  (port0_rdata[1][31:0])
   );
@@ -199,9 +203,9 @@ module nlc_coef_mem #(
     .read_row     (read_row[1]),
     .read_data    (read_data[1][63:32]),
     .port0_enable (port0_enable[1]),
-    .port0_write  (port0_write),
-    .port0_row    (port0_row),
-    .port0_wdata  (port0_wdata[63:32]),
+    .port0_write  (port0_write[1]),
+    .port0_row    (port0_row[1]),
+    .port0_wdata  (port0_wdata[1][63:32]),
     .port0_capture (port0_capture),
     .port0_rdata  (port0_rdata[1][63:32])
   );
@@ -213,9 +217,9 @@ module nlc_coef_mem #(
     .read_row     (read_row[1]),
     .read_data    (read_data[1][95:64]),
     .port0_enable (port0_enable[1]),
-    .port0_write  (port0_write),
-    .port0_row    (port0_row),
-    .port0_wdata  (port0_wdata[95:64]),
+    .port0_write  (port0_write[1]),
+    .port0_row    (port0_row[1]),
+    .port0_wdata  (port0_wdata[1][95:64]),
     .port0_capture (port0_capture),
     .port0_rdata  (port0_rdata[1][95:64])
   );

@@ -132,7 +132,6 @@ module nlc_regs #(
   assign stream_enable = !clear_active;
 
   // programmed settings
-  // each gate also opens during reset, so that a reset already low at power-up still loads the reset value
   nlc_clock_gate u_control_gate (
     .clk       (clk),
     .enable    (register_write && (request_address == WORD_CONTROL)),
