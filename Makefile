@@ -278,16 +278,25 @@ LATENCY_OUTPUT_LIMIT ?= 12
 LATENCY_WRITE_LIMIT ?= 8
 LATENCY_DIR ?= $(CHECK_DIR)/latency
 
-# the chains are stitched at placement, and a later stage can be named instead
+# the chains are stitched at placement; the final netlist, which the views deliver, is shifted too,
+# since the clock gate copies, hold repair and the ECO stage edit the chains after placement
 SCAN_STAGE ?= 4_place
 SCAN_NETLIST := $(CHECK_DIR)/scan/nlc_$(SCAN_STAGE).v
+SCAN_FINAL_NETLIST := $(CHECK_DIR)/scan_final/nlc_$(FINAL_STAGE).v
 
-.PHONY: scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest latency-check latency-check-selftest own-checks
+.PHONY: scan-sim scan-sim-selftest scan-sim-final scan-sim-final-selftest xprop-sim xprop-sim-selftest \
+        latency-check latency-check-selftest own-checks
 
-$(SCAN_NETLIST): $(FLOW_DIR)/$(SCAN_STAGE).odb tests/scan/write_netlist.tcl
-	mkdir -p $(@D)
-	PLACED_DATABASE=$< PLACED_NETLIST=$@ $(NETLIST_COMMAND) $(@D)/write_netlist.log tests/scan/write_netlist.tcl > /dev/null \
-	    || { tail -20 $(@D)/write_netlist.log; rm -f $@; exit 1; }
+define scan_netlist
+$(1): $(FLOW_DIR)/$(2).odb tests/scan/write_netlist.tcl
+	mkdir -p $$(@D)
+	PLACED_DATABASE=$$< PLACED_NETLIST=$$@ $$(NETLIST_COMMAND) $$(@D)/write_netlist.log tests/scan/write_netlist.tcl > /dev/null \
+	    || { tail -20 $$(@D)/write_netlist.log; rm -f $$@; exit 1; }
+endef
+$(eval $(call scan_netlist,$(SCAN_NETLIST),$(SCAN_STAGE)))
+ifneq ($(SCAN_FINAL_NETLIST),$(SCAN_NETLIST))
+$(eval $(call scan_netlist,$(SCAN_FINAL_NETLIST),$(FINAL_STAGE)))
+endif
 
 # trace the chains of netlist $(1), then shift a pattern through all of them, with logs in $(2)
 scan_run = rm -f $(2)/chains.f; python3 -B tests/scan/trace_chains.py --netlist $(1) --plusargs $(2)/chains.f > $(2)/trace.log; traced=$$?; \
@@ -297,19 +306,30 @@ scan_run = rm -f $(2)/chains.f; python3 -B tests/scan/trace_chains.py --netlist 
     grep -h "^scan\|FATAL\|ERROR" $(2)/sim.log; \
     test $$traced -eq 0 -a $$simulated -eq 0
 
+# one register of a chain of netlist $(1) loses its scan data, so the simulation in $(2) must fail on
+# that chain
+define scan_selftest
+	mkdir -p $(2)
+	python3 -B tests/scan/cut_chain.py --netlist $(1) --case $(SCAN_CASE) --out $(2)/nlc_cut.v
+	@if $(call scan_run,$(2)/nlc_cut.v,$(2)); then \
+	    echo "$@: the check passed a cut chain"; exit 1; fi
+	@chain=$$(awk '$$1 == "chain" {print $$2}' $(SCAN_CASE)); \
+	    grep -q "^scan FAIL chain $$chain:" $(2)/sim.log \
+	    || { echo "$@: the simulation did not fail on chain $$chain"; exit 1; }
+	@echo "$@: the simulation failed on the cut chain, as it must"
+endef
+
 scan-sim: $(SCAN_NETLIST)
 	@$(call scan_run,$<,$(CHECK_DIR)/scan)
 
-# one register of a chain loses its scan data, so the simulation must fail on that chain
 scan-sim-selftest: $(SCAN_NETLIST)
-	mkdir -p $(CHECK_DIR)/scan_selftest
-	python3 -B tests/scan/cut_chain.py --netlist $< --case $(SCAN_CASE) --out $(CHECK_DIR)/scan_selftest/nlc_cut.v
-	@if $(call scan_run,$(CHECK_DIR)/scan_selftest/nlc_cut.v,$(CHECK_DIR)/scan_selftest); then \
-	    echo "scan-sim-selftest: the check passed a cut chain"; exit 1; fi
-	@chain=$$(awk '$$1 == "chain" {print $$2}' $(SCAN_CASE)); \
-	    grep -q "^scan FAIL chain $$chain:" $(CHECK_DIR)/scan_selftest/sim.log \
-	    || { echo "scan-sim-selftest: the simulation did not fail on chain $$chain"; exit 1; }
-	@echo "scan-sim-selftest: the simulation failed on the cut chain, as it must"
+	$(call scan_selftest,$<,$(CHECK_DIR)/scan_selftest)
+
+scan-sim-final: $(SCAN_FINAL_NETLIST)
+	@$(call scan_run,$<,$(CHECK_DIR)/scan_final)
+
+scan-sim-final-selftest: $(SCAN_FINAL_NETLIST)
+	$(call scan_selftest,$<,$(CHECK_DIR)/scan_final_selftest)
 
 # the folder that holds rtl/, and the design files within it
 SOURCE_ROOT ?= .
@@ -573,6 +593,7 @@ SIGNOFF_LOG := $(BUILD)/signoff_run.log
 SIGNOFF_STATUS := $(BUILD)/signoff_status
 SIGNOFF_FAILED := $(BUILD)/signoff_failed
 SIGNOFF_CHECKS := check-floorplan check-floorplan-selftest clock-report clock-report-selftest scan-sim scan-sim-selftest \
+                  scan-sim-final scan-sim-final-selftest \
                   xprop-sim xprop-sim-selftest latency-check latency-check-selftest bridge-proof bridge-proof-selftest \
                   views-check-selftest \
                   eqcheck eqcheck-final eqcheck-final-selftest
