@@ -325,8 +325,11 @@ hresetn    8 hclk cycles     resets the hclk registers (interrupt enable, regist
 After each release of dsp_rst_n the block clears both tables for 256 dsp_clk
 cycles (3.3 us). Samples and errors in that time are ignored, and AHB accesses
 to dsp registers wait in wait states until the clear has ended. An access in
-the first cycle after either release is served normally. The specification's
-Resets section gives the outcomes in full.
+the first cycle after either release is served normally, after wait states
+where the dsp side is still clearing or finishing an access cut by hresetn.
+After hresetn alone, an access that finds the channel busy for 256 hclk cycles
+ends with ERROR. The specification's Resets section gives the outcomes in
+full.
 
 The constraints bound dsp_rst_n from the port to its synchronizer by one
 dsp_clk period without clock latency. The top must bound its own part of that
@@ -460,9 +463,10 @@ the reset from the port in capture and lie late on the clock tree, so two
 delay cells stand in front of their reset pins. The tester changes scan_en
 within 4 ns of a shift clock edge and leaves one test period of 50 ns from
 that edge to the first capture pulse and from the last capture pulse to the
-next shift edge, and holds dsp_rst_n high through shift. The top times shift
-and capture against the models of those modes or against the netlist, its
-parasitics and the constraints of each mode.
+next shift edge, and holds dsp_rst_n high through shift. A capture pulses one
+of the two clocks, since no path between them is checked for hold. The top
+times shift and capture against the models of those modes or against the
+netlist, its parasitics and the constraints of each mode.
 
 SRAM view
 ---------

@@ -285,8 +285,9 @@ A transfer starts in an address phase with hsel, hready and htrans[1] high.
 Only word transfers are served: hsize must be 2 and haddr[1:0] must be 0.
 IDLE and BUSY transfers get a zero-wait OKAY. Every other error (size,
 alignment, an unmapped address, a write to a read-only register, a refused
-table write, an access that finds the dsp side not ready for 256 hclk cycles)
-gets the two-cycle ERROR response. hclk registers answer with no wait state.
+table write, an access that finds the dsp side not ready for 256 hclk cycles,
+an access after hresetn that finds the channel busy for 256 hclk cycles) gets
+the two-cycle ERROR response. hclk registers answer with no wait state.
 dsp registers answer after the request channel has carried the access, which
 takes several cycles of each clock.
 
@@ -438,6 +439,9 @@ completes when the command is done.
      - the entry takes TABLE_DATA0 to TABLE_DATA2 (bits above 12 TAPS as
        zero), if the adapter is idle, else ERROR
 
+TABLE_DATA0 to TABLE_DATA2 read back all 32 bits as written. Only the entry
+takes zeros above 12 TAPS.
+
 A read returns the entry as it stood in the cycle in which the read was
 issued to the macro, which lies between the start and the end of the AHB
 transfer. A write is seen by every stream read issued in or after its cycle.
@@ -449,7 +453,9 @@ is ready, no reset intervenes and the stream never reads the entry's bank in
 two consecutive cycles, as in every well-formed stream. Five of them carry the
 request and its acknowledge over the channel, two more can pass while the
 channel returns from a dsp access that ended just before, and three cover the
-read with the one cycle in which its bank may be busy.
+read with the one cycle in which its bank may be busy. Every other dsp access,
+the coefficient read command included, ends within the same 10 wait states
+under the same conditions.
 
 Requests that meet
 ------------------
@@ -474,7 +480,8 @@ Requests that meet
      - stream first, the update is skipped and counted
    * - coefficient port 0
      - adapter write and bus read
-     - adapter first, bus read waits for a free cycle
+     - adapter first, bus read waits for a cycle in which port 0 of the
+       entry's bank is free
    * - coefficient port 0
      - adapter write and bus write
      - cannot meet, a bus write needs the adapter idle
@@ -504,7 +511,8 @@ Requests that meet
    * - request channel
      - access in flight and hresetn
      - the dsp side finishes what it has taken, the hclk side waits for
-       acknowledge and busy low before its next request
+       acknowledge and busy low before its next request, up to 256 hclk
+       cycles, then ERROR
    * - request channel
      - access and dsp not ready
      - wait states up to 256 hclk cycles, then served or ERROR

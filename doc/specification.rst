@@ -59,10 +59,8 @@ scan_mode passes dsp_rst_n past its synchronizer, so in capture the tester
 drives dsp_rst_n as a control of dsp_clk, with the scan controls' budget of
 4.0 ns, and its recovery and removal are timed at every register. The
 crossings between dsp_clk and hclk are bounded in capture as in func, by one
-period of the capturing clock and without a hold check. A pattern that pulses
-both clocks in one capture therefore leaves the first stage of each
-synchronizer unobserved, as in functional operation, while one that pulses one
-domain at a time observes every register.
+period of the capturing clock and without a hold check. A capture pulses one
+of the two clocks, since no path between them is checked for hold.
 
 scan_en is timed in shift, where it is left free. Its fall before a capture
 and its rise after it are timed from the port to every scan flip-flop and
@@ -157,7 +155,8 @@ clear has ended. A sample on fb\_ in any other cycle is ignored and gives no
 output, and so is an error on err\_. With dsp_rst_n rising in cycle R, the
 reset synchronizer releases the logic two edges later, the clear runs in
 cycles R+2 to R+257, and the first sample accepted is the one on fb\_ in
-cycle R+258.
+cycle R+258. Under scan_mode the clear runs in cycles R to R+255 and the first
+sample accepted is on fb\_ in cycle R+256.
 
 Drop decision
 ~~~~~~~~~~~~~
@@ -289,9 +288,9 @@ a sample of another subband arrives at cycle 4, or in the 16th consecutive
 cycle without an insertion while it holds at least one entry. On closing it
 passes to the drain, and the arriving sample, if any, opens a new filling
 buffer. The drain writes the subband back through port 0 of both profile
-banks. With the close in cycle c, the thresholds are formed in cycle c+1 and
-slots 2i and 2i+1 (banks 0 and 1, row 8 k[8:4] + i) are written in cycle c+2+i,
-for i from 0 to 7. A slot without an entry is not written. The drain is free
+banks. The drain writes bit 31 as zero. With the close in cycle c, the
+thresholds are formed in cycle c+1 and slots 2i and 2i+1 (banks 0 and 1, row
+8 k[8:4] + i) are written in cycle c+2+i, for i from 0 to 7. A slot without an entry is not written. The drain is free
 again from cycle c+10.
 
 A complete subband (all 16 slots filled) takes a decision for every entry:
@@ -384,8 +383,8 @@ Port priorities:
    * - coefficient port 1
      - stream fetch, adapter re-read (skipped when taken)
    * - coefficient port 0
-     - clear, adapter write, bus read (waits for a free cycle), bus write
-       (only with the adapter idle)
+     - clear, adapter write, bus read (waits for a cycle in which port 0 of
+       the entry's bank is free), bus write (only with the adapter idle)
 
 A bus read of the profile waits for a cycle in which the stream issues no read
 to that bank. In a well-formed stream that is at most one cycle away, and a
@@ -407,10 +406,10 @@ programmed registers and copied into the active settings that the data path
 uses. The copy is made in a cycle in which the input register holds a valid
 sample with index 0 (the first sample of a symbol), or in which the input
 register has held no valid sample for the last 40 cycles, this one included,
-so that no sample is
-in flight. A symbol therefore runs with one setting, and an idle block takes a
-new setting at once. The copied values are active from the cycle after the
-copy. Each stage uses the active setting of the cycle named below.
+so that no sample is in flight. In a well-formed stream a symbol therefore
+runs with one setting, and an idle block takes a new setting at once. The
+copied values are active from the cycle after the copy. Each stage uses the
+active setting of the cycle named below.
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +481,9 @@ records the result.
 The dsp events (FLAG, ALIGN, SKIP, OVERRUN) set sticky bits on dsp_clk, which
 reach the hclk status image through one synchronizer each. FLAG is set in the
 cycle after the write of the flagged entry, ALIGN and SKIP in cycle 30 of the
-sample, and OVERRUN in the cycle after the close that discards a buffer. irq
+sample, and OVERRUN in the cycle after the close that discards a buffer. Each
+sticky bit reads 1 from the cycle named, and an event in the cycle in which
+dsp_rst_n falls may or may not reach the image. irq
 follows an event within 12 hclk cycles. A read of IRQ_STATUS returns the hclk
 image with no wait state, also while the dsp side is not ready. irq is the
 registered OR of the image and the enable. A write to IRQ_STATUS clears the
@@ -511,17 +512,22 @@ two dsp_clk edges. Under scan_mode both resets come straight from their ports.
        emptied, and samples and errors are ignored until the clear has ended.
        An access in flight ends with ERROR, or with OKAY and correct data if
        the dsp side had answered it. A new access waits for the clear (see
-       above). A table write is done whole or not at all.
+       above). A table write is done whole or not at all. eq\_ and tm\_ read
+       zero from the assertion.
    * - hresetn alone
      - hclk registers (interrupt enable, image, irq, transfer state) return to
        their reset values. The dsp side finishes an access that it has taken,
        and the hclk side opens nothing until acknowledge and busy read low.
-       The data path and the tables are not disturbed.
+       An access that waits for them for 256 hclk cycles from its address
+       phase ends with ERROR and is not done. An access cut by hresetn is done
+       whole, with its write data, or not at all. The data path and the tables
+       are not disturbed.
    * - both
      - every register returns to its reset value and both tables are cleared
    * - first cycle after either
      - an access in the first cycle after the release is served normally,
-       after wait states where the dsp side is still clearing
+       after wait states where the dsp side is still clearing or finishing an
+       access cut by hresetn, and with the ERROR above
 
 Minimum lengths, with both clocks running:
 
