@@ -56,7 +56,7 @@
       "+test=lms",
       "+test=detector",
       "+test=mask",
-      "+test=tables",
+      "+test=tables,coef_read",
       "+test=irq",
       "+test=malformed",
       "+test=dsp_reset",
