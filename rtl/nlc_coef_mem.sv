@@ -53,7 +53,7 @@ module nlc_coef_mem #(
   logic [1:0]       port0_enable;
   logic [1:0]       port0_write;
   logic [1:0][7:0]  port0_row;
-  logic [1:0][95:0] port0_wdata;
+  logic [95:0]      port0_wdata;
   logic [1:0][95:0] port0_rdata;
   logic             port0_capture;
 
@@ -87,19 +87,27 @@ module nlc_coef_mem #(
       port0_enable[bank] = 1'b0;
       port0_write[bank] = 1'b1;
       port0_row[bank] = clear_row;
-      port0_wdata[bank] = 96'd0;
       if (clear_active) begin
         port0_enable[bank] = 1'b1;
       end else if (write_valid && (write_index[0] == bank[0])) begin
         port0_enable[bank] = 1'b1;
         port0_row[bank] = write_index[8:1];
-        port0_wdata[bank] = write_data & USED_BITS;
       end else if (command_issue && (coef_cmd_index[0] == bank[0])) begin
         port0_enable[bank] = 1'b1;
         port0_write[bank] = coef_cmd_write;
         port0_row[bank] = coef_cmd_index[8:1];
-        port0_wdata[bank] = coef_cmd_wdata & USED_BITS;
       end
+    end
+  end
+
+  // one write data bus serves both banks, because a bus write is issued only with the adapter idle
+  // (asserted below), so the two banks never write different data in one cycle
+  always_comb begin
+    port0_wdata = 96'd0;
+    if (!clear_active && write_valid) begin
+      port0_wdata = write_data & USED_BITS;
+    end else if (command_issue) begin
+      port0_wdata = coef_cmd_wdata & USED_BITS;
     end
   end
 
@@ -149,7 +157,7 @@ module nlc_coef_mem #(
     .port0_enable (port0_enable[0]),
     .port0_write  (port0_write[0]),
     .port0_row    (port0_row[0]),
-    .port0_wdata  (port0_wdata[0][31:0]),
+    .port0_wdata  (port0_wdata[31:0]),
     .port0_capture (port0_capture),
     .port0_rdata  (port0_rdata[0][31:0])
   );
@@ -163,7 +171,7 @@ module nlc_coef_mem #(
     .port0_enable (port0_enable[0]),
     .port0_write  (port0_write[0]),
     .port0_row    (port0_row[0]),
-    .port0_wdata  (port0_wdata[0][63:32]),
+    .port0_wdata  (port0_wdata[63:32]),
     .port0_capture (port0_capture),
     .port0_rdata  (port0_rdata[0][63:32])
   );
@@ -177,7 +185,7 @@ module nlc_coef_mem #(
     .port0_enable (port0_enable[0]),
     .port0_write  (port0_write[0]),
     .port0_row    (port0_row[0]),
-    .port0_wdata  (port0_wdata[0][95:64]),
+    .port0_wdata  (port0_wdata[95:64]),
     .port0_capture (port0_capture),
     .port0_rdata  (port0_rdata[0][95:64])
   );
@@ -191,7 +199,7 @@ module nlc_coef_mem #(
     .port0_enable (port0_enable[1]),
     .port0_write  (port0_write[1]),
     .port0_row    (port0_row[1]),
-    .port0_wdata  (port0_wdata[1][31:0]),
+    .port0_wdata  (port0_wdata[31:0]),
     .port0_capture (port0_capture),
     .port0_rdata  (port0_rdata[1][31:0])
   );
@@ -205,7 +213,7 @@ module nlc_coef_mem #(
     .port0_enable (port0_enable[1]),
     .port0_write  (port0_write[1]),
     .port0_row    (port0_row[1]),
-    .port0_wdata  (port0_wdata[1][63:32]),
+    .port0_wdata  (port0_wdata[63:32]),
     .port0_capture (port0_capture),
     .port0_rdata  (port0_rdata[1][63:32])
   );
@@ -219,7 +227,7 @@ module nlc_coef_mem #(
     .port0_enable (port0_enable[1]),
     .port0_write  (port0_write[1]),
     .port0_row    (port0_row[1]),
-    .port0_wdata  (port0_wdata[1][95:64]),
+    .port0_wdata  (port0_wdata[95:64]),
     .port0_capture (port0_capture),
     .port0_rdata  (port0_rdata[1][95:64])
   );
