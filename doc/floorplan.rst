@@ -87,7 +87,9 @@ placed at a distance of 14 um.
 Soft placement blockages cover the outer mouth of each channel, from the core edge to 60 um inside
 the macro column. The band-side 150 um of each channel carries a partial blockage that limits
 global placement to 30% density there, because the cells that crowded those mouths left no tracks
-for the buses entering the band. Taps and cells that legalization moves may still stand in either.
+for the buses entering the band. The band-side 150 um of the north strip above each column carries
+the same partial blockage, because the strip's cells crowded the gcells where it meets the band.
+Taps and cells that legalization moves may still stand in either.
 DEF can't hold a blockage that is both soft and partial, so the DEF of each stage leaves the partial
 ones out. The choice of each of these settings is recorded in ``runs/closure_48.rst``.
 

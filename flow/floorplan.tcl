@@ -201,6 +201,16 @@ foreach name {ab bc cd} {
     }
 }
 
+# the north strip meets the band at two corners, where its routes to the macros' outer pins pass,
+# so its band-side ends are held to the same density
+set north_bottom [expr {$row_y(D) + $macro_height}]
+foreach left [list [expr {$column_x(west) + $macro_width - $band_mouth_depth}] $column_x(east)] {
+    set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $north_bottom] [dbu [expr {$left + $band_mouth_depth}]] \
+        [dbu $core_top]]
+    $blockage setSoft
+    $blockage setMaxDensity $band_mouth_density
+}
+
 set band_left [expr {$column_x(west) + $macro_width + $macro_halo}]
 set band_right [expr {$column_x(east) - $macro_halo}]
 
