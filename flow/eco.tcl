@@ -529,6 +529,22 @@ proc larger_size {master_name slew target} {
     return [expr {$best ne "" ? $best : $largest}]
 }
 
+# a clock inverter with no room for a larger size takes the plain inverter of its own width, whose
+# fall transition at ss is half as long at equal rise (run B17: two repair clkinv_4 in full corners
+# of the north and south strips drove 570 um of wire at up to 0.504 ns in sign-off)
+set eco_footprint_steps {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__inv_12}
+
+proc footprint_steps {master_name} {
+    if {![dict exists $::eco_footprint_steps $master_name]} {
+        return {}
+    }
+    set master [[ord::get_db] findMaster [dict get $::eco_footprint_steps $master_name]]
+    if {$master eq "NULL"} {
+        error "eco: no master [dict get $::eco_footprint_steps $master_name]"
+    }
+    return [list $master]
+}
+
 # the sizes of a cell's function above its own, from the given one down to the next one
 proc larger_steps {master_name wanted} {
     if {$wanted eq "" || ![regexp {^(.*)_(\d+)$} $master_name -> base size]} {
@@ -1642,7 +1658,7 @@ for {set slew_round 1} {$slew_round <= $eco_slew_rounds} {incr slew_round} {
         # drive brings the slew down (run Y1: a buf_4 at 0.63 ns in the full south strip, with room
         # for two sites, found none for a buf_12)
         set resized ""
-        foreach candidate [larger_steps $master_name $larger] {
+        foreach candidate [concat [larger_steps $master_name $larger] [footprint_steps $master_name]] {
             if {[resize_in_room $inst $candidate 1]} {
                 set resized $candidate
                 break
