@@ -118,21 +118,21 @@ one timing must have none in the other. A port whose only bound is a path delay
 
 .. begin generated models, by make views-commit (scripts/integration_tables.py)
 
-In run B16 (commit ce59c69) the models agree with flat timing of the routed
+In run B18 (commit f110b1f) the models agree with flat timing of the routed
 netlist as follows, against a tolerance of 0.020 ns.
 
 =======  ============  =============  =======================  ====================
 Mode     Corner        Arcs compared  Largest difference (ns)  On
 =======  ============  =============  =======================  ====================
-func     ss_100C_1v60  364            -0.0100                  ``hwdata[20]`` setup
-func     tt_025C_1v80  364            -0.0073                  ``hwdata[6]`` setup
-func     ff_n40C_1v95  364            -0.0060                  ``hwdata[14]`` setup
-shift    ss_100C_1v60  373            -0.0100                  ``hwdata[20]`` setup
-shift    tt_025C_1v80  374            -0.0073                  ``hwdata[6]`` setup
-shift    ff_n40C_1v95  374            -0.0060                  ``hwdata[14]`` setup
-capture  ss_100C_1v60  366            -0.0100                  ``hwdata[20]`` setup
-capture  tt_025C_1v80  366            -0.0073                  ``hwdata[6]`` setup
-capture  ff_n40C_1v95  366            -0.0060                  ``hwdata[14]`` setup
+func     ss_100C_1v60  364            +0.0165                  ``hwdata[25]`` hold
+func     tt_025C_1v80  364            -0.0115                  ``hwdata[25]`` setup
+func     ff_n40C_1v95  364            -0.0085                  ``hwdata[25]`` setup
+shift    ss_100C_1v60  373            +0.0165                  ``hwdata[25]`` hold
+shift    tt_025C_1v80  374            -0.0115                  ``hwdata[25]`` setup
+shift    ff_n40C_1v95  374            -0.0085                  ``hwdata[25]`` setup
+capture  ss_100C_1v60  366            +0.0165                  ``hwdata[25]`` hold
+capture  tt_025C_1v80  366            -0.0115                  ``hwdata[25]`` setup
+capture  ff_n40C_1v95  366            -0.0085                  ``hwdata[25]`` setup
 =======  ============  =============  =======================  ====================
 
 .. end generated models
@@ -159,7 +159,7 @@ Outline and pins
 
 .. begin generated pins, by make views-commit (scripts/integration_tables.py)
 
-In run B16 (commit ce59c69) the block is 1211.64 um wide and 1928.48 um tall.
+In run B18 (commit f110b1f) the block is 1211.64 um wide and 1928.48 um tall.
 Positions are the pin centres, in um from the lower left corner, along the edge
 (y on the west and east edges, x on the north edge).
 
@@ -198,7 +198,7 @@ pins. They join the met4 straps of the block and the macros' supply stripes.
 
 .. begin generated straps, by make views-commit (scripts/integration_tables.py)
 
-In run B16 (commit ce59c69) these straps run from the west edge to the east
+In run B18 (commit f110b1f) these straps run from the west edge to the east
 edge. Centres are in um from the south edge.
 
 =====  ======  ==========  ==========  ============  ===========
@@ -285,19 +285,19 @@ arcs for each clock.
 
 .. begin generated clocks, by make views-commit (scripts/integration_tables.py)
 
-Insertion delay from the clock port to the register clock pins in run B16
-(commit ce59c69), on the router's extraction and without derates, in ns. The
+Insertion delay from the clock port to the register clock pins in run B18
+(commit f110b1f), on the router's extraction and without derates, in ns. The
 last column gives the SRAM clock pin farthest from the register mean.
 
 =======  ============  =====  =====  =====  =====  =========
 Clock    Corner        Mean   Min    Max    Skew   SRAM pins
 =======  ============  =====  =====  =====  =====  =========
-dsp_clk  ss_100C_1v60  3.396  3.068  3.736  0.668  0.179
-dsp_clk  tt_025C_1v80  1.931  1.778  2.139  0.361  0.103
-dsp_clk  ff_n40C_1v95  1.329  1.220  1.476  0.255  0.075
-hclk     ss_100C_1v60  1.803  1.780  1.867  0.087
-hclk     tt_025C_1v80  1.040  1.026  1.081  0.054
-hclk     ff_n40C_1v95  0.717  0.706  0.746  0.039
+dsp_clk  ss_100C_1v60  3.274  2.968  3.624  0.656  0.191
+dsp_clk  tt_025C_1v80  1.862  1.715  2.067  0.352  0.089
+dsp_clk  ff_n40C_1v95  1.278  1.175  1.425  0.250  0.055
+hclk     ss_100C_1v60  1.324  1.295  1.372  0.077
+hclk     tt_025C_1v80  0.759  0.737  0.790  0.053
+hclk     ff_n40C_1v95  0.525  0.507  0.548  0.041
 =======  ============  =====  =====  =====  =====  =========
 
 .. end generated clocks
@@ -338,7 +338,7 @@ leaves to it, with a max delay that also leaves out clock latency.
 
 .. begin generated reset, by make views-commit (scripts/integration_tables.py)
 
-In run B16 (commit ce59c69) the ports below reach their first register at the
+In run B18 (commit f110b1f) the ports below reach their first register at the
 arrival given, from a driver at the pin. The required time is the bound of
 their path delay with the register's recovery time applied, and the slack is
 what is left to the top. The last column gives how much more the models allow
@@ -347,13 +347,13 @@ what is left to the top. The last column gives how much more the models allow
 =========  =====  ============  =======  ========  ===============  ===============
 Port       Mode   Corner        Arrival  Required  Left to the top  Model looser by
 =========  =====  ============  =======  ========  ===============  ===============
-dsp_rst_n  func   ss_100C_1v60  3.081    13.135    10.054           +3.112
-dsp_rst_n  func   tt_025C_1v80  1.594    12.966    11.372           +1.722
-dsp_rst_n  func   ff_n40C_1v95  1.079    12.902    11.823           +1.131
-dsp_rst_n  shift  ss_100C_1v60  7.047    50.377    43.330           +3.071
-scan_en    shift  ss_100C_1v60  9.552    49.274    39.722           +0.526
-dsp_rst_n  shift  tt_025C_1v80  3.805    50.187    46.382           +1.687
-dsp_rst_n  shift  ff_n40C_1v95  2.470    50.117    47.647           +1.117
+dsp_rst_n  func   ss_100C_1v60  4.229    13.159    8.930            +3.066
+dsp_rst_n  func   tt_025C_1v80  2.212    12.981    10.769           +1.691
+dsp_rst_n  func   ff_n40C_1v95  1.477    12.911    11.434           +1.108
+dsp_rst_n  shift  ss_100C_1v60  6.860    50.317    43.457           +2.958
+scan_en    shift  ss_100C_1v60  10.141   49.529    39.388           +0.540
+dsp_rst_n  shift  tt_025C_1v80  3.744    50.188    46.444           +1.630
+dsp_rst_n  shift  ff_n40C_1v95  2.414    50.094    47.680           +1.062
 =========  =====  ============  =======  ========  ===============  ===============
 
 .. end generated reset
@@ -430,7 +430,7 @@ SRAMs are not scanned.
 
 .. begin generated scan, by make views-commit (scripts/integration_tables.py)
 
-The chains of run B16 (commit ce59c69).
+The chains of run B18 (commit f110b1f).
 
 =====  =======  =========  ==============  ===============
 Chain  Clock    Registers  Input           Output
