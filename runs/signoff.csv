@@ -3,19 +3,19 @@ nlc,bench_latency_cycles,11
 nlc,bench_power_from_ns,4016
 nlc,bench_power_to_ns,151738
 nlc,bench_throughput_pct,100
-nlc,cell_area_um2,481065
+nlc,cell_area_um2,487813
 nlc,core_area_um2,2.27167e+06
 nlc,die_area_um2,2.33662e+06
-nlc,excepted_endpoints,23702
+nlc,excepted_endpoints,23552
 nlc,exceptions,13
-nlc,hold_slack_ns,0.029557
+nlc,hold_slack_ns,0.030527
 nlc,max_delays_ns,82.8
 nlc,period_ns,12.8
-nlc,power_mw,89.6286
-nlc,setup_slack_ns,0.398761
-nlc,synth_cells,27577
-nlc,timed_endpoints,58386
-nlc,wire_length_um,2.61714e+06
+nlc,power_mw,87.9689
+nlc,setup_slack_ns,0.038665
+nlc,synth_cells,27567
+nlc,timed_endpoints,58098
+nlc,wire_length_um,2.61982e+06
 nlc_eco,bench_latency_cycles,11
 nlc_eco,bench_power_from_ns,4016
 nlc_eco,bench_power_to_ns,151738
