@@ -232,8 +232,8 @@ is the first sign-off of the routed layout of commit d4dd8dc.
      - The binary tree gave way to a spine down the band with a node at each space, padded zones
        and branch buffers (trial T2 onwards). The first trial of the reviewed plan read 4.63 ns on
        the placement's estimate (T1).
-     - T1, T2, runs B3, B4, B12, B13, B14, B15 and B16
-     - closed: 3.518 ns in B16, release 1.4's layout, against the goal of 3.6 ns (3.502 ns in B14 and 3.522 ns in B15, whose layouts failed other checks)
+     - T1, T2, runs B3, B4, B12, B13, B14, B15, B16 and B18
+     - closed: 3.518 ns in B16, release 1.4's layout, and 3.409 ns in B18, against the goal of 3.6 ns (3.502 ns in B14 and 3.522 ns in B15, whose layouts failed other checks)
    * - C2
      - Trees built separately are not balanced. In one band segment the ungated registers, a copy
        of a small gate and a copy of a large one reach their registers 0.35, 0.76 and 1.53 ns after
@@ -243,8 +243,8 @@ is the first sign-off of the routed layout of commit d4dd8dc.
        below a gate or a driver, and every gate copy serves one cluster of at most 24 registers.
        After the tree, each tap is brought to the 80th percentile of the taps' mean arrivals by pad
        buffers, from the estimated arrivals.
-     - T3, T5, T8, runs B3, B4, B12, B13, B14, B15 and B16 (clock report)
-     - closed: B16, where the ECO stage also hands a late light leaf with no room to grow to an earlier sibling, puts every register within 0.341 / 0.207 / 0.147 ns of the mean at ss / tt / ff (bound 0.384). Before: B3 and B4 spread 1.31 and 0.99 ns at ss, where one gate drove five or six leaves; in B12 and B13 one notch word's registers stand 0.61 and 0.69 ns after the mean at ss, behind balance pads that the routed wires did not need; B14, balanced once on the routed wires, leaves registers 0.492 ns from the mean at ss, and B15, balanced in three routed rounds, 0.395 ns (within the bound at tt and ff)
+     - T3, T5, T8, runs B3, B4, B12, B13, B14, B15, B16 and B18 (clock report)
+     - closed: B16, where the ECO stage also hands a late light leaf with no room to grow to an earlier sibling, puts every register within 0.341 / 0.207 / 0.147 ns of the mean at ss / tt / ff (bound 0.384); B18 within 0.350 / 0.205 / 0.147 ns. Before: B3 and B4 spread 1.31 and 0.99 ns at ss, where one gate drove five or six leaves; in B12 and B13 one notch word's registers stand 0.61 and 0.69 ns after the mean at ss, behind balance pads that the routed wires did not need; B14, balanced once on the routed wires, leaves registers 0.492 ns from the mean at ss, and B15, balanced in three routed rounds, 0.395 ns (within the bound at tt and ff)
    * - C3
      - A gate with no region holding 8 of its registers gets no copy, so its registers have no
        nearest copy. Leftover registers may join a copy 620 um away in another region, and a copy

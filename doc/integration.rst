@@ -239,26 +239,26 @@ changes the power grid stage, and with it every later stage of the layout.
 ======= ============ ============================================================= ===========
 Rail    Static drop  Worst point                                                   Feed points
 ======= ============ ============================================================= ===========
-vccd1   0.220%       3.96 mV at a register at (14.95, 24.48) um, under the short   76
-                     strap at its west end
-vssd1   0.128%       2.30 mV at a logic cell at (613.41, 952.00) um                76
+vccd1   0.189%       3.40 mV at an antenna diode at (17.94, 35.36) um, under the     76
+                     short strap at its west end
+vssd1   0.145%       2.62 mV at a clock buffer at (620.54, 467.84) um              76
 ======= ============ ============================================================= ===========
 
-In run B16 (commit ce59c69, release 1.4's layout) the block's own drop is thus at most 0.23% per
-rail, which leaves 2.77% per rail to the chip's grid up to the strap ends. The met4 straps stand at
+In run B18 (commit f110b1f) the block's own drop is thus at most 0.19% per rail, which leaves
+2.81% per rail to the chip's grid up to the strap ends. The met4 straps stand at
 165.6 um, a third as many as in run S5, whose drop was 0.10% per rail. The SRAM's power is an
 assumption, so the block's figure is an estimate. Release 1.2's run S9 read 0.184% and 0.133%.
 
-The power of run B16 was taken on the testbench's workload (``test=workload``,
+The power of run B18 was taken on the testbench's workload (``test=workload``,
 from 4,016 ns to 151,738 ns) at tt_025C_1v80 in the functional mode, with the
 activity of a simulation without cell delays, so glitch power is left out.
 
 ================================= =========
 Group                             Power
 ================================= =========
-Clock network                     13.5 mW
+Clock network                     12.1 mW
 Registers                         12.3 mW
-Combinational logic               7.8 mW
+Combinational logic               7.6 mW
 SRAM macros (an estimate)         56.1 mW
 Total                             89.6 mW
 ================================= =========
@@ -483,12 +483,12 @@ SRAM's view.
 Release 1.4 layout
 ------------------
 
-The views in ``views/`` and the generated tables are those of run B16 (commit ce59c69), release
-1.4's layout; the notes on IR drop and power above give its figures too. Against release 1.3 the
-outline, pins, pin order and power grid are unchanged, and the LEF differs only in the pins'
-antenna figures. The clock arrival that the top sees is not: the ``dsp_clk`` insertion delay is
-3.396 ns at ss, 1.931 ns at tt and 1.329 ns at ff (release 1.3: 5.068, 2.870 and 1.965 ns), so a top
-built on release 1.3's views must balance its registers that talk to the block again. B16 passes
-every sign-off check except two goals, clock power (13.47 mW against 9.0) and total power
-(89.63 mW against 87.0), which stay open; the release run fails on them, so release 1.4 is not
-released (``runs/release_1_4.rst``).
+The views in ``views/`` and the generated tables are those of run B18 (commit f110b1f), the layout
+of release 1.4 with the coefficient port-0 change; the notes on IR drop and power above give its
+figures too. Against release 1.3 the outline, pins, pin order and power grid are unchanged, and the
+LEF differs only in the pins' antenna figures. The clock arrival that the top sees is not: the
+``dsp_clk`` insertion delay is 3.274 ns at ss, 1.862 ns at tt and 1.278 ns at ff (release 1.3:
+5.068, 2.870 and 1.965 ns), so a top built on release 1.3's views must balance its registers that
+talk to the block again. B18 passes every sign-off check except two goals, clock power (12.06 mW
+against 9.0) and total power (87.97 mW against 87.0), which stay open; the release run fails on
+them, so release 1.4 is not released (``runs/coef_port0.rst``).

@@ -27,7 +27,9 @@ extraction. E29 is release 1.3. B0 to B16 are the runs of release 1.4 (B11, a tr
 stopped at global route, is described in ``clock_1_4`` only), and X1 to X13 and Y1 to Y3 trials
 of its ECO stage on B14's routed database, of which X12, X13 and Y1 to Y3 have rows
 (``clock_1_4``); their WNS and hold are sign-off's where it ran and the
-router's at the stage reached otherwise.
+router's at the stage reached otherwise. K1 to K8 are the global-route trials of the coefficient
+port-0 change, B17 and B18 its layouts and Y4 the ECO trial between them (``coef_port0``), with the global route's WNS and hold
+for K1 to K8.
 
 .. list-table::
    :header-rows: 1
@@ -796,6 +798,117 @@ router's at the stage reached otherwise.
      - 0
      - 481,065
 
+   * - K1
+     - 0884ad8
+     - coefficient port-0 row, strobe and data per bank
+     - global route: overflow 15 on 11 gcells
+     - -2.894
+     -
+     - +0.095
+     - 15
+     -
+     -
+   * - K2
+     - (39b439d's RTL)
+     - K1 with one data bus for both banks
+     - global route: overflow 8 on 7 gcells
+     - +0.391
+     -
+     - +0.096
+     - 8
+     -
+     -
+   * - K3
+     - (K1 and blockages)
+     - K1, band-side 150 um of the north and south strips at 30%
+     - global route: overflow 6 at channel cd's mouth
+     - -0.048
+     -
+     - +0.099
+     - 6
+     -
+     -
+   * - K4
+     - (K2 and blockages)
+     - K2, the same blockages
+     - global route: overflow 4 at channel cd's mouth
+     - +0.370
+     -
+     - +0.099
+     - 4
+     -
+     -
+   * - K5
+     - (K1 and shares)
+     - K1, a tenth of channel bc's height to the north strip
+     - clock stage: spine to zone cd over 560 um
+     -
+     -
+     -
+     -
+     -
+     -
+   * - K6
+     - 8162679
+     - B16's commit rebuilt on this machine (reference)
+     - global route
+     - +0.429
+     -
+     - +0.100
+     - 0
+     -
+     -
+   * - K7
+     - (K1 and blockages)
+     - K1, the north strip's band-side ends only
+     - global route: overflow 1
+     - +0.448
+     -
+     - +0.096
+     - 1
+     -
+     -
+   * - K8
+     - (11d7814)
+     - K2, the north strip's band-side ends only
+     - global route
+     - +0.489
+     -
+     - +0.101
+     - 0
+     -
+     -
+   * - B17
+     - 11d7814
+     - ``make signoff`` from a clean checkout of K8
+     - whole sign-off: FAIL on electrical (9 pins on two nets at 0.502 to 0.504 ns), rebuilt views and record; goals open; own checks pass, scan shift of the routed netlist included
+     - +0.065
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 487,819
+   * - Y4
+     - f110b1f
+     - the ECO stage of f110b1f (footprint steps) on B17's finished database
+     - sign-off slack, electrical, clocks, power
+     - +0.039
+     - 0
+     - +0.031
+     - 0
+     - 0
+     -
+   * - B18
+     - f110b1f
+     - ``make signoff`` from a clean checkout (``9_eco.def`` identical to Y4's)
+     - whole sign-off: SIGNOFF OPEN after the views and the record (goals open); release run fails on the goals only; own checks pass, scan shift of the routed netlist included
+     - +0.039
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 487,813
+
 Records
 -------
 
@@ -820,3 +933,4 @@ Records
    release_1_3
    clock_1_4
    release_1_4
+   coef_port0
